@@ -1,0 +1,374 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst    Erigeron-ROI block specification
+.. ----------------------------------------------------------------------------
+
+======================================
+Erigeron-ROI block specification
+======================================
+
+1. Design
+=========
+
+Erigeron-ROI turns the anchor scores and box deltas of a detection network's
+region-proposal head into at most 32 region proposals per frame, and pools
+each proposal from a four-level feature pyramid to 7 x 7 bins of INT8
+features. It is one flat block, ``erigeron_roi``, in ASAP7 at a 1.0 GHz core
+clock, with about 50,000 standard cells and ten SRAM macros. The chip holds one
+instance, placed between the RPN head (west) and the second-stage head (east),
+and data flows west to east across it.
+
+A frame passes through four phases in order.
+
+1. Decode. The RPN stream is read, and every anchor whose logit beats the
+   current cutoff is decoded to a box and inserted into the top-k sorter.
+2. NMS. The ranked candidates are tested in score order against the kept
+   boxes, and up to MAX_KEEP (at most 32) are kept.
+3. Order. The kept boxes are assigned a pyramid level and reinserted into the
+   same sorter, keyed by level and center row. The ordered list is then copied
+   into the proposal sequencer.
+4. Pooling. For every channel group, the four level maps arrive on the refill
+   stream one after another, and the proposals of each level are pooled in
+   center-row order.
+
+Decode of frame n+1 starts once the ordered list of frame n has left the
+sorter, so it overlaps pooling of frame n. NMS of frame n+1 waits until
+pooling of frame n has finished with the kept-box store.
+
+2. Units
+========
+
+Each unit is one module in one file, and every name starts with ``roi_``.
+
+.. table:: Units
+   :widths: 22 78
+
+   ========================  ==============================================================
+   Module                    Function
+   ========================  ==============================================================
+   ``roi_rpn_intake``        RPN stream slave, anchor counters, frame number, cutoff test
+   ``roi_box_decode``        anchor box, deltas, exponent lookup (``roi_exp_table``), clamp
+   ``roi_topk_sorter``       64-entry insertion sorter, score mode and order mode
+   ``roi_nms``, ``roi_iou``  candidate walk, pipelined IoU test, kept list
+   ``roi_level_assign``      level from area, window fit, order key
+   ``roi_proposal_seq``      order table, group and level loop, window floor
+   ``roi_fill_intake``       refill stream slave, map tracking, row band, bank writes
+   ``roi_sample_gen``        sample coordinates, fractions, neighbor addresses, credits
+   ``roi_bank_arbiter``      word merging, conflict hold, refill write priority
+   ``roi_feature_bank``      address, write data and read data registers of one bank
+   ``roi_crossbar``          registered bank-to-slot network
+   ``roi_lerp_slot``         bilinear interpolation lanes of one sample slot
+   ``roi_reorder``           four-entry queue of one slot, tagged by bin and sample row
+   ``roi_bin_accum``         four-sample sum, divide by four, round, saturate
+   ``roi_pool_out``          output queue and pooled-feature stream master
+   ``roi_cfg_ring``          ring node in the ``ring_clk`` domain
+   ``roi_cfg_regs``          working, committed and shadow register sets, status
+   ``roi_frame_ctrl``        phase sequencing, root clock gate, error status
+   ========================  ==============================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``roi_sram_256x64``, ``roi_regfile_64x64``, ``roi_clock_gate``, ``roi_sync``
+and ``roi_reset_sync``.
+
+The sizing parameter is ``SLOT_CHANNELS`` in ``roi_pkg``, the number of
+channels that one sample slot interpolates per cycle. It is 8, which gives one
+bin every 2 cycles per channel group. The value 4 (4 cycles per bin) is allowed
+by the requirements but is not built, because the stage plan of section 6.3 then
+gives 13 cycles of latency, over the limit of 12.
+
+3. Memories
+===========
+
+The ten macros are the kit's fake SRAMs. Their Liberty views are typical only,
+so their timing carries a 10% derate and every figure that rests on them is an
+estimate.
+
+.. table:: Macros
+
+   ==========================  ======================  ============  ==================================
+   Instance                    Macro                   Size (um)     Content
+   ==========================  ======================  ============  ==================================
+   ``u_box_store/u_ram``       ``fakeregfile_64x64``   8.36 x 28.0   decoded boxes, by sorter tag
+   ``u_kept_store/u_ram``      ``fakeregfile_64x64``   8.36 x 28.0   kept boxes, by kept slot 0 to 31
+   ``u_bank_0/u_ram`` to 7     ``fakeram_256x64``      16.72 x 42.0  feature window
+   ==========================  ======================  ============  ==================================
+
+A stored box is four 16-bit fields, x1 in bits 15:0, y1 in 31:16, x2 in 47:32
+and y2 in 63:48, in Q11.3 pixels. The kit's behavioural model of
+``fakeregfile_64x64`` has ports that differ from its LEF, and its model of
+``fakeram_256x64`` ORs every write into the old word. The project therefore
+keeps its own model of each, with the LEF's pins, a plain overwrite, read data
+that holds while the macro is not enabled, and old data on a read of the
+address being written.
+
+4. Clocks, resets and modes
+===========================
+
+.. table:: Clocks
+
+   ============  ===========  ===========  ===========  ================================
+   Clock         Port         func         shift        Domain
+   ============  ===========  ===========  ===========  ================================
+   ``clk``       ``clk``      1.0 ns       10 ns        every unit but the ring node
+   ``ring_clk``  ``ring_clk`` 5.0 ns       10 ns        ring node, working and committed
+                                                        register sets
+   ============  ===========  ===========  ===========  ================================
+
+The two clocks are asynchronous. Uncertainty is 30 ps for setup and 8 ps for
+hold in both modes. The core clock is specified at the SS corner (0.63 V,
+100 C). The modes are ``func`` and ``shift`` (``scan_en`` high).
+
+Each reset port (``rst_n``, ``ring_rst_n``) is asynchronous and active low. It
+passes a two-stage synchronizer behind ``roi_reset_sync`` and is registered
+again in every unit. Every flop has a synchronous reset or none, so the clock
+must run for at least four cycles of reset. While the logic behind a port is
+in reset, the port accepts no transfer (``rpn_tready``, ``fill_tready`` low,
+``pool_tvalid`` low, ``ring_out_valid`` low).
+
+A core reset alone (``rst_n``) clears every frame, drops any partly sent
+proposal and clears the shadow register set. After it ends, the core requests
+a fresh copy of the committed register set (the interface description, section 3.3) and starts no frame
+until that copy has arrived. The RPN intake then discards beats until one with
+``rpn_tuser`` set, and the refill intake discards beats until one with
+``fill_tuser[1]`` set. Frames are paired by frame number (section 5.5), so a
+core reset in the middle of overlapping frames cannot pair one frame's
+proposals with another frame's features.
+
+A ring reset alone (``ring_rst_n``) clears the ring node, the working
+register set and the committed register set. The core keeps its shadow set and
+keeps running frames on it until the next commit. The ring has no
+back-pressure, so it must carry no byte during a ring reset and for four
+``ring_clk`` cycles after ``ring_rst_n`` rises.
+
+Scan uses 16 chains. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
+``ring_clk``. The scan ports are declared in the RTL with ``scan_out`` tied
+low, and the flow stitches the chains after placement.
+
+5. Function
+===========
+
+5.1 Decode
+----------
+
+An anchor is inserted when its logit beats the current cutoff. The cutoff is
+CUTOFF, and once the sorter holds 64 candidates it is the larger of CUTOFF
+and the lowest key in the sorter. To beat means to be strictly greater, so of
+two equal logits the earlier anchor ranks first, and an anchor that only ties
+the lowest key of a full sorter is dropped.
+
+For the anchor of aspect a at row i and column j of level l (stride S =
+2^l), with anchor width aw and height ah (integer pixels):
+
+.. table:: Decode arithmetic (integers; >> is an arithmetic shift)
+
+   ====================  ====================================================================
+   Quantity              Rule
+   ====================  ====================================================================
+   anchor center (Q.3)   ax = 8 S j + 4 S, ay = 8 S i + 4 S
+   center (Q.3)          cx = ax + ((dx aw + 32) >> 6), cy = ay + ((dy ah + 32) >> 6)
+   clamped exponent      d = min(max(dw, -1024), 992), likewise for dh
+   table index           k = (d + 1024) >> 5, fraction f = (d + 1024) & 31
+   exponent (Q.10)       e = E[k] + (((E[k+1] - E[k]) f + 16) >> 5), and e = E[63] at k = 63
+   half size (Q.3)       hw = (aw e_w + 128) >> 8, hh = (ah e_h + 128) >> 8
+   box (Q11.3)           x1 = clamp(cx - hw), x2 = clamp(cx + hw), y1, y2 likewise
+   ====================  ====================================================================
+
+The exponent table has 64 entries E[k] = round(1024 exp(k / 8 - 4)), from 19
+to 49,339, and covers dw from -4 to 3.875. The clamp bounds x to 0 and 8
+IMAGE_WIDTH, and y to 0 and 8 IMAGE_HEIGHT.
+
+5.2 Top-k sorter
+----------------
+
+The sorter holds up to 64 entries of a 12-bit key and a 6-bit tag, in
+descending key order. It takes one key per cycle. A new key is placed after
+every entry whose key is greater than or equal to it, and when the sorter is
+full the last entry falls out. In score mode the key is the logit and the tag
+is the box-store address of the decoded box. The tag of a new entry is the
+count of entries while the sorter is not full, and the tag of the entry that
+falls out once it is full.
+
+5.3 NMS
+-------
+
+The candidates are taken in rank order. A candidate is kept when no box kept
+so far suppresses it, and the walk ends when MAX_KEEP boxes are kept or the
+candidates run out. Kept boxes are numbered in the order kept (the kept slot).
+A box B suppresses a candidate A when 16 I > T U, where T is THRESHOLD, I is
+the area of the intersection and U = area(A) + area(B) - I, all in Q22.6
+square pixels. The intersection width is max(0, min(A.x2, B.x2) - max(A.x1,
+B.x1)), and its height likewise. Two boxes of zero area never suppress each
+other.
+
+5.4 Level and order
+-------------------
+
+For each kept box, in kept order, the level is 2 plus the number of the sizes
+LEVEL_SIZE_3, LEVEL_SIZE_4 and LEVEL_SIZE_5 whose square the box area reaches:
+(x2 - x1)(y2 - y1) >= 64 s^2. The box then needs the rows t to b of that
+level's map (section 5.6). If b - t + 1 exceeds the window's H_w = 2^(11 -
+p_l) rows, the level is raised by one and t and b are taken again, until the
+span fits. Level 5 always fits (the interface description, section 3.4).
+
+The sorter is then used in order mode, with the key {~(level - 2), ~(t + b)}
+(2 + 10 bits), so proposals leave it by ascending level and then ascending
+center row t + b, and ties keep kept order. The tag is the kept slot. For any
+proposal k and a later proposal j of the same level, t_j + b_j >= t_k + b_k,
+so b_k - t_j + 1 never exceeds the larger span, which is at most H_w.
+
+5.5 Frame pairing and errors
+----------------------------
+
+The ordered list carries the frame number of its RPN frame. When a refill
+frame start arrives with frame number F_r and the next ordered list has
+number F_p:
+
+- if F_r = F_p, the refill frame pools that list;
+- if F_p - F_r modulo 16 is 1 to 8, the refill frame is older, and it is
+  drained whole without bank writes and sets FRAME_SKIPPED;
+- otherwise the refill frame is newer, and the list is abandoned without
+  output and sets FRAME_ABANDONED. The refill frame then waits for a list of
+  its own number.
+
+The first beat of a refill frame is held until the next ordered list is
+loaded. When ``fill_tuser[1]`` arrives before the current refill frame's last
+map has ended, FRAME_ABANDONED is set, the current frame issues no further
+proposal, a proposal already started finishes, and the new frame start is
+then handled as above.
+
+5.6 Sample positions
+--------------------
+
+A proposal of level l is pooled from its box (x1, y1, x2, y2) in Q11.3. Sample
+coordinates are kept in Q.10 level pixels, with the half-pixel offset of
+aligned ROIAlign.
+
+.. table:: Sample arithmetic
+
+   ======================  =================================================================
+   Quantity                Rule
+   ======================  =================================================================
+   start (Q.10)            x_s = (x1 << (7 - l)) - 512
+   sample pitch (Q.10)     s_x = ((x2 - x1) 4681) >> (9 + l), the box width over 14
+   sample j (Q.10)         x_j = x_s + (s_x >> 1) + j s_x, j = 0 to 13, built by additions
+   position (Q.8)          q = max(x_j >> 2, 0)
+   neighbors               c0 = q >> 8, fraction fx = q & 255, c1 = c0 + 1
+   edge                    if c0 >= W_l - 1 then c0 = c1 = W_l - 1 and fx = 0
+   ======================  =================================================================
+
+Rows follow the same rules with y, s_y, r0, r1, fy and H_l. Bin (u, v), with
+row u and column v from 0 to 6, takes the samples of rows 2u and 2u + 1 and
+columns 2v and 2v + 1. A proposal's needed rows run from t = r0 of sample row
+0 to b = r1 of sample row 13.
+
+5.7 Interpolation and bins
+--------------------------
+
+Every lerp rounds half to even, written rhe(v, n) for v / 2^n. Features are
+INT8 values v(r, c) of the current channel group.
+
+.. table:: Interpolation arithmetic
+
+   =================  =================================================================
+   Step               Rule
+   =================  =================================================================
+   horizontal lerp    h(a, b) = rhe(256 a + (b - a) fx, 6), INT8 plus two fraction bits
+   top and bottom     p = h(v(r0, c0), v(r0, c1)), q = h(v(r1, c0), v(r1, c1))
+   vertical lerp      sample = rhe(256 p + (q - p) fy, 8), in the same Q.2 format
+   bin                clamp(rhe(s0 + s1 + s2 + s3, 4), -128, 127)
+   =================  =================================================================
+
+The bin value is the four-sample sum divided by four (a shift of 2 in the Q.2
+format, and 2 more bits to reach an integer), rounded half to even and
+saturated to INT8.
+
+6. Pooling engine
+=================
+
+6.1 Feature window
+------------------
+
+The eight feature banks hold a window of 2,048 positions of one level and one
+channel group. Its row pitch P_w = 2^(p_l) is set per level by PITCH, and it
+holds H_w = 2048 / P_w rows as a ring. Map position (r, c) lives in bank (c
+mod 4) + 4 (r mod 2) at address ((r mod H_w) >> 1) P_w / 4 + (c >> 2). A
+refill beat writes two banks at one address.
+
+The refill intake handles the maps of a frame in order. The first beat of a
+map is held until every proposal of the previous map has issued its last
+sample. Within a map, with the proposals of that level not yet finished, the
+floor is the smallest t among them and the top is the largest b among them.
+Row r is written when it lies between the floor and the top, is drained
+without a bank write when it lies outside them or when no proposal of the
+level is left, and is held (``fill_tready`` low) while r - floor >= H_w. The
+floor only rises. A proposal starts when its row b has been taken or its map
+has ended.
+
+6.2 Sample issue and conflicts
+------------------------------
+
+The two samples of one bin row are issued together, the left one (even
+sample column) in slot 0 and the right one in slot 1. Each needs four words,
+and a word that both need is read once. When a word of slot 1 falls in a bank
+that slot 0 reads at another address, slot 1 is held for a cycle and slot 0
+issues alone. The next pair waits until the held sample has issued, so the
+slots never slip apart by more than one cycle. A refill write takes its two
+banks first, and a sample that needs one of them waits. Each slot's results
+are tagged by bin and sample row, and the bin sum takes the two queue heads
+only when their tags match.
+
+A proposal is issued as a descriptor token followed by its 49 bins. Each token
+and each bin takes one credit of the output queue before it is issued, and the
+credit returns when its beat leaves on the east port, so no beat in flight is
+ever lost when ``pool_tready`` falls. The output queue holds 8 beats behind
+the output register and is bypassed while empty.
+
+6.3 Stage plan
+--------------
+
+The table gives the cycle of each stage after the bank address register, for
+a sample that meets no conflict.
+
+.. table:: Stage plan
+
+   =====  ==========================================================
+   Cycle  Stage
+   =====  ==========================================================
+   0      bank address register
+   1      SRAM read
+   2      read data register
+   3      crossbar output register at the slot inputs
+   4      horizontal lerp products
+   5      horizontal lerp sums, rounded
+   6      vertical lerp product
+   7      vertical lerp sum, rounded
+   8      bin sum, divide by four, round, saturate
+   9      output register
+   =====  ==========================================================
+
+A sample of a bin's first row waits one cycle in the bin sum for the second
+row, so its bin reaches the east port 10 cycles after its bank address
+register. The limit is 12 cycles, without conflicts and with ``pool_tready``
+high, and an assertion in the RTL checks it for every bin.
+
+6.4 Throughput
+--------------
+
+Without conflicts, with the window loaded and with ``pool_tready`` high, one
+bin leaves every 2 cycles per channel group. Bins wider than about five
+columns of their level meet bank conflicts and take up to 4 cycles.
+
+7. Power and test
+==================
+
+Every pipeline stage, sorter group, lane and register set sits behind
+``roi_clock_gate``, an ICG whose test enable is ``scan_en``, so at least 90%
+of the flops are gated. A root gate in ``roi_frame_ctrl`` stops every unit's
+clock when no frame is in progress and no beat is pending. Decode runs only
+for anchors that pass the cutoff, and refill rows that no proposal needs are
+drained without bank writes. The multiplier inputs of an idle slot, an idle
+lane and the idle IoU and decode pipelines are held by their registers'
+enables.
+
+Full load is frames of 32 proposals back to back on a 256 x 256 image with
+eight channel groups. Partial load is frames of 8 proposals (MAX_KEEP = 8) at
+the same frame period, and idle is the clock running with no frame.

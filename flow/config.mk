@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------------
+# config.mk    ORFS design configuration of erigeron_roi
+# ----------------------------------------------------------------------------
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+ASAP7_DIR     = $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = erigeron_roi
+export DESIGN_NICKNAME = erigeron_roi
+export PLATFORM        = asap7
+
+export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/func.sdc
+export FLOW_SDC_FILE   = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeram_256x64.lef \
+                         $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# The fakeregfile has no layout, so the GDS merge must accept it empty.
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Synthesis maps at the slow corner. From the floorplan on, timing repair sees slow and fast
+# together, with the macros' typical view in both.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT          = LVT SLVT
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_ARGS            = -noabc
+export ADDER_MAP_FILE        :=
+export ABC_AREA              = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# DIE_AREA and CORE_AREA come from the outline that flow/outline.tcl derives from the netlist.
+FLOW_OUTLINE ?= $(WORK_HOME)/outline.mk
+-include $(FLOW_OUTLINE)
+
+export FLOORPLAN_UTILIZATION = 0.54
+export FLOORPLAN_ASPECT      = 2.0
+export FLOORPLAN_MARGIN      = 2.16
+
+export FOOTPRINT_TCL         = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macro_place.tcl
+export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+
+export MACRO_PLACE_HALO      = 2 2
+export MACRO_ROWS_HALO_X     = 2.16
+export MACRO_ROWS_HALO_Y     = 2.16
+export BANK_CHANNEL_WIDTH    = 12.96
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS           = 16
+export SCAN_RING_CHAIN       = 15
+export SCAN_SYNC_FIRST_STAGE = *u_sync*stage_0*
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/clock_post.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
+# Routing and reports
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_pre.tcl
+export SKIP_REPORT_METRICS   = 1

@@ -1,0 +1,174 @@
+# ----------------------------------------------------------------------------
+# flow.mk    layout stages of erigeron_roi, rerun on content change
+# ----------------------------------------------------------------------------
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+FLOW_WORK    ?= $(PROJECT_ROOT)/build/flow
+FLOW_CORES   ?= 8
+FLOW_VARIANT ?= base
+override FLOW_WORK := $(abspath $(FLOW_WORK))
+
+RESULTS      := $(FLOW_WORK)/results/asap7/erigeron_roi/$(FLOW_VARIANT)
+REPORTS      := $(FLOW_WORK)/reports/asap7/erigeron_roi/$(FLOW_VARIANT)
+LOGS         := $(FLOW_WORK)/logs/asap7/erigeron_roi/$(FLOW_VARIANT)
+STAMPS       := $(FLOW_WORK)/stamps
+OPENROAD     ?= openroad
+
+VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+
+# The platform overwrites DONT_USE_CELLS from the design configuration, so it is given on the
+# command line. DFFHQx4 has no scan twin, so synthesis must map every flop to DFFHQN.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+       WORK_HOME=$(FLOW_WORK) \
+       FLOW_VARIANT=$(FLOW_VARIANT) \
+       FLOW_OUTLINE=$(FLOW_WORK)/outline.mk \
+       NUM_CORES=$(FLOW_CORES) \
+       VERILOG_FILES="$(VERILOG_FILES)" \
+       DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+export FLOW_SCAN_ENABLE_FREE = 1
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+SHARED_INPUTS    = $(FLOW_DIR)/setup.tcl $(PROJECT_ROOT)/constraints/func.sdc
+SYNTH_INPUTS     = $(SHARED_INPUTS) $(VERILOG_FILES)
+OUTLINE_INPUTS   = $(SHARED_INPUTS) $(FLOW_DIR)/outline.tcl $(RESULTS)/1_2_yosys.v
+FLOORPLAN_INPUTS = $(SHARED_INPUTS) $(FLOW_WORK)/outline.mk $(RESULTS)/1_synth.odb \
+                   $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macro_place.tcl
+PDN_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/pdn.tcl $(RESULTS)/2_3_floorplan_tapcell.odb
+PLACE_INPUTS     = $(SHARED_INPUTS) $(FLOW_DIR)/scan_stitch.tcl $(RESULTS)/2_floorplan.odb
+CTS_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/clock_pre.tcl $(FLOW_DIR)/clock_post.tcl $(RESULTS)/3_place.odb
+GRT_INPUTS       = $(SHARED_INPUTS) $(RESULTS)/4_cts.odb
+ROUTE_INPUTS     = $(SHARED_INPUTS) $(RESULTS)/5_1_grt.odb
+FINAL_INPUTS     = $(SHARED_INPUTS) $(FLOW_DIR)/final_pre.tcl $(RESULTS)/5_route.odb
+
+# A key holds the hashes of a stage's inputs, of the settings in config.mk up to the section of
+# the next stage (config.mk is ordered by stage), and of the settings given to ORFS here. It is
+# rewritten only when they change, so its date moves only with content and make's date rules
+# do the rest.
+define write_key
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); \
+	   awk '/^# $(2)$$/ { exit } { print }' $(FLOW_DIR)/config.mk | sha256sum; \
+	   echo "$(VERILOG_FILES) | $(DONT_USE_CELLS) | $(FLOW_VARIANT)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(notdir $(basename $@)) inputs changed"; fi
+endef
+
+define run_stage
+	@echo "flow: running $(1)"
+	@start=$$(date +%s); \
+	$(ORFS) $(2) || exit 1; \
+	echo $$(( $$(date +%s) - start )) > $(STAMPS)/$(1).seconds
+	@echo "flow: $(1) took $$(cat $(STAMPS)/$(1).seconds) s"
+	@touch $@
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-grt flow-route flow-final FORCE
+FORCE:
+
+flow-synth:     $(STAMPS)/synth.done
+flow-floorplan: $(STAMPS)/floorplan.done
+flow-pdn:       $(STAMPS)/pdn.done
+flow-place:     $(STAMPS)/place.done
+flow-cts:       $(STAMPS)/cts.done
+flow-grt:       $(STAMPS)/grt.done
+flow-route:     $(STAMPS)/route.done
+flow-final:     $(STAMPS)/final.done
+
+$(STAMPS)/synth.key: FORCE
+	$(call write_key,$(SYNTH_INPUTS),Floorplan)
+$(STAMPS)/synth.done: $(STAMPS)/synth.key
+	$(call run_stage,synth,do-yosys-canonicalize do-yosys do-1_synth)
+
+$(STAMPS)/outline.key: $(STAMPS)/synth.done FORCE
+	$(call write_key,$(OUTLINE_INPUTS),Placement)
+$(STAMPS)/outline.done: $(STAMPS)/outline.key
+	@echo "flow: running outline"
+	@rm -f $(FLOW_WORK)/outline.mk
+	@$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/outline.tcl RUN_LOG_NAME_STEM=2_0_outline > /dev/null
+	@grep "^outline:" $(LOGS)/2_0_outline.log
+	@test -s $(FLOW_WORK)/outline.mk || { tail -20 $(LOGS)/2_0_outline.log; exit 1; }
+	@touch $@
+
+$(STAMPS)/floorplan.key: $(STAMPS)/outline.done FORCE
+	$(call write_key,$(FLOORPLAN_INPUTS),Placement)
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key
+	$(call run_stage,floorplan,do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell)
+
+$(STAMPS)/pdn.key: $(STAMPS)/floorplan.done FORCE
+	$(call write_key,$(PDN_INPUTS),Placement)
+$(STAMPS)/pdn.done: $(STAMPS)/pdn.key
+	$(call run_stage,pdn,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+
+$(STAMPS)/place.key: $(STAMPS)/pdn.done FORCE
+	$(call write_key,$(PLACE_INPUTS),Clock tree and repair)
+$(STAMPS)/place.done: $(STAMPS)/place.key
+	$(call run_stage,place,do-place)
+
+$(STAMPS)/cts.key: $(STAMPS)/place.done FORCE
+	$(call write_key,$(CTS_INPUTS),Routing and reports)
+$(STAMPS)/cts.done: $(STAMPS)/cts.key
+	$(call run_stage,cts,do-cts)
+
+$(STAMPS)/grt.key: $(STAMPS)/cts.done FORCE
+	$(call write_key,$(GRT_INPUTS),END)
+$(STAMPS)/grt.done: $(STAMPS)/grt.key
+	$(call run_stage,grt,do-5_1_grt)
+
+$(STAMPS)/route.key: $(STAMPS)/grt.done FORCE
+	$(call write_key,$(ROUTE_INPUTS),END)
+$(STAMPS)/route.done: $(STAMPS)/route.key
+	$(call run_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(STAMPS)/final.key: $(STAMPS)/route.done FORCE
+	$(call write_key,$(FINAL_INPUTS),END)
+$(STAMPS)/final.done: $(STAMPS)/final.key
+	$(call run_stage,final,do-finish do-gds)
+
+# ----------------------------------------------------------------------------
+# Checks and helpers
+# ----------------------------------------------------------------------------
+
+CHECK_FLOORPLAN = $(OPENROAD) -python -exit -no_init -no_splash $(PROJECT_ROOT)/scripts/check_floorplan.py
+
+.PHONY: flow-check-floorplan flow-check-place flow-check-bad flow-bumps flow-gui flow-clean
+
+flow-check-floorplan: $(STAMPS)/pdn.done
+	$(CHECK_FLOORPLAN) --config $(FLOW_DIR)/config.mk --stage floorplan $(RESULTS)/2_floorplan.odb
+
+flow-check-place: $(STAMPS)/place.done
+	$(CHECK_FLOORPLAN) --config $(FLOW_DIR)/config.mk --stage place $(RESULTS)/3_place.odb
+
+# The case holds a floorplan with known faults, so the check must fail on it, and on each of them.
+BAD_FLOORPLAN_FAULTS = outline:aspect macros:count macros:overlap macros:mirrored_pairs macros:stores \
+                       macros:halo pins:sides pins:layers grid:layers
+
+flow-check-bad:
+	@mkdir -p $(FLOW_WORK)
+	@if $(CHECK_FLOORPLAN) --config $(FLOW_DIR)/config.mk --stage floorplan \
+	     $(PROJECT_ROOT)/tests/cases/floorplan_bad.def > $(FLOW_WORK)/check_bad.log 2>&1; then \
+	   cat $(FLOW_WORK)/check_bad.log; echo "flow: check_floorplan passed a bad floorplan"; exit 1; \
+	 fi
+	@for fault in $(BAD_FLOORPLAN_FAULTS); do \
+	   grep -q "^FAIL $$fault:" $(FLOW_WORK)/check_bad.log || { echo "flow: $$fault was not flagged"; exit 1; }; \
+	 done
+	@echo "flow: check_floorplan failed the bad floorplan on $(words $(BAD_FLOORPLAN_FAULTS)) expected faults"
+
+flow-bumps: $(STAMPS)/pdn.done
+	@$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/bumps.tcl RUN_LOG_NAME_STEM=2_5_bumps > /dev/null
+	@grep "^bumps:" $(LOGS)/2_5_bumps.log
+	@test -s $(RESULTS)/power_sources.toml
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
