@@ -24,6 +24,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # so that the shift paths get hold repair in the same run.
 if {![info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en is held constant in both sign-off modes, so the layout flow repairs no path that starts at it.
+    set_false_path -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

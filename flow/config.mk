@@ -14,7 +14,8 @@ export DESIGN_NAME     = erigeron_roi
 export DESIGN_NICKNAME = erigeron_roi
 export PLATFORM        = asap7
 
-export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+# The RTL file list is design.json's, in its order.
+export VERILOG_FILES  ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/func.sdc
 export FLOW_SDC_FILE   = $(SDC_FILE)
 
@@ -78,7 +79,7 @@ export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS           = 16
 export SCAN_RING_CHAIN       = 15
-export SCAN_SYNC_FIRST_STAGE = *u_sync*stage_0*
+export SCAN_SYNC_FIRST_STAGE = *sync*stage_0*
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair

@@ -16,7 +16,8 @@ LOGS         := $(FLOW_WORK)/logs/asap7/erigeron_roi/$(FLOW_VARIANT)
 STAMPS       := $(FLOW_WORK)/stamps
 OPENROAD     ?= openroad
 
-VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+PYTHON_EXE   ?= python3
+VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
 
 # The platform overwrites DONT_USE_CELLS from the design configuration, so it is given on the
 # command line. DFFHQx4 has no scan twin, so synthesis must map every flop to DFFHQN.
@@ -37,8 +38,10 @@ export FLOW_SCAN_ENABLE_FREE = 1
 # Stage inputs
 # ----------------------------------------------------------------------------
 
+# Synthesis takes its clock period from config.mk, so the SDC is an input from the netlist's
+# database on, which the outline stage writes.
 SHARED_INPUTS    = $(FLOW_DIR)/setup.tcl $(PROJECT_ROOT)/constraints/func.sdc
-SYNTH_INPUTS     = $(SHARED_INPUTS) $(VERILOG_FILES)
+SYNTH_INPUTS     = $(VERILOG_FILES)
 OUTLINE_INPUTS   = $(SHARED_INPUTS) $(FLOW_DIR)/outline.tcl $(RESULTS)/1_2_yosys.v
 FLOORPLAN_INPUTS = $(SHARED_INPUTS) $(FLOW_WORK)/outline.mk $(RESULTS)/1_synth.odb \
                    $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macro_place.tcl
@@ -89,13 +92,15 @@ flow-final:     $(STAMPS)/final.done
 $(STAMPS)/synth.key: FORCE
 	$(call write_key,$(SYNTH_INPUTS),Floorplan)
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
-	$(call run_stage,synth,do-yosys-canonicalize do-yosys do-1_synth)
+	$(call run_stage,synth,do-yosys-canonicalize do-yosys)
 
 $(STAMPS)/outline.key: $(STAMPS)/synth.done FORCE
 	$(call write_key,$(OUTLINE_INPUTS),Placement)
 $(STAMPS)/outline.done: $(STAMPS)/outline.key
 	@echo "flow: running outline"
 	@rm -f $(FLOW_WORK)/outline.mk
+	@cp $(PROJECT_ROOT)/constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	@$(ORFS) do-1_synth > $(LOGS)/1_3_synth_odb.out
 	@$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/outline.tcl RUN_LOG_NAME_STEM=2_0_outline > /dev/null
 	@grep "^outline:" $(LOGS)/2_0_outline.log
 	@test -s $(FLOW_WORK)/outline.mk || { tail -20 $(LOGS)/2_0_outline.log; exit 1; }

@@ -90,27 +90,32 @@ proc flow::port_buffer {name master input output bterm} {
 # Scan flops by clock, in units
 # ----------------------------------------------------------------------------
 
-# The second stage of a synchronizer: the one flop whose D the first stage drives, directly or
-# through an inverter. Synthesis names it after its output, so it is found by its connection.
+# The second stage of a synchronizer: the one flop whose D the first stage reaches through a
+# little logic (an inverter, a synchronous reset gate). Synthesis names it after its output, so
+# it is found by its connection.
 proc flow::second_stage {first} {
     set found {}
-    set nets [list [[$first findITerm QN] getNet]]
-    foreach load [flow::loads [lindex $nets 0]] {
-        if {[regexp {^INV} [[[$load getInst] getMaster] getName]]} {
-            lappend nets [[[$load getInst] findITerm Y] getNet]
-        }
-    }
-    foreach net $nets {
-        if {$net eq "NULL"} continue
-        foreach load [flow::loads $net] {
-            set inst [$load getInst]
-            if {[string match SDFH* [[$inst getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
-                lappend found $inst
+    set frontier [list [[$first findITerm QN] getNet]]
+    for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL"} continue
+            foreach load [flow::loads $net] {
+                set inst [$load getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master]} {
+                    if {[[$load getMTerm] getName] eq "D" && $inst ni $found} { lappend found $inst }
+                } elseif {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+                    foreach iterm [$inst getITerms] {
+                        if {[$iterm isOutputSignal]} { lappend next [$iterm getNet] }
+                    }
+                }
             }
         }
+        set frontier $next
     }
     if {[llength $found] != 1} {
-        error "scan: [$first getName] drives [llength $found] flops, not one second stage"
+        error "scan: [$first getName] reaches [llength $found] flops, not one second stage"
     }
     return [lindex $found 0]
 }

@@ -73,7 +73,7 @@ def best_delta(size, half):
 
 def best_shift(anchor, size, target):
     estimate = round((target - anchor) * 64 / size) if size else 0
-    choices = [clamp for clamp in range(estimate - 3, estimate + 4) if -2048 <= clamp <= 2047]
+    choices = [delta for delta in range(estimate - 3, estimate + 4) if -2048 <= delta <= 2047]
     if not choices:
         choices = [max(-2048, min(2047, estimate))]
     return min(choices, key=lambda delta: abs(anchor + ((delta * size + 32) >> 6) - target))
@@ -127,7 +127,8 @@ def random_deltas(generator, shift, scale):
 
 class Frame:
     def __init__(self, rpn_number, rpn_set, mode=MODE_EXACT, fill_number=None, send_rpn=True,
-                 send_fill=True, fill_cut=0, rpn_length=0, extra_map=0, extra_beats=0):
+                 send_fill=True, fill_cut=0, rpn_length=0, extra_map=0, extra_beats=0, rpn_stray=0,
+                 fill_stray=0):
         self.rpn_number = rpn_number & 0xF
         self.fill_number = (rpn_number if fill_number is None else fill_number) & 0xF
         self.rpn_set = rpn_set
@@ -138,6 +139,8 @@ class Frame:
         self.rpn_length = rpn_length
         self.extra_map = extra_map
         self.extra_beats = extra_beats
+        self.rpn_stray = rpn_stray
+        self.fill_stray = fill_stray
 
 
 class Case:
@@ -390,6 +393,16 @@ def case_edges():
 
     case.add_set(threshold_pairs(config))
     case.frames.append(Frame(4, 2))
+
+    # boxes that cross an image edge by less than one pixel
+    whole = delta_for_half(32, 48)
+    listed = {}
+    for index, (center_x, center_y) in enumerate(((980, 200), (300, 467), (45, 300), (700, 42))):
+        number, beat = exact_box(config, center_y // 32, center_x // 32, center_x, center_y,
+                                 whole, whole, 1200 - index)
+        listed[number] = beat
+    case.add_set(listed)
+    case.frames.append(Frame(5, 3))
     return case
 
 
@@ -549,6 +562,9 @@ def case_frames():
         dense[number] = model.make_beat(1 + 4 * number, *random_deltas(generator, 200, 300))
     case.add_set(dense)
     case.frames.append(Frame((13 + 12) & 0xF, 12))
+
+    # beats without a frame start after a frame that ended cleanly
+    case.frames.append(Frame((13 + 13) & 0xF, 0, rpn_stray=3, fill_stray=2))
     return case
 
 
@@ -610,10 +626,14 @@ def check_case(case, results):
         assert len(keys) != len(set(keys))
         assert len(proposals) < config.max_keep
         assert any(candidate[0] == 500 for candidate in results[0][0].candidates)
-    if case.name == "edges":
+        assert edge_ties(case) > 0
         pairs = results[4][0]
         assert len(pairs.candidates) == 16
         assert len(pairs.kept) == 12, len(pairs.kept)
+        crossing = [p[4] for p in results[5][0].proposals]
+        assert len(crossing) == 4
+        assert any(b[2] == width for b in crossing) and any(b[3] == height for b in crossing)
+        assert any(b[0] == 0 for b in crossing) and any(b[1] == 0 for b in crossing)
     if case.name == "tall_maps":
         for frame in results:
             spans = [(p[1], p[3] - p[2] + 1) for p in frame[0].proposals]
@@ -650,6 +670,21 @@ def edge_ties(case):
 # Files
 # ============================================================================
 
+# Every file is read by $readmemh, one word a line, fields from bit 0 up:
+#   run.hex       frames, anchors listed, expected beats, register writes, image
+#                 width, image height, channel groups, anchors a frame, refill
+#                 beats a frame, write phases, channels
+#   config.hex    value[15:0], address[22:16], phase[31:24]
+#   frames.hex    rpn number[3:0], refill number[7:4], anchor set[15:8], send
+#                 rpn[16], send refill[17], refill cut[39:20], mode[42:40], extra
+#                 beats[46:43], extra map[51:47], rpn length[71:52], stray rpn
+#                 beats[75:72], stray refill beats[79:76]
+#   segments.hex  two a frame (old set, new set): first beat[31:0],
+#                 50-beat blocks[47:32]
+#   rpn.hex       beat[63:0], anchor number[87:64], anchor set[95:88]
+#   expect.hex    pool_tdata, 50 beats a proposal and group (tuser on the first,
+#                 tlast on the last)
+
 def write_hex(path, words, digits):
     with open(path, "w") as stream:
         stream.write(BANNER + "\n")
@@ -669,8 +704,6 @@ def build(case):
             per_variant.append(case.result(frame, variant_phases[variant]) if needed else None)
         results.append(per_variant)
     check_case(case, results)
-    if case.name == "edges":
-        assert edge_ties(case) > 0
 
     config = case.config()
     folder = os.path.join(CASES, case.name)
@@ -702,7 +735,8 @@ def build(case):
         frames.append(frame.rpn_number | (frame.fill_number << 4) | (frame.rpn_set << 8)
                       | (int(frame.send_rpn) << 16) | (int(frame.send_fill) << 17)
                       | (frame.fill_cut << 20) | (frame.mode << 40) | (frame.extra_beats << 43)
-                      | (frame.extra_map << 47) | (frame.rpn_length << 52))
+                      | (frame.extra_map << 47) | (frame.rpn_length << 52) | (frame.rpn_stray << 72)
+                      | (frame.fill_stray << 76))
 
     entries = []
     for phase, writes in enumerate(case.phases):
@@ -714,7 +748,7 @@ def build(case):
               phase_count, config.channels]
     write_hex(os.path.join(folder, "run.hex"), header, 8)
     write_hex(os.path.join(folder, "config.hex"), entries, 8)
-    write_hex(os.path.join(folder, "frames.hex"), frames, 18)
+    write_hex(os.path.join(folder, "frames.hex"), frames, 20)
     write_hex(os.path.join(folder, "segments.hex"), segments, 12)
     write_hex(os.path.join(folder, "rpn.hex"), rpn, 24)
     write_hex(os.path.join(folder, "expect.hex"), expect, 16)

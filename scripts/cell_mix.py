@@ -25,9 +25,10 @@ def read_netlist(path, top):
     text = open(path).read()
     text = re.sub(r"//[^\n]*", "", text)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"\(\*.*?\*\)", "", text, flags=re.S)
 
     modules = {}
-    for match in re.finditer(r"\bmodule\s+(\S+)\s*(.*?)\bendmodule\b", text, flags=re.S):
+    for match in re.finditer(r"\bmodule\s+([^\s(;]+)\s*(.*?)\bendmodule\b", text, flags=re.S):
         modules[match.group(1)] = match.group(2)
     if top not in modules:
         raise SystemExit(f"error: module {top} not found in {path}")

@@ -354,7 +354,7 @@ def clock_port(iterm):
 
 
 def check_chains(block, config):
-    first_stage = config.get("SCAN_SYNC_FIRST_STAGE", "*u_sync*stage_0*")
+    first_stage = config.get("SCAN_SYNC_FIRST_STAGE", "*sync*stage_0*")
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     si_of = {}
     for flop in flops:

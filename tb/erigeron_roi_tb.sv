@@ -21,7 +21,7 @@ module erigeron_roi_tb;
 
   // Frame period of the workload run in core cycles (its FIGURE
   // frame_period_cycles). The partial run starts its frames at this pace.
-  localparam int WORKLOAD_FRAME_PERIOD = 49658;
+  localparam int WORKLOAD_FRAME_PERIOD = 49426;
 
   localparam int IDLE_CYCLES     = 20000;
   localparam int RESET_CYCLES    = 8;
@@ -150,7 +150,7 @@ module erigeron_roi_tb;
 
   logic [31:0] header_words  [HEADER_WORDS];
   logic [31:0] config_words  [CONFIG_MAX];
-  logic [71:0] frame_words   [FRAMES_MAX];
+  logic [79:0] frame_words   [FRAMES_MAX];
   logic [47:0] segment_words [2 * FRAMES_MAX];
   logic [95:0] rpn_words     [RPN_MAX];
   logic [63:0] expect_words  [EXPECT_MAX];
@@ -163,8 +163,6 @@ module erigeron_roi_tb;
   int          image_height;
   int          group_count;
   int          anchor_count;
-  int          fill_beats;
-  int          channel_count;
   int          set_first     [256];
   int          frame_mode    [FRAMES_MAX];
 
@@ -204,6 +202,14 @@ module erigeron_roi_tb;
     return (frame_words[frame][71:52] == '0) ? anchor_count : int'(frame_words[frame][71:52]);
   endfunction
 
+  function automatic int frame_rpn_stray(int frame);
+    return int'(frame_words[frame][75:72]);
+  endfunction
+
+  function automatic int frame_fill_stray(int frame);
+    return int'(frame_words[frame][79:76]);
+  endfunction
+
   function automatic int segment_offset(int frame, int variant);
     return int'(segment_words[2 * frame + variant][31:0]);
   endfunction
@@ -228,8 +234,6 @@ module erigeron_roi_tb;
     image_height  = int'(header_words[5]);
     group_count   = int'(header_words[6]);
     anchor_count  = int'(header_words[7]);
-    fill_beats    = int'(header_words[8]);
-    channel_count = int'(header_words[10]);
     if ($isunknown(header_words[0]) || frame_count > FRAMES_MAX || expect_count > EXPECT_MAX
         || rpn_count > RPN_MAX || config_count > CONFIG_MAX)
       fail($sformatf("case files of run %s are missing or too large", test_name));
@@ -286,9 +290,14 @@ module erigeron_roi_tb;
   // ==========================================================================
 
   longint watchdog_cycles;
+  bit     failed;
 
+  // $finish ends the run only at the end of the time step, so the flag keeps
+  // the caller from reaching BENCH PASS in between.
   task automatic fail(input string message);
-    $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $time);
+    if (!failed)
+      $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $time);
+    failed = 1'b1;
     $finish;
   endtask
 
@@ -339,7 +348,7 @@ module erigeron_roi_tb;
           && int'(rpn_words[rpn_pointer][87:64]) == rpn_index)
         rpn_pointer = rpn_pointer + 1;
       rpn_index = rpn_index + 1;
-      if (rpn_index == frame_rpn_length(rpn_next)) begin
+      if (rpn_index == frame_rpn_length(rpn_next) + frame_rpn_stray(rpn_next)) begin
         rpn_active = 1'b0;
         rpn_next = rpn_next + 1;
       end
@@ -358,6 +367,8 @@ module erigeron_roi_tb;
         rpn_tdata  <= rpn_beat(rpn_next, rpn_index, rpn_pointer);
         rpn_tuser  <= (rpn_index == 0);
         rpn_tlast  <= (rpn_index == frame_rpn_length(rpn_next) - 1);
+        if (rpn_index >= anchor_count || rpn_index >= frame_rpn_length(rpn_next))
+          rpn_tdata[11:0] <= 12'h7FF;
       end else begin
         rpn_tvalid <= 1'b0;
       end
@@ -379,6 +390,7 @@ module erigeron_roi_tb;
   int          fill_pair;
   int          fill_sent;
   int          fill_extra;
+  int          fill_stray;
   longint      fill_start_cycle [FRAMES_MAX];
 
   function automatic bit fill_map_last();
@@ -415,7 +427,13 @@ module erigeron_roi_tb;
           end
         end
       end
-      if ((fill_group == group_count && fill_extra == 0) || fill_sent == frame_fill_cut(fill_next)) begin
+      if (fill_group == group_count && fill_extra == 0) begin
+        if (fill_stray < 0)
+          fill_stray = frame_fill_stray(fill_next);
+        else
+          fill_stray = fill_stray - 1;
+      end
+      if ((fill_group == group_count && fill_extra == 0 && fill_stray == 0) || fill_sent == frame_fill_cut(fill_next)) begin
         fill_active = 1'b0;
         fill_next   = fill_next + 1;
       end
@@ -432,10 +450,11 @@ module erigeron_roi_tb;
         fill_pair   = 0;
         fill_sent   = 0;
         fill_extra  = 0;
+        fill_stray  = -1;
       end
       if (fill_active && !chance(fill_random, fill_gap_percent)) begin
         fill_tvalid <= 1'b1;
-        if (fill_extra > 0) begin
+        if (fill_extra > 0 || fill_stray > 0) begin
           fill_tdata      <= {2{feature_word(frame_fill_number(fill_next), fill_group, fill_level, fill_extra, 0)}};
           fill_tuser[1:0] <= 2'b00;
           fill_tlast      <= (fill_extra == 1);
@@ -483,6 +502,7 @@ module erigeron_roi_tb;
   bit          held_valid;
   logic [65:0] held_beat;
   bit          in_core_reset;
+  bit          rpn_remainder;
 
   always @(posedge clk)
     pool_tready <= (pool_ready_percent >= 100) || chance(pool_random, pool_ready_percent);
@@ -672,7 +692,6 @@ module erigeron_roi_tb;
   int          in_count;
   logic        previous_in_valid;
   logic [7:0]  previous_in_data;
-  int          previous_in_index;
   logic [7:0]  out_packet [4];
   int          out_count;
   logic [15:0] read_expected;
@@ -870,6 +889,7 @@ module erigeron_roi_tb;
     @(posedge clk);
     release_cycle = cycle;
     first_frame   = rpn_first_unstarted();
+    rpn_remainder = rpn_active && rpn_index > 0;
     restart_tracks(first_frame, new_set_only);
     @(posedge clk);
     $display("core reset ends at cycle %0d after %0d pooled beats: rpn_tvalid %b, fill_tvalid %b in its first cycle, frames from %0d pooled",
@@ -966,15 +986,24 @@ module erigeron_roi_tb;
   task automatic run_throughput();
     release_frames(frame_count);
     wait_frames(frame_count);
+    check_clean_status(frame_count);
     if (bin_interval_count == 0)
       fail("no bin intervals measured");
     $display("FIGURE cycles_per_bin %0.3f", real'(bin_interval_sum) / real'(bin_interval_count));
     $display("FIGURE cycles_per_bin_in_proposal %0.3f", real'(proposal_interval_sum) / real'(proposal_interval_count));
   endtask
 
-  task automatic run_plain();
+  task automatic check_clean_status(input int frames);
+    logic [15:0] status;
+    read_status(status);
+    if (status[6:2] !== 5'b0 || (frames >= 0 && int'(status[15:8]) != frames))
+      fail($sformatf("STATUS %04h after %0d clean frames", status, frame_count));
+  endtask
+
+  task automatic run_plain(input bit count_frames);
     release_frames(frame_count);
     wait_frames(frame_count);
+    check_clean_status(count_frames ? frame_count : -1);
   endtask
 
   // A commit is written while frames run, and the core is reset in the middle
@@ -1055,6 +1084,7 @@ module erigeron_roi_tb;
     end
     release_frames(frame_count);
     wait_frames(frame_count);
+    check_clean_status(1);
   endtask
 
   task automatic run_frames();
@@ -1078,6 +1108,8 @@ module erigeron_roi_tb;
              first_frame, skip_expected, status);
     if (skip_expected && status[6] !== 1'b1)
       fail($sformatf("an older refill frame was drained without FRAME_SKIPPED (%04h)", status));
+    if (!rpn_remainder && status[3] !== 1'b0)
+      fail($sformatf("RPN_COUNT_ERROR set although every RPN frame was whole (%04h)", status));
     ring_write(REG_COMMIT, 16'h0001);
     wait_commit();
     read_status(status);
@@ -1103,11 +1135,20 @@ module erigeron_roi_tb;
     wait_commit();
 
     // early and late tlast on both input streams, and a frame in which every anchor passes
+    release_frames(frame_count - 1);
+    wait_frames(frame_count - 1);
+    read_status(status);
+    if (status[4:3] !== 2'b11 || status[6:5] !== 2'b00)
+      fail($sformatf("STATUS %04h after frames with early and late tlast", status));
+    ring_write(REG_COMMIT, 16'h0001);
+    wait_commit();
+
+    // beats without a frame start between frames on both input streams
     release_frames(frame_count);
     wait_frames(frame_count);
     read_status(status);
     if (status[4:3] !== 2'b11 || status[6:5] !== 2'b00)
-      fail($sformatf("STATUS %04h after frames with early and late tlast", status));
+      fail($sformatf("STATUS %04h after beats between frames", status));
   endtask
 
   // ==========================================================================
@@ -1133,9 +1174,11 @@ module erigeron_roi_tb;
     scan_en            = 1'b0;
     scan_in            = '0;
     watchdog_cycles    = 0;
+    failed             = 1'b0;
     checking           = 1'b0;
     ring_checking      = 1'b0;
     in_core_reset      = 1'b0;
+    rpn_remainder      = 1'b0;
     rpn_released       = 0;
     fill_released      = 0;
     rpn_next           = 0;
@@ -1146,6 +1189,7 @@ module erigeron_roi_tb;
     rpn_pointer        = 0;
     fill_sent          = 0;
     fill_extra         = 0;
+    fill_stray         = -1;
     fill_group         = 0;
     fill_level         = 2;
     fill_row           = 0;
@@ -1224,20 +1268,22 @@ module erigeron_roi_tb;
       "partial":    run_partial();
       "idle":       run_idle();
       "throughput": run_throughput();
-      "ordering":   begin pool_ready_percent = 30; run_plain(); end
-      "conflicts":  begin fill_gap_percent = 10; run_plain(); end
-      "edges":      begin fill_gap_percent = 20; rpn_gap_percent = 10; ring_gap_percent = 30; run_plain(); end
-      "tall_maps":  begin fill_gap_percent = 25; pool_ready_percent = 70; run_plain(); end
-      "latency":    run_plain();
+      "ordering":   begin pool_ready_percent = 30; run_plain(1'b1); end
+      "conflicts":  begin fill_gap_percent = 10; pool_ready_percent = 40; run_plain(1'b1); end
+      "edges":      begin fill_gap_percent = 20; rpn_gap_percent = 10; ring_gap_percent = 30; run_plain(1'b0); end
+      "tall_maps":  begin fill_gap_percent = 25; pool_ready_percent = 70; run_plain(1'b1); end
+      "latency":    run_plain(1'b1);
       "resets":     run_resets();
       "commits":    begin ring_gap_percent = 20; run_commits(); end
       "frames":     run_frames();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
-    print_figures();
-    $display("run %s: %0d pooled beats checked, %0d ring reads", test_name, pool_beats, ring_reads_done);
-    $display("BENCH PASS");
+    if (!failed) begin
+      print_figures();
+      $display("run %s: %0d pooled beats checked, %0d ring reads", test_name, pool_beats, ring_reads_done);
+      $display("BENCH PASS");
+    end
     $finish;
   end
 
