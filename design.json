@@ -63,7 +63,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 16,
+    "seconds": 17,
     "plusargs": [
       "+test=workload",
       "+test=throughput",

@@ -217,7 +217,8 @@ A frame ends at the earlier of ``rpn_tlast`` and beat N. If the two disagree,
 RPN_COUNT_ERROR is set. When beat N arrives without ``rpn_tlast``, the
 following beats are discarded until one with ``rpn_tuser``. A beat without
 ``rpn_tuser`` where a frame should start is discarded and sets
-RPN_COUNT_ERROR.
+RPN_COUNT_ERROR, except before the first frame start after a core reset,
+where beats are discarded without an error.
 
 4.2 Refill stream
 -----------------
@@ -246,7 +247,9 @@ Features are INT8 in two's complement. A map ends at the earlier of its
 FILL_COUNT_ERROR is set, and when the last expected beat arrives without
 ``fill_tlast``, the following beats are discarded until the next map start. A
 beat that arrives between frames without ``fill_tuser[1]`` is discarded and
-sets FILL_COUNT_ERROR. Within a map, ``fill_tuser[0]`` is ignored.
+sets FILL_COUNT_ERROR, except before the first frame start after a core
+reset, where beats are discarded without an error. Within a map,
+``fill_tuser[0]`` is ignored.
 
 4.3 Pooled-feature stream
 -------------------------

@@ -879,6 +879,9 @@ module erigeron_roi_tb;
     @(negedge clk);
     in_core_reset      = 1'b1;
     core_reset_request = 1'b1;
+
+    // Ports are judged from the fifth cycle of reset on, once the two-stage
+    // synchronizer, the unit register and the port register have acted.
     repeat (5) @(posedge clk);
     repeat (RESET_CYCLES) begin
       @(posedge clk);
@@ -929,7 +932,6 @@ module erigeron_roi_tb;
 
   task automatic print_figures();
     $display("FIGURE cycles %0d", pool_last_cycle - rpn_first_cycle);
-    $display("FIGURE slot_channels %0d", SLOT_CHANNELS);
   endtask
 
   // ==========================================================================
@@ -1116,7 +1118,8 @@ module erigeron_roi_tb;
     if (status[6:2] !== 5'b0)
       fail($sformatf("sticky status not cleared by the copy of a commit (%04h)", status));
 
-    // refill frame cut short
+    // refill frame cut short: any whole-proposal prefix of that frame is
+    // accepted, because which proposals had started depends on timing
     release_frames(8);
     wait_frames(8);
     read_status(status);
@@ -1239,6 +1242,7 @@ module erigeron_roi_tb;
     ring_random = 32'h4567_89AB ^ (seed << 11);
     load_case();
     restart_tracks(0, 1'b0);
+    $display("FIGURE slot_channels %0d", SLOT_CHANNELS);
 
     case (test_name)
       "workload":   watchdog_cycles = 400000;
