@@ -17,6 +17,7 @@ export PLATFORM        = asap7
 # The RTL file list is design.json's, in its order.
 export VERILOG_FILES  ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/func.sdc
+# ORFS unsets SDC_FILE after synthesis, so clock_post.tcl reads the SDC again under this name.
 export FLOW_SDC_FILE   = $(SDC_FILE)
 
 export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeram_256x64.lef \
@@ -47,7 +48,10 @@ export SYNTH_HDL_FRONTEND    = slang
 export SYNTH_ARGS            = -noabc
 export ADDER_MAP_FILE        :=
 export ABC_AREA              = 0
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+# ABC maps against 650 ps rather than the 1000 ps clock: its delay model has no
+# wires or fanout, and at 1000 ps it chose ripple carries that missed by up to
+# 160 ps once placed.
+export ABC_CLOCK_PERIOD_IN_PS = 650
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -57,8 +57,6 @@ module roi_lerp_slot
   tag_t       tag_horizontal;
   tag_t       tag_vertical;
   tag_t       tag_sample;
-  logic [7:0] fraction_y_product;
-  logic [7:0] fraction_y_horizontal;
 
   assign tag_input = {slot_descriptor, slot_bin, slot_row, slot_lanes, slot_stamp, slot_waited};
 
@@ -110,13 +108,11 @@ module roi_lerp_slot
   );
 
   always_ff @(posedge clk_tag_product) begin
-    tag_product        <= tag_input;
-    fraction_y_product <= slot_fraction_y;
+    tag_product <= tag_input;
   end
 
   always_ff @(posedge clk_tag_horizontal) begin
-    tag_horizontal        <= tag_product;
-    fraction_y_horizontal <= fraction_y_product;
+    tag_horizontal <= tag_product;
   end
 
   always_ff @(posedge clk_tag_vertical) begin
@@ -214,12 +210,16 @@ module roi_lerp_slot
     logic signed [7:0]  bottom_base;
     logic signed [15:0] top_product;
     logic signed [15:0] bottom_product;
+    logic [7:0]         fraction_y_product;
 
+    // Each lane keeps its own copy of the row fraction, so the vertical
+    // multiplier is not fed through a buffer tree across the slot.
     always_ff @(posedge clk_product) begin
-      top_base       <= top_left;
-      bottom_base    <= bottom_left;
-      top_product    <= top_product_full;
-      bottom_product <= bottom_product_full;
+      top_base           <= top_left;
+      bottom_base        <= bottom_left;
+      top_product        <= top_product_full;
+      bottom_product     <= bottom_product_full;
+      fraction_y_product <= slot_fraction_y;
     end
 
     // Horizontal lerp sums rounded, cycle 5
@@ -240,10 +240,12 @@ module roi_lerp_slot
 
     logic signed [9:0] top_value;
     logic signed [9:0] bottom_value;
+    logic [7:0]        fraction_y_horizontal;
 
     always_ff @(posedge clk_horizontal) begin
-      top_value    <= top_rounded;
-      bottom_value <= bottom_rounded;
+      top_value             <= top_rounded;
+      bottom_value          <= bottom_rounded;
+      fraction_y_horizontal <= fraction_y_product;
     end
 
     // Vertical lerp product, cycle 6

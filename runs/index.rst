@@ -1,0 +1,21 @@
+.. ----------------------------------------------------------------------------
+.. index.rst    record of layout runs of erigeron_roi
+.. ----------------------------------------------------------------------------
+
+==========================
+Erigeron-ROI layout runs
+==========================
+
+Each row is one run of the flow on the full design. Slack is at the slow
+corner (setup) or the fast corner (hold), in ps, from the flow's own timer at
+the stage reached, with the parasitics that stage estimates. Area is the
+standard-cell area over the core, with the ten macros counted in the
+utilization. A dash marks a figure that the stage does not give.
+
+.. table:: Runs
+
+   ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================
+   Run         Commit       Stage      WNS setup     TNS setup  WNS hold    Overflow  DRC    Cell area (um2)  Record
+   ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================
+   place-1     f743d39      placement  -160.2        -7459      -14.5       -         -      12,783 (55%)     ``place_1.rst``
+   ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================

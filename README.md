@@ -1,0 +1,101 @@
+# Erigeron-ROI
+
+Erigeron-ROI is the region-proposal and ROI-align block of an edge-AI camera
+SoC's detection accelerator. It decodes the RPN head's anchors, keeps the top
+64 by score, runs NMS to at most 32 proposals, orders them by pyramid level and
+row, and pools each one to 7 x 7 bins of INT8 features from a refill stream,
+one bin every 2 cycles per channel group. It is one flat block,
+`erigeron_roi`, in ASAP7 at 1.0 GHz with ten SRAM macros.
+
+![Placed erigeron_roi](doc/layout.png)
+
+The picture shows run place-2: banks in the middle, proposal logic west, lerp
+slots east.
+
+**Status: not signed off.** The block is placed at full size. Clock tree,
+routing, GDS and the whole sign-off run are open (see below).
+
+## Targets
+
+Each figure names the run or check that made it and the commit it ran on.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | see runs/index.rst | flow, placement only |
+| Hold at SS and FF | slack >= 0 | not measured after the clock tree | - |
+| Bin rate | 2 cycles per bin at 8 channels a slot | 2.000 | bench `throughput`, signoff bench |
+| Latency, bank address register to east port | <= 12 cycles | 10 cycles, every bin checked by an RTL assertion | bench `latency` |
+| Flops behind clock gates | >= 90% | 99.52% of 11,992 | `scripts/cell_mix.py` on the synthesized netlist of place-1 |
+| SLVT cells | <= 35% | 11.99% | `scripts/cell_mix.py`, same netlist |
+| Idle standard-cell power | <= 15% of full load | not measured yet | - |
+| Partial-load standard-cell power | <= 45% of full load | not measured yet | - |
+| Static IR drop per rail | <= 3% | not measured yet | - |
+| Standard cells | about 50,000 (limit 100,000) | 92,448 after synthesis | place-1 |
+
+Figures without a run are open. The SRAM timing rests on the kit's
+typical-only fake models, so any figure that includes them is an estimate.
+
+## Closed and open
+
+Closed:
+
+- Specification, interface description and design review (`doc/`).
+- Bit-exact reference model (`model/`) and a self-checking top-level bench of
+  twelve runs (`tb/`), which passes on the RTL with line and branch coverage
+  above 90% and the mutant bars met (signoff `lock,design,bench,coverage,mutants`).
+- Full RTL of every unit (`rtl/`), constraints for both modes
+  (`constraints/`), and the flow through placement (`flow/`).
+
+Open:
+
+- Placed setup slack at SS is still negative (runs/index.rst).
+- Clock tree, routing, GDS, hand-off views and the whole sign-off run.
+- Power ratios, IR drop, scan shift simulation, gate-level runs.
+- The cell count is 1.8 times the planned 50,000. The lerp slots (two slots of
+  eight lanes, three lerps a lane) are about a third of it. `SLOT_CHANNELS` is
+  8, since the only other value allowed, 4, needs a pipeline that the stage plan
+  shows at 13 cycles of latency, over the limit of 12.
+
+## Use
+
+The test command, also run by CI:
+
+    make ci
+
+It runs `signoff run signoff/erigeron_roi.toml --only lock,design,bench,coverage,mutants`,
+the flow through global placement with the floorplan check, `signoff run --early`
+on the placed database, and each own check against its bad input.
+
+Other targets:
+
+| Target | Result |
+|---|---|
+| `make bench` | the twelve bench runs on the RTL |
+| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make flow-place`, `flow-cts`, `flow-route`, `flow-final` | layout stages, each rerun when its inputs' content changes |
+| `make own-checks` | gated-flop and SLVT shares, and the four-state run after reset, on the synthesized netlist |
+| `make signoff` | the whole sign-off run on the final layout |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off:
+only `SIGNOFF PASS` counts as signed off. It also needs OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with the
+slang front end, Verilator 5, Icarus Verilog and Python 3. `.ci/run` installs
+the Debian packages that the scripts use and stops if a tool is missing.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `models/` | behavioural models of the two SRAM macros |
+| `tb/` | top-level testbench |
+| `model/` | reference model and case generator |
+| `tests/cases/` | generated bench inputs and expected outputs, and bad inputs of the own checks |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | floorplan, grid, pins, scan, clock and ECO scripts and the flow settings |
+| `scripts/` | own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | record of layout runs |
