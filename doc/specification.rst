@@ -372,3 +372,59 @@ enables.
 Full load is frames of 32 proposals back to back on a 256 x 256 image with
 eight channel groups. Partial load is frames of 8 proposals (MAX_KEEP = 8) at
 the same frame period, and idle is the clock running with no frame.
+
+8. Floorplan
+============
+
+The outline is a rectangle twice as wide as it is high, long east to west,
+sized by the flow for 54% utilization of the core by standard cells (flops at
+their scan size) and macros. The first synthesis of the full RTL gave 91,102
+cells and 12,529 um2 of cell area, and with 6,086 um2 of macros the core is
+262.7 x 131.2 um (run place-2 of the layout record). The outline is fixed at
+RTL freeze.
+
+.. table:: Regions, west to east
+
+   ==========  ===========  ===============================================================
+   Region      Share        Content
+   ==========  ===========  ===============================================================
+   West        28.5%        RPN intake and decode (north), sorter, box and kept stores on
+                            the north edge, NMS, level assignment, refill intake (south)
+   Middle      44%          the eight banks in two rows of four, mirrored pairs (MY beside
+                            R0) facing two shared pin channels, sample generator and
+                            arbiter on the west side of the array
+   East        27.6%        crossbar output registers, lerp slots, reorder queues, bin
+                            sum, pool output
+   ==========  ===========  ===============================================================
+
+The bank pins are on their inner edges on M4, so each mirrored pair faces one
+channel of 12.96 um that holds the address, write data and read data
+registers of its four banks. Read data of the west channel crosses the east
+pair of banks on M5 to M7, which the macros leave free. Pins are placed by
+script in interface order, inputs on the west edge and outputs on the east
+edge, on M4.
+
+Signals use M1 to M7. The grid has M1 and M2 rails, straps on M5, M6 and M7
+that share those layers with the signals, and a mesh on M8 and M9, with the
+block pins on M9. The static drop analysis feeds each rail at bumps no more than 40 um
+apart, several feed points across each pad, and adds 4 mW for each bank and
+2 mW for each register file.
+
+9. Sizes and margins
+====================
+
+The window holds 2,048 positions, since eight banks of 256 words each hold
+one 8-channel word per position. With a pitch of P_w columns it holds 2048 /
+P_w rows, so a pitch of 1024 still leaves the two rows of one bank pair, and
+the address is 8 bits.
+
+A conflict-free sample reaches the east port 10 cycles after its bank address
+register, against a limit of 12, and a bank conflict adds one cycle to its
+pair. The credit loop from the walker through the pipeline to the east port
+and back takes 15 cycles, in which about 7.5 bins are issued at one bin every
+2 cycles, so 9 credits (the output register and 8 queue entries) sustain the
+full rate.
+
+Each lerp is split over two stages, because a 9-bit difference, an 8 x 9
+product and a rounding add need about 1.1 ns at the slow corner, over the
+0.9 ns that a stage has after setup, uncertainty and OCV.

@@ -157,7 +157,7 @@ flow-check-place: $(STAMPS)/place.done
 
 # The case holds a floorplan with known faults, so the check must fail on it, and on each of them.
 BAD_FLOORPLAN_FAULTS = outline:aspect macros:count macros:overlap macros:mirrored_pairs macros:stores \
-                       macros:halo pins:sides pins:layers grid:layers
+                       macros:halo pins:sides pins:layers grid:layers grid:supply_pins
 
 flow-check-bad:
 	@mkdir -p $(FLOW_WORK)

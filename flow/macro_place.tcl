@@ -47,10 +47,15 @@ if {[llength $banks] != 8} {
 set bank_width   [flow::um [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height  [flow::um [[[lindex $banks 0] getMaster] getHeight]]
 set channel      $::env(BANK_CHANNEL_WIDTH)
-set array_width  [expr {4 * $bank_width + 2 * $channel}]
-set array_height [expr {2 * $bank_height}]
-set array_x0     [expr {$east_start - $array_width}]
-set array_y0     [expr {$core_y0 + ($core_height - $array_height) / 2}]
+
+# Banks abut on whole sites, so that snapping each origin cannot make neighbours overlap
+set bank_step    [expr {ceil($bank_width / $site_width - 1e-6) * $site_width}]
+set channel      [expr {ceil($channel / $site_width - 1e-6) * $site_width}]
+set array_width  [expr {4 * $bank_step + 2 * $channel}]
+set bank_rise    [expr {ceil($bank_height / $row_height - 1e-6) * $row_height}]
+set array_height [expr {2 * $bank_rise}]
+set array_x0     [flow::snap_down [expr {$east_start - $array_width}] $site_width]
+set array_y0     [flow::snap_down [expr {$core_y0 + ($core_height - $array_height) / 2}] $row_height]
 if {$array_x0 < $west_end} {
     utl::warn FLW 1 [format "bank array starts %.1f um inside the west region" [expr {$west_end - $array_x0}]]
 }
@@ -65,10 +70,10 @@ foreach bank $banks {
     }
     set column [expr {$index % 4}]
     set row    [expr {$index / 4}]
-    set pair_x [expr {$array_x0 + ($column / 2) * (2 * $bank_width + $channel)}]
+    set pair_x [expr {$array_x0 + ($column / 2) * (2 * $bank_step + $channel)}]
     if {$column % 2 == 0} {
-        place_block $bank $pair_x [expr {$array_y0 + $row * $bank_height}] MY
+        place_block $bank $pair_x [expr {$array_y0 + $row * $bank_rise}] MY
     } else {
-        place_block $bank [expr {$pair_x + $bank_width + $channel}] [expr {$array_y0 + $row * $bank_height}] R0
+        place_block $bank [expr {$pair_x + $bank_step + $channel}] [expr {$array_y0 + $row * $bank_rise}] R0
     }
 }

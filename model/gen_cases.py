@@ -394,16 +394,53 @@ def case_edges():
     case.add_set(threshold_pairs(config))
     case.frames.append(Frame(4, 2))
 
-    # boxes that cross an image edge by less than one pixel
+    # boxes that cross an image edge by 1 to 8 units of 1/8 pixel
     whole = delta_for_half(32, 48)
     listed = {}
-    for index, (center_x, center_y) in enumerate(((980, 200), (300, 467), (45, 300), (700, 42))):
+    centers = ((980, 200), (977, 80), (984, 380), (300, 467), (120, 465), (560, 472),
+               (45, 300), (47, 160), (40, 400), (700, 42), (250, 47), (850, 40))
+    for index, (center_x, center_y) in enumerate(centers):
         number, beat = exact_box(config, center_y // 32, center_x // 32, center_x, center_y,
                                  whole, whole, 1200 - index)
         listed[number] = beat
     case.add_set(listed)
     case.frames.append(Frame(5, 3))
+
+    case.add_set(close_keys(config))
+    case.frames.append(Frame(6, 4))
     return case
+
+
+def close_keys(config):
+    """Logits one apart that meet deep in a full sorter, every box kept by NMS.
+
+    Twenty copies of one box fill the top of the sorter. Boxes with even logits
+    then alternate with more copies, which push them down, and boxes with the
+    odd logit one above each even one arrive last, highest first, and each must
+    land just above its even partner.
+    """
+    listed = {}
+    shared = (2 * 8 * 64, 2 * 8 * 32)
+    small = delta_for_half(32, 16)
+    order = [("copy", 1500)] * 20
+    for index in range(14):
+        order += [("box", 600 + 2 * index), ("copy", 1400)]
+    order += [("box", 601 + 2 * index) for index in reversed(range(14))]
+    boxes = 0
+    for position, (kind, logit) in enumerate(order):
+        row, column = divmod(position, 32)
+        anchor_x = 32 * column + 16
+        anchor_y = 32 * row + 16
+        if kind == "copy":
+            deltas = (2 * (shared[0] // 2 - anchor_x), 2 * (shared[1] // 2 - anchor_y), 0, 0)
+        else:
+            slot = boxes if boxes < 14 else boxes - 14
+            center_x = 8 * (4 + 8 * (slot % 14) + 8)
+            center_y = 8 * (4 + (48 if boxes < 14 else 0))
+            deltas = (2 * (center_x - anchor_x), 2 * (center_y - anchor_y), small, small)
+            boxes += 1
+        listed[model.anchor_number(config, 2, row, column, 1)] = model.make_beat(logit, *deltas)
+    return listed
 
 
 def exact_box(config, row, column, center_x, center_y, dw, dh, logit):
@@ -542,8 +579,9 @@ def case_frames():
     generator = random.Random(9909)
     for frame in range(12):
         listed = random_set(config, generator, 60)
-        listed[config.anchor_count() - 10 - frame] = model.make_beat(2047, 20, -20, -400, -400)
-        listed[config.anchor_count() - 1] = model.make_beat(2046, -30, 40, -500, -300)
+        # the last anchor ranks first, so NMS must wait for its decode
+        listed[config.anchor_count() - 10 - frame] = model.make_beat(2046, 20, -20, -400, -400)
+        listed[config.anchor_count() - 1] = model.make_beat(2047, -30, 40, -500, -300)
         case.add_set(listed)
     numbers = [(13 + frame) & 0xF for frame in range(13)]
     for frame in range(6):
@@ -631,9 +669,16 @@ def check_case(case, results):
         assert len(pairs.candidates) == 16
         assert len(pairs.kept) == 12, len(pairs.kept)
         crossing = [p[4] for p in results[5][0].proposals]
-        assert len(crossing) == 4
-        assert any(b[2] == width for b in crossing) and any(b[3] == height for b in crossing)
-        assert any(b[0] == 0 for b in crossing) and any(b[1] == 0 for b in crossing)
+        assert len(crossing) == 12
+        assert sum(b[2] == width for b in crossing) == 3 and sum(b[3] == height for b in crossing) == 3
+        assert sum(b[0] == 0 for b in crossing) == 3 and sum(b[1] == 0 for b in crossing) == 3
+        overshoot = edge_overshoot(case, 3)
+        assert len(overshoot) == 12 and all(1 <= amount <= 8 for _, amount in overshoot), overshoot
+        for edge in range(4):
+            assert {1, 8} <= {amount for side, amount in overshoot if side == edge}, overshoot
+        close = results[6][0]
+        assert len(close.candidates) == 62 and len(close.kept) == 29
+        assert [c[0] for c in close.candidates[34:]] == list(range(627, 599, -1))
     if case.name == "tall_maps":
         for frame in results:
             spans = [(p[1], p[3] - p[2] + 1) for p in frame[0].proposals]
@@ -648,6 +693,19 @@ def check_case(case, results):
             if case.frames[index].mode == MODE_EITHER:
                 assert frame[0].beats[:50] != frame[1].beats[:50], index
                 assert frame[0].beats[:1] != frame[1].beats[:1], index
+
+
+def edge_overshoot(case, rpn_set):
+    """Edge (x1, y1, x2, y2) and distance past it of every unclamped box of a set."""
+    config = case.config()
+    width, height = 8 * config.image_width, 8 * config.image_height
+    found = []
+    for number, beat in case.sets[rpn_set].items():
+        box = model.unclamped_box(config, number, beat)
+        for edge, amount in enumerate((-box[0], -box[1], box[2] - width, box[3] - height)):
+            if amount > 0:
+                found.append((edge, amount))
+    return found
 
 
 def edge_ties(case):

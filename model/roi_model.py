@@ -229,8 +229,8 @@ def make_beat(logit, dx, dy, dw, dh, frame=0):
     return beat | ((frame & 0xF) << 60)
 
 
-def decode(config, number, beat):
-    """Box (x1, y1, x2, y2) in Q11.3 pixels of one anchor."""
+def unclamped_box(config, number, beat):
+    """Box (x1, y1, x2, y2) in Q11.3 pixels of one anchor, before the clamp."""
     level, row, column, aspect = anchor_position(config, number)
     _, dx, dy, dw, dh = beat_fields(beat)
     stride = 1 << level
@@ -240,12 +240,15 @@ def decode(config, number, beat):
     center_y = 8 * stride * row + 4 * stride + ((dy * anchor_height + 32) >> 6)
     half_width = (anchor_width * exponent(dw) + 128) >> 8
     half_height = (anchor_height * exponent(dh) + 128) >> 8
+    return center_x - half_width, center_y - half_height, center_x + half_width, center_y + half_height
+
+
+def decode(config, number, beat):
+    """Box (x1, y1, x2, y2) in Q11.3 pixels of one anchor."""
+    x1, y1, x2, y2 = unclamped_box(config, number, beat)
     x_limit = 8 * config.image_width
     y_limit = 8 * config.image_height
-    return (clamp(center_x - half_width, 0, x_limit),
-            clamp(center_y - half_height, 0, y_limit),
-            clamp(center_x + half_width, 0, x_limit),
-            clamp(center_y + half_height, 0, y_limit))
+    return clamp(x1, 0, x_limit), clamp(y1, 0, y_limit), clamp(x2, 0, x_limit), clamp(y2, 0, y_limit)
 
 
 # ============================================================================

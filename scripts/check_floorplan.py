@@ -306,6 +306,17 @@ def check_cells(block):
     plain = [inst.getName() for inst in logic if re.match(r"DFFHQ", inst.getMaster().getName())]
     report(not plain, "scan:swapped", f"{len(plain)} flops without scan {plain[:6]}")
 
+    # Every supply pin of every instance, macros and taps included, sits on a supply net
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != iterm.getSigType():
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    report(not loose, "grid:supply_pins", f"{len(loose)} supply pins off their supply net {loose[:6]}")
+
 
 def driver_of(net):
     for iterm in net.getITerms():

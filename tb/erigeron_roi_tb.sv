@@ -503,6 +503,7 @@ module erigeron_roi_tb;
   logic [65:0] held_beat;
   bit          in_core_reset;
   bit          rpn_remainder;
+  bit          fill_remainder;
 
   always @(posedge clk)
     pool_tready <= (pool_ready_percent >= 100) || chance(pool_random, pool_ready_percent);
@@ -892,11 +893,12 @@ module erigeron_roi_tb;
     @(posedge clk);
     release_cycle = cycle;
     first_frame   = rpn_first_unstarted();
-    rpn_remainder = rpn_active && rpn_index > 0;
+    rpn_remainder  = rpn_active && rpn_index > 0;
+    fill_remainder = fill_active && fill_sent > 0;
     restart_tracks(first_frame, new_set_only);
     @(posedge clk);
-    $display("core reset ends at cycle %0d after %0d pooled beats: rpn_tvalid %b, fill_tvalid %b in its first cycle, frames from %0d pooled",
-             release_cycle, pool_beats, rpn_tvalid, fill_tvalid, first_frame);
+    $display("core reset ends at cycle %0d after %0d pooled beats: rpn_tvalid %b, fill_tvalid %b in its first cycle, frames from %0d pooled, rest of a frame dropped: rpn %b, refill %b",
+             release_cycle, pool_beats, rpn_tvalid, fill_tvalid, first_frame, rpn_remainder, fill_remainder);
     check_quiet_ports("in the first cycle after a core reset");
     in_core_reset = 1'b0;
     fork
@@ -1010,7 +1012,8 @@ module erigeron_roi_tb;
 
   // A commit is written while frames run, and the core is reset in the middle
   // of an RPN frame, most likely before the core has taken the copy. Every
-  // frame after the reset must run on the committed set.
+  // frame after the reset must run on the committed set, and the dropped rest
+  // of the cut frame must set no error bit.
   task automatic run_resets();
     logic [15:0] status;
     int          first_frame;
@@ -1026,6 +1029,8 @@ module erigeron_roi_tb;
     core_reset(1'b1, first_frame, release_cycle);
     $display("COMMIT_PENDING %b shortly before the core reset, RPN beat %0d of frame %0d",
              status[0], rpn_index, rpn_next);
+    if (!rpn_remainder)
+      fail("the core reset did not cut an RPN frame");
     wait_commit();
     if (first_frame >= frame_count - 2)
       fail("core reset came too late to leave frames after it");
@@ -1034,6 +1039,11 @@ module erigeron_roi_tb;
     repeat (300) @(posedge clk);
     ring_reset();
     wait_frames(frame_count);
+
+    read_status(status);
+    $display("STATUS %04h after the frames that follow the core reset", status);
+    if (status[5:3] !== 3'b000)
+      fail($sformatf("beats dropped after a core reset set an error bit (%04h)", status));
   endtask
 
   // A frame whose RPN start is taken after the copy has been seen must run on
@@ -1110,8 +1120,8 @@ module erigeron_roi_tb;
              first_frame, skip_expected, status);
     if (skip_expected && status[6] !== 1'b1)
       fail($sformatf("an older refill frame was drained without FRAME_SKIPPED (%04h)", status));
-    if (!rpn_remainder && status[3] !== 1'b0)
-      fail($sformatf("RPN_COUNT_ERROR set although every RPN frame was whole (%04h)", status));
+    if (status[5:3] !== 3'b000)
+      fail($sformatf("beats dropped after a core reset set an error bit (%04h)", status));
     ring_write(REG_COMMIT, 16'h0001);
     wait_commit();
     read_status(status);
@@ -1182,6 +1192,7 @@ module erigeron_roi_tb;
     ring_checking      = 1'b0;
     in_core_reset      = 1'b0;
     rpn_remainder      = 1'b0;
+    fill_remainder     = 1'b0;
     rpn_released       = 0;
     fill_released      = 0;
     rpn_next           = 0;
