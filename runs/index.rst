@@ -18,4 +18,5 @@ utilization. A dash marks a figure that the stage does not give.
    Run         Commit       Stage      WNS setup     TNS setup  WNS hold    Overflow  DRC    Cell area (um2)  Record
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================
    place-1     f743d39      placement  -160.2        -7459      -14.5       -         -      12,783 (55%)     ``place_1.rst``
+   place-2     693fd2d      placement  -4.5          -4.5       -14.7       -         -      12,592 (54%)     ``place_2.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================

@@ -9,8 +9,8 @@ one bin every 2 cycles per channel group. It is one flat block,
 
 ![Placed erigeron_roi](doc/layout.png)
 
-The picture shows run place-2: banks in the middle, proposal logic west, lerp
-slots east.
+The picture shows run place-2, colored by unit (flops carry their unit's name):
+banks in the middle, proposal logic west, lerp slots south and east.
 
 **Status: not signed off.** The block is placed at full size. Clock tree,
 routing, GDS and the whole sign-off run are open (see below).
@@ -21,16 +21,16 @@ Each figure names the run or check that made it and the commit it ran on.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | see runs/index.rst | flow, placement only |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | -4.5 ps at placement, ideal clocks | place-2, commit 693fd2d |
 | Hold at SS and FF | slack >= 0 | not measured after the clock tree | - |
 | Bin rate | 2 cycles per bin at 8 channels a slot | 2.000 | bench `throughput`, signoff bench |
 | Latency, bank address register to east port | <= 12 cycles | 10 cycles, every bin checked by an RTL assertion | bench `latency` |
-| Flops behind clock gates | >= 90% | 99.52% of 11,992 | `scripts/cell_mix.py` on the synthesized netlist of place-1 |
-| SLVT cells | <= 35% | 11.99% | `scripts/cell_mix.py`, same netlist |
+| Flops behind clock gates | >= 90% | 99.53% of 12,216 | `scripts/cell_mix.py` on the synthesized netlist of place-2 |
+| SLVT cells | <= 35% | 11.29% | `scripts/cell_mix.py`, same netlist |
 | Idle standard-cell power | <= 15% of full load | not measured yet | - |
 | Partial-load standard-cell power | <= 45% of full load | not measured yet | - |
 | Static IR drop per rail | <= 3% | not measured yet | - |
-| Standard cells | about 50,000 (limit 100,000) | 92,448 after synthesis | place-1 |
+| Standard cells | about 50,000 (limit 100,000) | 91,102 after synthesis | place-2 |
 
 Figures without a run are open. The SRAM timing rests on the kit's
 typical-only fake models, so any figure that includes them is an estimate.
@@ -48,7 +48,7 @@ Closed:
 
 Open:
 
-- Placed setup slack at SS is still negative (runs/index.rst).
+- Placed setup slack at SS is -4.5 ps with ideal clocks (runs/index.rst).
 - Clock tree, routing, GDS, hand-off views and the whole sign-off run.
 - Power ratios, IR drop, scan shift simulation, gate-level runs.
 - The cell count is 1.8 times the planned 50,000. The lerp slots (two slots of
