@@ -56,3 +56,24 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset ports, each into a two-stage reset synchronizer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_cfg_regs.ring_copy_request", "u_cfg_regs.status_acknowledge", "u_cfg_regs.copy_acknowledge",
+            "u_cfg_regs.refresh_request", "u_cfg_regs.status_request"]
+gated_by = ["u_cfg_regs.reset_q", "u_cfg_regs.ring_reset_q"]
+reason   = "copy request, refresh request and status handshake levels between ring_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_regs.committed", "u_cfg_regs.status_hold"]
+reason = "the committed set and the status word stay unchanged while the handshake that copies them is open"
