@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------------
 
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF      = signoff run signoff/erigeron_roi.toml
 SIGNOFF_JOBS ?= 6
-VIEWS        = build/erigeron_roi
 
 .PHONY: all bench verify cases ci ci-verify ci-flow early own-checks own-checks-bad views signoff clean
 
@@ -52,7 +52,7 @@ views: $(VIEWS)/synth.v $(VIEWS)/final.odb $(VIEWS)/final.gds
 # ----------------------------------------------------------------------------
 
 # Each own check must fail on its bad input before its result is trusted.
-own-checks-bad:
+own-checks-bad: power-ratios-bad
 	@if python3 scripts/cell_mix.py tests/cases/cell_mix_bad.v > build/cell_mix_bad.log 2>&1; then \
 	   echo "cell_mix passed a bad netlist"; exit 1; fi
 	@grep -q "^FAIL gated_flops_pct" build/cell_mix_bad.log

@@ -371,7 +371,21 @@ enables.
 
 Full load is frames of 32 proposals back to back on a 256 x 256 image with
 eight channel groups. Partial load is frames of 8 proposals (MAX_KEEP = 8) at
-the same frame period, and idle is the clock running with no frame.
+the same frame period, and idle is the clock running with no frame. The
+power targets below cover standard cells only, since the SRAM models carry no
+power, and are measured from the activity of the routed netlist in these three
+bench runs.
+
+.. table:: Power and cell-mix targets
+
+   ==========================================  ======================
+   Target                                      Limit
+   ==========================================  ======================
+   Idle standard-cell power                    at most 15% of full load
+   Partial-load standard-cell power            at most 45% of full load
+   Flops behind clock gates                    at least 90%
+   SLVT cells                                  at most 35%
+   ==========================================  ======================
 
 8. Floorplan
 ============

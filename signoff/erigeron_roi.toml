@@ -53,8 +53,13 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 # Power
 # ----------------------------------------------------------------------------
 
+[vars]
+power_run = "workload"
+
 [power]
-workload = "test=workload"
+workload = "test=$power_run"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
 mode     = "func"
 
 # ----------------------------------------------------------------------------

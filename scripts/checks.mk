@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# checks.mk    own checks of the layout: scan shift and power ratios
+# ----------------------------------------------------------------------------
+
+CHECKS_WORK       ?= build/checks
+CHECKS_THREADS    ?= 4
+VIEWS             ?= build/erigeron_roi
+
+.PHONY: scan-shift scan-shift-bad power-ratios power-ratios-bad
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# Runs on the database that make flow-place wrote, or on SCAN_DESIGN (a database or a netlist
+# written from one). It starts no flow stage itself.
+SCAN_DESIGN       ?= $(RESULTS)/3_place.odb
+SCAN_CHAIN_REPORT ?= $(REPORTS)/scan_chains.txt
+SCAN_BAD_CHAIN    ?= 5
+SCAN_BAD_WORK      = $(CHECKS_WORK)/scan_shift_bad
+
+scan-shift:
+	bash scripts/scan_shift.sh --chains $(SCAN_CHAIN_REPORT) --work $(CHECKS_WORK)/scan_shift $(SCAN_DESIGN)
+
+# One scan input is moved onto its predecessor's net, so the chain is one stage short. Both the
+# trace and the simulation must flag that chain, and only that chain.
+scan-shift-bad:
+	bash scripts/scan_shift.sh --netlist-only --work $(SCAN_BAD_WORK) $(SCAN_DESIGN)
+	python3 tests/cases/scan_break.py --chain $(SCAN_BAD_CHAIN) $(SCAN_BAD_WORK)/netlist.v $(SCAN_BAD_WORK)/broken.v
+	@if bash scripts/scan_shift.sh --chains $(SCAN_CHAIN_REPORT) --work $(SCAN_BAD_WORK) $(SCAN_BAD_WORK)/broken.v \
+	     > $(SCAN_BAD_WORK)/scan_shift.log 2>&1; then \
+	   cat $(SCAN_BAD_WORK)/scan_shift.log; echo "scan_shift passed a broken chain"; exit 1; \
+	 fi
+	@grep -Eq "^chain +$(SCAN_BAD_CHAIN) .*FAIL .*feeds 2 scan inputs.*bits wrong" $(SCAN_BAD_WORK)/scan_shift.log \
+	   || { cat $(SCAN_BAD_WORK)/scan_shift.log; echo "chain $(SCAN_BAD_CHAIN) was not failed by both trace and simulation"; exit 1; }
+	@test "$$(grep -Ec '^chain +[0-9]+ .* PASS$$' $(SCAN_BAD_WORK)/scan_shift.log)" -eq 15 \
+	   || { cat $(SCAN_BAD_WORK)/scan_shift.log; echo "other chains than $(SCAN_BAD_CHAIN) changed verdict"; exit 1; }
+	@grep -q "^SCAN SHIFT FAIL" $(SCAN_BAD_WORK)/scan_shift.log
+	@grep -E "^(scan_shift|chain +$(SCAN_BAD_CHAIN) |SCAN SHIFT)" $(SCAN_BAD_WORK)/scan_shift.log
+	@echo "scan-shift-bad: scan_shift failed the broken chain $(SCAN_BAD_CHAIN), as it must"
+
+# ----------------------------------------------------------------------------
+# Power ratios
+# ----------------------------------------------------------------------------
+
+# The power check of sign-off runs once for each bench run, which [power] workload takes from
+# power_run, on the final layout.
+POWER_SIGNOFF     ?= signoff run signoff/erigeron_roi.toml
+POWER_RUNS         = workload partial idle
+POWER_WORK         = $(CHECKS_WORK)/power
+
+power-ratios: $(VIEWS)/final.odb
+	@mkdir -p $(CHECKS_WORK)
+	@for run in $(POWER_RUNS); do \
+	   $(POWER_SIGNOFF) --only power -D power_run=$$run --out $(POWER_WORK)/$$run -j $(CHECKS_THREADS) \
+	     > $(POWER_WORK)-$$run.log 2>&1 || echo "power-ratios: the $$run run did not pass, see $(POWER_WORK)-$$run.log"; \
+	 done
+	python3 scripts/power_ratios.py --workload $(POWER_WORK)/workload --partial $(POWER_WORK)/partial \
+	  --idle $(POWER_WORK)/idle
+
+# Hand-written reports: one set over both limits, one with a figure missing and a failed check
+power-ratios-bad:
+	@mkdir -p $(CHECKS_WORK)
+	@for case in power_over power_missing; do \
+	   if python3 scripts/power_ratios.py --workload tests/cases/$$case/workload --partial tests/cases/$$case/partial \
+	        --idle tests/cases/$$case/idle > $(CHECKS_WORK)/$$case.log 2>&1; then \
+	     cat $(CHECKS_WORK)/$$case.log; echo "power_ratios passed $$case"; exit 1; \
+	   fi; \
+	 done
+	@grep -q "^FAIL ratio:idle: 17.5%" $(CHECKS_WORK)/power_over.log
+	@grep -q "^FAIL ratio:partial: 50.0%" $(CHECKS_WORK)/power_over.log
+	@grep -q "^FAIL partial:figures: .* lacks macro_power_mw" $(CHECKS_WORK)/power_missing.log
+	@grep -q "^FAIL idle:power_check: " $(CHECKS_WORK)/power_missing.log
+	@echo "power-ratios-bad: power_ratios failed both bad cases, as it must"
