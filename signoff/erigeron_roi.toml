@@ -2,7 +2,7 @@
 # erigeron_roi.toml    sign-off configuration of the erigeron_roi block
 # ----------------------------------------------------------------------------
 
-include = "signoff/erigeron_roi.limits.toml"
+include = ["signoff/erigeron_roi.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 4
 
