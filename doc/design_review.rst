@@ -12,7 +12,8 @@ Erigeron-ROI design review
 The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it: normal operation (O), limits,
 errors and mode changes (L), and budgets (B). A second round (R) worked cases
-through the frame overlap, the resets and the pooling pipeline. Each row gives
+through the frame overlap, the resets and the pooling pipeline, and later
+changes to the architecture were added to it. Each row gives
 the failing case, its severity, the fix now in the specification, and the
 bench run or flow run that covers it. Bench runs are named by their
 ``+test=`` argument.
@@ -69,4 +70,8 @@ The table below lists every finding and its fix.
                     samples exceed 12 cycles.                                        slots realign after every conflict.                              ``latency``
    R5     serious   A refill frame cut short leaves proposals waiting for a map      A frame start inside a frame abandons the current frame's        ``frames``
                     that only comes from behind the held frame start: deadlock.      remaining proposals and releases the kept store.
+   R6     minor     After the realignment of R4, slot 1 never leads, so its queue    A one-entry hold for slot 0 and none for slot 1. Assertions      ``conflicts``,
+                    is never written, and slot 0 holds at most one sample: seven     check that the hold never overflows and that slot 1 is taken on  ``latency``, assertions
+                    of the eight queue entries are dead storage (found by the        arrival.
+                    mutant analysis of the first pass).
    =====  ========  ===============================================================  ===============================================================  ==========================

@@ -57,7 +57,7 @@ Each unit is one module in one file, and every name starts with ``roi_``.
    ``roi_feature_bank``      address, write data and read data registers of one bank
    ``roi_crossbar``          registered bank-to-slot network
    ``roi_lerp_slot``         bilinear interpolation lanes of one sample slot
-   ``roi_reorder``           four-entry queue of one slot, tagged by bin and sample row
+   ``roi_reorder``           one-entry hold of the leading slot, tagged by bin and sample row
    ``roi_bin_accum``         four-sample sum, divide by four, round, saturate
    ``roi_pool_out``          output queue and pooled-feature stream master
    ``roi_cfg_ring``          ring node in the ``ring_clk`` domain
@@ -312,12 +312,15 @@ and a word that both need is read once. When a word of slot 1 falls in a bank
 that slot 0 reads at another address, slot 1 is held for a cycle and slot 0
 issues alone. The next pair waits until the held sample has issued, so the
 slots never slip apart by more than one cycle. A refill write takes its two
-banks first, and a sample that needs one of them waits. Each slot's results
-are tagged by bin and sample row, and the bin sum takes the two queue heads
-only when their tags match.
+banks first, and a sample that needs one of them waits. Results are tagged by
+bin and sample row. Slot 0 never trails slot 1, so a slot 0 result waits in a
+one-entry hold until the slot 1 result of the same bin row arrives, and slot 1
+results go straight to the bin sum, which takes the two only when their tags
+match.
 
-A proposal is issued as a descriptor token followed by its 49 bins. Each token
-and each bin takes one credit of the output queue before it is issued, and the
+A proposal is issued as its 49 bins, and the first sample pair also carries
+the proposal's descriptor, which the bin sum sends as a beat of its own in the
+cycle between two bins. The descriptor and each bin take one credit of the output queue before it is issued, and the
 credit returns when its beat leaves on the east port, so no beat in flight is
 ever lost when ``pool_tready`` falls. The output queue holds 8 beats behind
 the output register and is bypassed while empty.
@@ -407,7 +410,7 @@ RTL freeze.
    Middle      44%          the eight banks in two rows of four, mirrored pairs (MY beside
                             R0) facing two shared pin channels, sample generator and
                             arbiter on the west side of the array
-   East        27.6%        crossbar output registers, lerp slots, reorder queues, bin
+   East        27.6%        crossbar output registers, lerp slots, reorder hold, bin
                             sum, pool output
    ==========  ===========  ===============================================================
 

@@ -519,7 +519,7 @@ module erigeron_roi
   logic [SLOTS-1:0]                         slot_valid;
   logic [SLOTS-1:0]                         slot_descriptor;
   logic [SLOTS-1:0][3:0][WORD_BITS-1:0]     slot_neighbor;
-  logic [SLOTS-1:0][7:0]                    slot_fraction_x;
+  logic [SLOTS-1:0][SLOT_CHANNELS-1:0][7:0] slot_fraction_x;
   logic [SLOTS-1:0][7:0]                    slot_fraction_y;
   logic [SLOTS-1:0][5:0]                    slot_bin;
   logic [SLOTS-1:0]                         slot_row;
@@ -930,28 +930,15 @@ module erigeron_roi
     .sample_waited     (sample_waited[1])
   );
 
-  roi_reorder u_reorder_1 (
-    .clk               (core_clk),
-    .reset             (reset),
-    .scan_en           (scan_en),
-    .sample_valid      (sample_valid[1]),
-    .sample_descriptor (sample_descriptor[1]),
-    .sample_value      (sample_value[1]),
-    .sample_bin        (sample_bin[1]),
-    .sample_row        (sample_row[1]),
-    .sample_lanes      (sample_lanes[1]),
-    .sample_stamp      (sample_stamp[1]),
-    .sample_waited     (sample_waited[1]),
-    .head_valid        (head_valid[1]),
-    .head_descriptor   (head_descriptor[1]),
-    .head_value        (head_value[1]),
-    .head_bin          (head_bin[1]),
-    .head_row          (head_row[1]),
-    .head_lanes        (head_lanes[1]),
-    .head_stamp        (head_stamp[1]),
-    .head_waited       (head_waited[1]),
-    .head_take         (head_take[1])
-  );
+  // Slot 1 never leads slot 0, so its samples go straight to the bin sum.
+  assign head_valid[1]      = sample_valid[1];
+  assign head_descriptor[1] = sample_descriptor[1];
+  assign head_value[1]      = sample_value[1];
+  assign head_bin[1]        = sample_bin[1];
+  assign head_row[1]        = sample_row[1];
+  assign head_lanes[1]      = sample_lanes[1];
+  assign head_stamp[1]      = sample_stamp[1];
+  assign head_waited[1]     = sample_waited[1];
 
   // ==========================================================================
   // Bin sum and east port

@@ -146,6 +146,9 @@ module roi_bin_accum
   // ==========================================================================
 
   assert property (@(posedge clk) disable iff (reset_q) ~(head_valid[0] & head_valid[1]) | tags_match);
+
+  // Slot 1 has no queue, so its sample must be taken in the cycle it arrives.
+  assert property (@(posedge clk) disable iff (reset_q) ~head_valid[1] | head_take[1]);
   assert property (@(posedge clk) disable iff (reset_q)
     ~fire_second_row | (partial_valid & (partial_bin == head_bin[0])));
   assert property (@(posedge clk) disable iff (reset_q) ~fire_first_row | ~partial_valid);

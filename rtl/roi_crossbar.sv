@@ -25,7 +25,7 @@ module roi_crossbar
   output logic [SLOTS-1:0]                             slot_valid,
   output logic [SLOTS-1:0]                             slot_descriptor,
   output logic [SLOTS-1:0][3:0][WORD_BITS-1:0]         slot_neighbor,
-  output logic [SLOTS-1:0][7:0]                        slot_fraction_x,
+  output logic [SLOTS-1:0][SLOT_CHANNELS-1:0][7:0]     slot_fraction_x,
   output logic [SLOTS-1:0][7:0]                        slot_fraction_y,
   output logic [SLOTS-1:0][5:0]                        slot_bin,
   output logic [SLOTS-1:0]                             slot_row,
@@ -62,7 +62,6 @@ module roi_crossbar
     );
 
     logic       descriptor;
-    logic [7:0] fraction_x;
     logic [7:0] fraction_y;
     logic [5:0] bin;
     logic       row;
@@ -72,7 +71,6 @@ module roi_crossbar
 
     always_ff @(posedge clk_tag) begin
       descriptor <= select_descriptor[slot];
-      fraction_x <= select_fraction_x[slot];
       fraction_y <= select_fraction_y[slot];
       bin        <= select_bin[slot];
       row        <= select_row[slot];
@@ -82,7 +80,6 @@ module roi_crossbar
     end
 
     assign slot_descriptor[slot] = descriptor;
-    assign slot_fraction_x[slot] = fraction_x;
     assign slot_fraction_y[slot] = fraction_y;
     assign slot_bin[slot]        = bin;
     assign slot_row[slot]        = row;
@@ -114,10 +111,16 @@ module roi_crossbar
       );
 
       logic [3:0][7:0] lane_word;
+      logic [7:0]      lane_fraction_x;
 
+      // Each lane gets its own copy of the column fraction, which would
+      // otherwise fan out to the sixteen horizontal multipliers of the slot.
       always_ff @(posedge clk_lane) begin
-        lane_word <= {routed[3][8*lane +: 8], routed[2][8*lane +: 8], routed[1][8*lane +: 8], routed[0][8*lane +: 8]};
+        lane_word       <= {routed[3][8*lane +: 8], routed[2][8*lane +: 8], routed[1][8*lane +: 8], routed[0][8*lane +: 8]};
+        lane_fraction_x <= select_fraction_x[slot];
       end
+
+      assign slot_fraction_x[slot][lane] = lane_fraction_x;
 
       for (genvar neighbor = 0; neighbor < 4; neighbor++) begin : g_word
         assign slot_neighbor[slot][neighbor][8*lane +: 8] = lane_word[neighbor];

@@ -169,12 +169,13 @@ module roi_iou
   end
 
   // ==========================================================================
-  // Stage 5: area sum and weighted intersection
+  // Stage 5: area sum and intersection times T
   // ==========================================================================
 
   logic         clk_5;
   logic [A:0]   area_sum_5;
-  logic [A+4:0] weighted_i_5;
+  logic [A-1:0] area_i_5;
+  logic [A+3:0] threshold_i_5;
 
   roi_clock_gate u_gate_5 (
     .clk      (clk),
@@ -184,12 +185,13 @@ module roi_iou
   );
 
   always_ff @(posedge clk_5) begin
-    area_sum_5   <= (A+1)'(area_a_4) + (A+1)'(area_b_4);
-    weighted_i_5 <= (A+5)'(area_i_4) * (A+5)'({1'b1, threshold});
+    area_sum_5    <= (A+1)'(area_a_4) + (A+1)'(area_b_4);
+    area_i_5      <= area_i_4;
+    threshold_i_5 <= (A+4)'(area_i_4) * (A+4)'(threshold);
   end
 
   // ==========================================================================
-  // Stage 6: weighted union
+  // Stage 6: weighted union and weighted intersection (16 + T) I
   // ==========================================================================
 
   logic         clk_6;
@@ -205,7 +207,7 @@ module roi_iou
 
   always_ff @(posedge clk_6) begin
     weighted_sum_6 <= (A+5)'(area_sum_5) * (A+5)'(threshold);
-    weighted_i_6   <= weighted_i_5;
+    weighted_i_6   <= ((A+5)'(area_i_5) << 4) + (A+5)'(threshold_i_5);
   end
 
   // ==========================================================================

@@ -12,7 +12,7 @@ module roi_lerp_slot
   input  logic                          slot_valid,
   input  logic                          slot_descriptor,
   input  logic [3:0][WORD_BITS-1:0]     slot_neighbor,
-  input  logic [7:0]                    slot_fraction_x,
+  input  logic [SLOT_CHANNELS-1:0][7:0] slot_fraction_x,
   input  logic [7:0]                    slot_fraction_y,
   input  logic [5:0]                    slot_bin,
   input  logic                          slot_row,
@@ -202,7 +202,7 @@ module roi_lerp_slot
     assign bottom_right        = slot_neighbor[3][8*lane +: 8];
     assign top_difference      = 9'(top_right) - 9'(top_left);
     assign bottom_difference   = 9'(bottom_right) - 9'(bottom_left);
-    assign fraction_x          = {1'b0, slot_fraction_x};
+    assign fraction_x          = {1'b0, slot_fraction_x[lane]};
     assign top_product_full    = 16'(top_difference) * 16'(fraction_x);
     assign bottom_product_full = 16'(bottom_difference) * 16'(fraction_x);
 

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// roi_reorder.sv    four-entry queue of one slot, tagged by bin and row
+// roi_reorder.sv    one-entry hold for the leading sample slot
 // ----------------------------------------------------------------------------
 
 module roi_reorder
@@ -29,8 +29,6 @@ module roi_reorder
   input  logic                          head_take
 );
 
-  localparam int ENTRIES = 4;
-
   typedef struct packed {
     logic                          descriptor;
     logic [SLOT_CHANNELS-1:0][9:0] value;
@@ -48,63 +46,40 @@ module roi_reorder
   end
 
   // ==========================================================================
-  // Pointers
+  // Held sample
   // ==========================================================================
 
-  logic [1:0] read_pointer;
-  logic [1:0] write_pointer;
-  logic [2:0] count;
-  logic       empty;
-  logic       push;
-  logic       pop;
+  // Slot 0 leads slot 1 by at most one pair, because the next pair waits for a
+  // held slot 1 sample, so one entry is enough. An empty entry passes the
+  // arriving sample straight to the head.
+  entry_t arriving;
+  entry_t held;
+  logic   held_valid;
+  logic   take_arriving;
+  logic   store;
+  logic   clk_held;
 
-  // An empty queue passes the arriving sample straight to its head.
-  assign empty = (count == 3'd0);
-  assign pop   = head_take & ~empty;
-  assign push  = sample_valid & ~(empty & head_take);
+  assign arriving      = {sample_descriptor, sample_value, sample_bin, sample_row, sample_lanes, sample_stamp, sample_waited};
+  assign take_arriving = head_take & ~held_valid;
+  assign store         = sample_valid & ~take_arriving;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      read_pointer  <= '0;
-      write_pointer <= '0;
-      count         <= '0;
+      held_valid <= 1'b0;
     end else begin
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      count <= count + 3'(push) - 3'(pop);
+      held_valid <= store | (held_valid & ~head_take);
     end
   end
 
-  // ==========================================================================
-  // Entries
-  // ==========================================================================
+  roi_clock_gate u_gate_held (
+    .clk       (clk),
+    .enable    (store),
+    .scan_en   (scan_en),
+    .gated_clk (clk_held)
+  );
 
-  entry_t                    arriving;
-  entry_t [ENTRIES-1:0]      entry;
-
-  assign arriving = {sample_descriptor, sample_value, sample_bin, sample_row, sample_lanes, sample_stamp, sample_waited};
-
-  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
-    logic clk_entry;
-
-    roi_clock_gate u_gate_entry (
-      .clk       (clk),
-      .enable    (push & (write_pointer == 2'(index))),
-      .scan_en   (scan_en),
-      .gated_clk (clk_entry)
-    );
-
-    entry_t stored;
-
-    always_ff @(posedge clk_entry) begin
-      stored <= arriving;
-    end
-
-    assign entry[index] = stored;
+  always_ff @(posedge clk_held) begin
+    held <= arriving;
   end
 
   // ==========================================================================
@@ -113,8 +88,8 @@ module roi_reorder
 
   entry_t head;
 
-  assign head            = empty ? arriving : entry[read_pointer];
-  assign head_valid      = ~empty | sample_valid;
+  assign head            = held_valid ? held : arriving;
+  assign head_valid      = held_valid | sample_valid;
   assign head_descriptor = head.descriptor;
   assign head_value      = head.value;
   assign head_bin        = head.bin;
@@ -128,6 +103,6 @@ module roi_reorder
   // ==========================================================================
 
   assert property (@(posedge clk) disable iff (reset_q) ~head_take | head_valid);
-  assert property (@(posedge clk) disable iff (reset_q) ~(count == 3'(ENTRIES)) | (pop | ~push));
+  assert property (@(posedge clk) disable iff (reset_q) ~(held_valid & ~head_take & sample_valid));
 
 endmodule
