@@ -93,7 +93,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_post.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 20
+# Built without insertion delays, clock_post.tcl then balances the gates by measurement. With
+# them, the tree builder spread the unit gates' clock pins over 390 to 555 ps at SS.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                                -buf_list {$(CTS_BUF_LIST)}
+# Hold repair leaves 5 ps: the routed database gets an extracted ECO that repairs what is left.
+# At 20 ps the repair after the tree met 11,777 hold ends, most of them scan inputs, against
+# about 2,400 at 0 ps.
+export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------

@@ -50,7 +50,10 @@ PLACE_INPUTS     = $(SHARED_INPUTS) $(FLOW_DIR)/scan_stitch.tcl $(RESULTS)/2_flo
 CTS_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/clock_pre.tcl $(FLOW_DIR)/clock_post.tcl $(RESULTS)/3_place.odb
 GRT_INPUTS       = $(SHARED_INPUTS) $(RESULTS)/4_cts.odb
 ROUTE_INPUTS     = $(SHARED_INPUTS) $(RESULTS)/5_1_grt.odb
+ECO_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/eco.tcl $(RESULTS)/5_3_fillcell.odb
 FINAL_INPUTS     = $(SHARED_INPUTS) $(FLOW_DIR)/final_pre.tcl $(RESULTS)/5_route.odb
+VIEWS_INPUTS     = $(SHARED_INPUTS) $(PROJECT_ROOT)/constraints/shift.sdc $(FLOW_DIR)/views.tcl \
+                   $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 # A key holds the hashes of a stage's inputs, of the settings in config.mk up to the section of
 # the next stage (config.mk is ordered by stage), and of the settings given to ORFS here. It is
@@ -77,7 +80,8 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-grt flow-route flow-final FORCE
+.PHONY: flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-grt flow-route flow-eco flow-final \
+        flow-views FORCE
 FORCE:
 
 flow-synth:     $(STAMPS)/synth.done
@@ -87,7 +91,9 @@ flow-place:     $(STAMPS)/place.done
 flow-cts:       $(STAMPS)/cts.done
 flow-grt:       $(STAMPS)/grt.done
 flow-route:     $(STAMPS)/route.done
+flow-eco:       $(STAMPS)/eco.done
 flow-final:     $(STAMPS)/final.done
+flow-views:     $(STAMPS)/views.done
 
 $(STAMPS)/synth.key: FORCE
 	$(call write_key,$(SYNTH_INPUTS),Floorplan)
@@ -134,12 +140,49 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.key
 $(STAMPS)/route.key: $(STAMPS)/grt.done FORCE
 	$(call write_key,$(ROUTE_INPUTS),END)
 $(STAMPS)/route.done: $(STAMPS)/route.key
-	$(call run_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call run_stage,route,do-5_2_route do-5_3_fillcell)
 
-$(STAMPS)/final.key: $(STAMPS)/route.done FORCE
+# The ECO stage writes 5_route.odb, which the final stage reads. With no violation left after
+# extraction it passes the routed database on unchanged.
+$(STAMPS)/eco.key: $(STAMPS)/route.done FORCE
+	$(call write_key,$(ECO_INPUTS),END)
+$(STAMPS)/eco.done: $(STAMPS)/eco.key
+	@echo "flow: running eco"
+	@rm -f $(RESULTS)/5_route.odb
+	@start=$$(date +%s); \
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null; \
+	test -s $(RESULTS)/5_route.odb || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }; \
+	$(ORFS) do-5_route.sdc || exit 1; \
+	echo $$(( $$(date +%s) - start )) > $(STAMPS)/eco.seconds
+	@grep "^eco:" $(LOGS)/5_4_eco.log
+	@touch $@
+
+$(STAMPS)/final.key: $(STAMPS)/eco.done FORCE
 	$(call write_key,$(FINAL_INPUTS),END)
 $(STAMPS)/final.done: $(STAMPS)/final.key
 	$(call run_stage,final,do-finish do-gds)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each view is written in a session of its own, with the scan enable held as sign-off holds it.
+VIEWS := $(FLOW_WORK)/views
+
+$(STAMPS)/views.key: $(STAMPS)/final.done FORCE
+	$(call write_key,$(VIEWS_INPUTS),END)
+$(STAMPS)/views.done: $(STAMPS)/views.key
+	@echo "flow: writing views"
+	@rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS)
+	@cp $(RESULTS)/6_final.gds $(VIEWS)/erigeron_roi.gds
+	@cp $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc $(VIEWS)/
+	@for view in abstract slow typical fast; do \
+	   env -u FLOW_SCAN_ENABLE_FREE FLOW_VIEW=$$view FLOW_VIEWS_DIR=$(VIEWS) \
+	     $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$view > /dev/null; \
+	   grep "^views:" $(LOGS)/7_views_$$view.log || { tail -20 $(LOGS)/7_views_$$view.log; exit 1; }; \
+	 done
+	@touch $@
 
 # ----------------------------------------------------------------------------
 # Checks and helpers
