@@ -12,49 +12,70 @@ one bin every 2 cycles per channel group. It is one flat block,
 The picture shows run place-2, colored by unit (flops carry their unit's name):
 banks in the middle, proposal logic west, lerp slots south and east.
 
-**Status: not signed off.** The block is placed at full size. Clock tree,
-routing, GDS and the whole sign-off run are open (see below).
+**Status: not signed off.** The block is placed at full size and has a
+clock tree. Routing, GDS and the whole sign-off run are open (see below).
 
 ## Targets
 
-Each figure names the run or check that made it and the commit it ran on.
+Each figure names the run or check that made it. Layout runs place-2 and
+cts-2 are of the RTL at commit 88dcebe; commit 661000a then changed three
+units (see Open), so the layout figures are those of the previous RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | -4.5 ps at placement, ideal clocks | place-2, commit 693fd2d |
-| Hold at SS and FF | slack >= 0 | not measured after the clock tree | - |
-| Bin rate | 2 cycles per bin at 8 channels a slot | 2.000 | bench `throughput`, signoff bench |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | -1.1 ps after the clock tree, placement parasitics | cts-2 (runs/cts_2.rst) |
+| Hold at SS and FF | slack >= 0 | +4.7 ps after the clock tree, placement parasitics | cts-2 |
+| Bin rate | 2 cycles per bin at 8 channels a slot | 2.000 | bench `throughput` (signoff bench) |
 | Latency, bank address register to east port | <= 12 cycles | 10 cycles, every bin checked by an RTL assertion | bench `latency` |
-| Flops behind clock gates | >= 90% | 99.53% of 12,216 | `scripts/cell_mix.py` on the synthesized netlist of place-2 |
+| Flops behind clock gates | >= 90% | 99.53% of 12,216 | `scripts/cell_mix.py`, synthesized netlist of place-2 |
 | SLVT cells | <= 35% | 11.29% | `scripts/cell_mix.py`, same netlist |
-| Idle standard-cell power | <= 15% of full load | not measured yet | - |
-| Partial-load standard-cell power | <= 45% of full load | not measured yet | - |
-| Static IR drop per rail | <= 3% | not measured yet | - |
+| Idle standard-cell power | <= 15% of full load | not measured: needs the routed netlist | - |
+| Partial-load standard-cell power | <= 45% of full load | not measured: needs the routed netlist | - |
+| Static IR drop per rail | <= 3% | not measured: needs the routed database | - |
 | Standard cells | about 50,000 (limit 100,000) | 91,102 after synthesis | place-2 |
 
-Figures without a run are open. The SRAM timing rests on the kit's
-typical-only fake models, so any figure that includes them is an estimate.
+Figures without a run are open. Sign-off timing with extracted parasitics has
+not been run. The SRAM timing rests on the kit's typical-only fake models, so
+any figure that includes them is an estimate.
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface description and design review (`doc/`).
+- Specification, interface description, design review and integration notes
+  (`doc/`).
 - Bit-exact reference model (`model/`) and a self-checking top-level bench of
-  twelve runs (`tb/`), which passes on the RTL with line and branch coverage
-  above 90% and the mutant bars met (signoff `lock,design,bench,coverage,mutants`).
-- Full RTL of every unit (`rtl/`), constraints for both modes
-  (`constraints/`), and the flow through placement (`flow/`).
+  twelve runs (`tb/`). It passes on the RTL with line and branch coverage above
+  90% and the mutant bars met (signoff `lock,design,bench,coverage,mutants`).
+  The survivors that no test allowed by the specification can catch are listed
+  in `tb/README.rst`.
+- Full RTL of every unit (`rtl/`) and constraints for both modes
+  (`constraints/`).
+- On the layout of run place-2, signoff's `size`, `structure`, `crossings`,
+  `gatesim` (synthesized and placed netlists) and `--early` checks pass. The
+  own scan shift simulation passes all 16 chains of run place-1.
+- The flow through the clock tree, with the clock balanced by measurement
+  (cts-2). Global routing of cts-1 had no overflow.
 
 Open:
 
-- Placed setup slack at SS is -4.5 ps with ideal clocks (runs/index.rst).
-- Clock tree, routing, GDS, hand-off views and the whole sign-off run.
-- Power ratios, IR drop, scan shift simulation, gate-level runs.
+- Detailed routing, the ECO stage, GDS, hand-off views and the whole
+  sign-off run. None has finished on this design yet, so the block is not
+  signed off. `signoff/pending` lists every check that needs the routed
+  database.
+- The flow must be run again on the RTL of 661000a, which gives each lerp lane
+  its own column fraction (lerp slot 0 was -33 ps after the first clock tree),
+  splits the IoU's weighted product over two stages (-13 ps), and removes the
+  seven reorder entries that were never written (review row R6).
+- Power ratios and IR drop, which need the routed database; their scripts and
+  the bump feed points are in place.
+- RTL freeze is not declared, since the changes above have not been through the
+  flow.
 - The cell count is 1.8 times the planned 50,000. The lerp slots (two slots of
   eight lanes, three lerps a lane) are about a third of it. `SLOT_CHANNELS` is
   8, since the only other value allowed, 4, needs a pipeline that the stage plan
   shows at 13 cycles of latency, over the limit of 12.
+- The block is flat, so there is no hierarchy to time flat.
 
 ## Use
 
