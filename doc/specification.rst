@@ -320,10 +320,11 @@ match.
 
 A proposal is issued as its 49 bins, and the first sample pair also carries
 the proposal's descriptor, which the bin sum sends as a beat of its own in the
-cycle between two bins. The descriptor and each bin take one credit of the output queue before it is issued, and the
-credit returns when its beat leaves on the east port, so no beat in flight is
-ever lost when ``pool_tready`` falls. The output queue holds 8 beats behind
-the output register and is bypassed while empty.
+cycle between two bins. The descriptor and each bin take one credit of the
+output queue before they are issued, and a credit returns when its beat
+leaves on the east port, so no beat in flight is ever lost when
+``pool_tready`` falls. The output queue holds 8 beats behind the output
+register and is bypassed while empty.
 
 6.3 Stage plan
 --------------
