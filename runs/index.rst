@@ -20,5 +20,6 @@ utilization. A dash marks a figure that the stage does not give.
    place-1     f743d39      placement  -160.2        -7459      -14.5       -         -      12,783 (55%)     ``place_1.rst``
    place-2     693fd2d      placement  -4.5          -4.5       -14.7       -         -      12,592 (54%)     ``place_2.rst``
    cts-1       f8944ad      clock      -35.9         -326       -109.2      -         -      14,142 (59%)     ``cts_1.rst``
-   cts-2       pending      clock      -1.1          -2.7       +4.7        -         -      13,716 (57%)     ``cts_2.rst``
+   cts-2       8b8ffa3      clock      -1.1          -2.7       +4.7        -         -      13,716 (57%)     ``cts_2.rst``
+   grt-1       88dcebe      route      -48.6         -2830      -130.6      0         -      -                ``grt_1.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================
