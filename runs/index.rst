@@ -22,4 +22,5 @@ utilization. A dash marks a figure that the stage does not give.
    cts-1       f8944ad      clock      -35.9         -326       -109.2      -         -      14,142 (59%)     ``cts_1.rst``
    cts-2       8b8ffa3      clock      -1.1          -2.7       +4.7        -         -      13,716 (57%)     ``cts_2.rst``
    grt-1       88dcebe      route      -48.6         -2830      -130.6      0         -      -                ``grt_1.rst``
+   grt-2       8b8ffa3      global     -12.5         -36        -51.0       0         -      13,792 (58%)     ``grt_2.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================
