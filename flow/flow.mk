@@ -23,7 +23,9 @@ VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c 'import j
 # command line. DFFHQx4 has no scan twin, so synthesis must map every flop to DFFHQN.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock targets of one stage have no order among themselves, so they must run one at a
+# time even under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
        WORK_HOME=$(FLOW_WORK) \
        FLOW_VARIANT=$(FLOW_VARIANT) \
