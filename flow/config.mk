@@ -81,6 +81,7 @@ export BANK_CHANNEL_WIDTH    = 12.96
 
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_connect.tcl
 export SCAN_CHAINS           = 16
 export SCAN_RING_CHAIN       = 15
 export SCAN_SYNC_FIRST_STAGE = *sync*stage_0*

@@ -48,7 +48,7 @@ OUTLINE_INPUTS   = $(SHARED_INPUTS) $(FLOW_DIR)/outline.tcl $(RESULTS)/1_2_yosys
 FLOORPLAN_INPUTS = $(SHARED_INPUTS) $(FLOW_WORK)/outline.mk $(RESULTS)/1_synth.odb \
                    $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macro_place.tcl
 PDN_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/pdn.tcl $(RESULTS)/2_3_floorplan_tapcell.odb
-PLACE_INPUTS     = $(SHARED_INPUTS) $(FLOW_DIR)/scan_stitch.tcl $(RESULTS)/2_floorplan.odb
+PLACE_INPUTS     = $(SHARED_INPUTS) $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_connect.tcl $(RESULTS)/2_floorplan.odb
 CTS_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/clock_pre.tcl $(FLOW_DIR)/clock_post.tcl $(RESULTS)/3_place.odb
 GRT_INPUTS       = $(SHARED_INPUTS) $(RESULTS)/4_cts.odb
 ROUTE_INPUTS     = $(SHARED_INPUTS) $(RESULTS)/5_1_grt.odb
