@@ -8,9 +8,9 @@ include scripts/checks.mk
 SIGNOFF      = signoff run signoff/erigeron_roi.toml
 SIGNOFF_JOBS ?= 6
 
-.PHONY: all bench verify cases ci ci-verify ci-flow early own-checks own-checks-bad views signoff clean
+.PHONY: all bench verify cases ci ci-verify ci-flow early own-checks own-checks-bad signoff-files signoff clean
 
-all: views
+all: signoff-files flow-views
 
 # ----------------------------------------------------------------------------
 # Verification on RTL
@@ -29,23 +29,23 @@ verify:
 # Views taken from the flow
 # ----------------------------------------------------------------------------
 
-$(VIEWS)/synth.v: $(STAMPS)/synth.done
-	@mkdir -p $(VIEWS)
+$(SIGNOFF_FILES)/synth.v: $(STAMPS)/synth.done
+	@mkdir -p $(SIGNOFF_FILES)
 	cp $(RESULTS)/1_2_yosys.v $@
 
-$(VIEWS)/placed.odb: $(STAMPS)/place.done
-	@mkdir -p $(VIEWS)
+$(SIGNOFF_FILES)/placed.odb: $(STAMPS)/place.done
+	@mkdir -p $(SIGNOFF_FILES)
 	cp $(RESULTS)/3_place.odb $@
 
-$(VIEWS)/final.odb: $(STAMPS)/final.done
-	@mkdir -p $(VIEWS)
+$(SIGNOFF_FILES)/final.odb: $(STAMPS)/final.done
+	@mkdir -p $(SIGNOFF_FILES)
 	cp $(RESULTS)/6_final.odb $@
 
-$(VIEWS)/final.gds: $(STAMPS)/final.done
-	@mkdir -p $(VIEWS)
+$(SIGNOFF_FILES)/final.gds: $(STAMPS)/final.done
+	@mkdir -p $(SIGNOFF_FILES)
 	cp $(RESULTS)/6_final.gds $@
 
-views: $(VIEWS)/synth.v $(VIEWS)/final.odb $(VIEWS)/final.gds
+signoff-files: $(SIGNOFF_FILES)/synth.v $(SIGNOFF_FILES)/final.odb $(SIGNOFF_FILES)/final.gds
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -63,21 +63,21 @@ own-checks-bad: power-ratios-bad
 	@$(MAKE) --no-print-directory flow-check-bad
 	@echo "own checks: each failed on its bad input"
 
-own-checks: $(VIEWS)/synth.v
-	python3 scripts/cell_mix.py $(VIEWS)/synth.v
-	bash scripts/xcheck.sh $(VIEWS)/synth.v build/xcheck
+own-checks: $(SIGNOFF_FILES)/synth.v
+	python3 scripts/cell_mix.py $(SIGNOFF_FILES)/synth.v
+	bash scripts/xcheck.sh $(SIGNOFF_FILES)/synth.v build/xcheck
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-early: $(VIEWS)/placed.odb
-	$(SIGNOFF) --early $(VIEWS)/placed.odb --out build/signoff-early -j $(SIGNOFF_JOBS)
+early: $(SIGNOFF_FILES)/placed.odb
+	$(SIGNOFF) --early $(SIGNOFF_FILES)/placed.odb --out build/signoff-early -j $(SIGNOFF_JOBS)
 
 ci-verify:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(SIGNOFF_JOBS)
 
-ci-flow: $(VIEWS)/placed.odb
+ci-flow: $(SIGNOFF_FILES)/placed.odb
 	$(MAKE) --no-print-directory flow-check-place
 	$(MAKE) --no-print-directory early
 
@@ -87,7 +87,7 @@ ci: ci-verify ci-flow own-checks-bad
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff: views
+signoff: signoff-files flow-views
 	$(SIGNOFF) -j $(SIGNOFF_JOBS)
 
 clean:

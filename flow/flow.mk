@@ -25,7 +25,9 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # The stock targets of one stage have no order among themselves, so they must run one at a
 # time even under make -j.
-ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+# FLOW_SCAN_ENABLE_FREE leaves scan_en free in the flow's timing, so that shift paths get hold
+# repair. It is given to the flow's own commands only: sign-off reads the SDC without it.
+ORFS = FLOW_SCAN_ENABLE_FREE=1 $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
        WORK_HOME=$(FLOW_WORK) \
        FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -34,7 +36,6 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        VERILOG_FILES="$(VERILOG_FILES)" \
        DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-export FLOW_SCAN_ENABLE_FREE = 1
 
 # ----------------------------------------------------------------------------
 # Stage inputs

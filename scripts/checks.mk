@@ -4,7 +4,7 @@
 
 CHECKS_WORK       ?= build/checks
 CHECKS_THREADS    ?= 4
-VIEWS             ?= build/erigeron_roi
+SIGNOFF_FILES     ?= build/erigeron_roi
 
 .PHONY: scan-shift scan-shift-bad power-ratios power-ratios-bad
 
@@ -49,7 +49,7 @@ POWER_SIGNOFF     ?= signoff run signoff/erigeron_roi.toml
 POWER_RUNS         = workload partial idle
 POWER_WORK         = $(CHECKS_WORK)/power
 
-power-ratios: $(VIEWS)/final.odb
+power-ratios: $(SIGNOFF_FILES)/final.odb
 	@mkdir -p $(CHECKS_WORK)
 	@for run in $(POWER_RUNS); do \
 	   $(POWER_SIGNOFF) --only power -D power_run=$$run --out $(POWER_WORK)/$$run -j $(CHECKS_THREADS) \
