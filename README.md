@@ -17,22 +17,22 @@ clock tree. Routing, GDS and the whole sign-off run are open (see below).
 
 ## Targets
 
-Each figure names the run or check that made it. Layout runs place-2 and
-cts-2 are of the RTL at commit 88dcebe; commit 661000a then changed three
-units (see Open), so the layout figures are those of the previous RTL.
+Each figure names the run or check that made it. Runs place-2, cts-2 and
+grt-2 are of the RTL at commit 88dcebe. Commit 661000a then changed three
+units (see Open), and run place-3 is the placement of that RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | -1.1 ps after the clock tree, placement parasitics | cts-2 (runs/cts_2.rst) |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | -1.1 ps after the clock tree (old RTL); -76.9 ps at placement (current RTL) | cts-2, place-3 (runs/) |
 | Hold at SS and FF | slack >= 0 | +4.7 ps after the clock tree, placement parasitics | cts-2 |
 | Bin rate | 2 cycles per bin at 8 channels a slot | 2.000 | bench `throughput` (signoff bench) |
 | Latency, bank address register to east port | <= 12 cycles | 10 cycles, every bin checked by an RTL assertion | bench `latency` |
-| Flops behind clock gates | >= 90% | 99.53% of 12,216 | `scripts/cell_mix.py`, synthesized netlist of place-2 |
-| SLVT cells | <= 35% | 11.29% | `scripts/cell_mix.py`, same netlist |
+| Flops behind clock gates | >= 90% | 99.50% of 11,714 | `scripts/cell_mix.py`, synthesized netlist of place-3 |
+| SLVT cells | <= 35% | 11.57% | `scripts/cell_mix.py`, same netlist |
 | Idle standard-cell power | <= 15% of full load | not measured: needs the routed netlist | - |
 | Partial-load standard-cell power | <= 45% of full load | not measured: needs the routed netlist | - |
 | Static IR drop per rail | <= 3% | not measured: needs the routed database | - |
-| Standard cells | about 50,000 (limit 100,000) | 91,102 after synthesis | place-2 |
+| Standard cells | about 50,000 (limit 100,000) | 86,761 after synthesis | place-3 |
 
 Figures without a run are open. Sign-off timing with extracted parasitics has
 not been run. The SRAM timing rests on the kit's typical-only fake models, so
@@ -63,15 +63,20 @@ Open:
   sign-off run. None has finished on this design yet, so the block is not
   signed off. `signoff/pending` lists every check that needs the routed
   database.
-- The flow must be run again on the RTL of 661000a, which gives each lerp lane
-  its own column fraction (lerp slot 0 was -33 ps after the first clock tree),
-  splits the IoU's weighted product over two stages (-13 ps), and removes the
-  seven reorder entries that were never written (review row R6).
+- The RTL of 661000a gives each lerp lane its own column fraction (lerp slot 0
+  was -33 ps after the first clock tree), splits the IoU's weighted product
+  over two stages (-13 ps), and removes the seven reorder entries that were
+  never written (review row R6). Its placement (place-3) clears those paths but
+  misses by 76.9 ps from the select of the new reorder hold into the bin sum,
+  whose fanout the placer buffered for about 230 ps; a copy of that flag per
+  lane is the next RTL change, and then the flow runs again from synthesis.
+- `signoff/power_sources.toml` was written from the grid of run place-2 and
+  must be written again (`make flow-bumps`) for the next outline.
 - Power ratios and IR drop, which need the routed database; their scripts and
   the bump feed points are in place.
 - RTL freeze is not declared, since the changes above have not been through the
   flow.
-- The cell count is 1.8 times the planned 50,000. The lerp slots (two slots of
+- The cell count is 1.7 times the planned 50,000. The lerp slots (two slots of
   eight lanes, three lerps a lane) are about a third of it. `SLOT_CHANNELS` is
   8, since the only other value allowed, 4, needs a pipeline that the stage plan
   shows at 13 cycles of latency, over the limit of 12.
