@@ -98,9 +98,11 @@ Other targets:
 |---|---|
 | `make bench` | the twelve bench runs on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make flow-place`, `flow-cts`, `flow-route`, `flow-final` | layout stages, each rerun when its inputs' content changes |
+| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | layout stages, each rerun when its inputs' content changes |
+| `make flow-views` | hand-off views: GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, SDC |
 | `make own-checks` | gated-flop and SLVT shares, and the four-state run after reset, on the synthesized netlist |
-| `make signoff` | the whole sign-off run on the final layout |
+| `make signoff` | the whole sign-off run on the final layout, from a clean checkout through GDS |
+| `make scan-shift`, `make power-ratios` | own checks of the layout that signoff does not make |
 
 ## Tools
 
