@@ -87,8 +87,15 @@ ci: ci-verify ci-flow own-checks-bad
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The whole run, then the project's own checks on the same layout. Every part runs, and the
+# target fails if any of them failed; the whole run's figures go to runs/signoff.csv.
 signoff: signoff-files flow-views
-	$(SIGNOFF) -j $(SIGNOFF_JOBS)
+	@status=0; \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory power-ratios || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -71,6 +71,22 @@ module roi_reorder
     end
   end
 
+  // Copies of the flag for the head multiplexer: one for each lane's value and
+  // one for the tags. A single flag drove all 90 select bits through about
+  // 230 ps of buffers into the bin sum (run place-3). Each copy holds itself,
+  // so synthesis cannot merge them with the flag or with each other.
+  logic [SLOT_CHANNELS:0] held_select;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      held_select <= '0;
+    end else begin
+      for (int copy = 0; copy <= SLOT_CHANNELS; copy++) begin
+        held_select[copy] <= store | (held_select[copy] & ~head_take);
+      end
+    end
+  end
+
   roi_clock_gate u_gate_held (
     .clk       (clk),
     .enable    (store),
@@ -88,7 +104,13 @@ module roi_reorder
 
   entry_t head;
 
-  assign head            = held_valid ? held : arriving;
+  always_comb begin
+    head = held_select[SLOT_CHANNELS] ? held : arriving;
+    for (int lane = 0; lane < SLOT_CHANNELS; lane++) begin
+      head.value[lane] = held_select[lane] ? held.value[lane] : arriving.value[lane];
+    end
+  end
+
   assign head_valid      = held_valid | sample_valid;
   assign head_descriptor = head.descriptor;
   assign head_value      = head.value;
@@ -103,6 +125,7 @@ module roi_reorder
   // ==========================================================================
 
   assert property (@(posedge clk) disable iff (reset_q) ~head_take | head_valid);
+  assert property (@(posedge clk) disable iff (reset_q) held_select == {(SLOT_CHANNELS + 1){held_valid}});
   assert property (@(posedge clk) disable iff (reset_q) ~(held_valid & ~head_take & sample_valid));
 
 endmodule
