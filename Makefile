@@ -8,7 +8,8 @@ include scripts/checks.mk
 SIGNOFF      = signoff run signoff/erigeron_roi.toml
 SIGNOFF_JOBS ?= 6
 
-.PHONY: all bench verify cases ci ci-verify ci-flow early own-checks own-checks-bad signoff-files signoff clean
+.PHONY: all bench verify cases ci ci-verify ci-flow early own-checks own-checks-bad signoff-files power-sources-check \
+        signoff clean
 
 all: signoff-files flow-views
 
@@ -46,6 +47,13 @@ $(SIGNOFF_FILES)/final.gds: $(STAMPS)/final.done
 	cp $(RESULTS)/6_final.gds $@
 
 signoff-files: $(SIGNOFF_FILES)/synth.v $(SIGNOFF_FILES)/final.odb $(SIGNOFF_FILES)/final.gds
+
+# signoff/power_sources.toml is generated from the power grid and committed, since the sign-off
+# configuration includes it: it must equal the one that this layout's grid gives.
+power-sources-check: flow-bumps
+	@cmp -s $(RESULTS)/power_sources.toml signoff/power_sources.toml || { \
+	   echo "signoff/power_sources.toml differs from this grid's: copy $(RESULTS)/power_sources.toml"; exit 1; }
+	@echo "power sources: signoff/power_sources.toml is this grid's"
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -89,7 +97,7 @@ ci: ci-verify ci-flow own-checks-bad
 
 # The whole run, then the project's own checks on the same layout. Every part runs, and the
 # target fails if any of them failed; the whole run's figures go to runs/signoff.csv.
-signoff: signoff-files flow-views
+signoff: signoff-files flow-views power-sources-check
 	@status=0; \
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

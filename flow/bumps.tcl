@@ -62,7 +62,7 @@ foreach site $sites {
 }
 
 set out [open $::env(RESULTS_DIR)/power_sources.toml w]
-puts $out "# power_sources.toml    written by flow/bumps.tcl from the power grid"
+puts $out "# power_sources.toml    bump feed points, written by flow/bumps.tcl (make flow-bumps) from the power grid"
 puts $out "\[power.sources\]"
 foreach net {VDD VSS} {
     puts $out "$net = \[\n    [join $points($net) ",\n    "]\n\]"
