@@ -24,5 +24,5 @@ utilization. A dash marks a figure that the stage does not give.
    grt-1       88dcebe      route      -48.6         -2830      -130.6      0         -      -                ``grt_1.rst``
    grt-2       8b8ffa3      global     -12.5         -36        -51.0       0         -      13,792 (58%)     ``grt_2.rst``
    place-3     acb1c59      placement  -76.9         -3569      -14.5       -         -      11,995 (54%)     ``place_3.rst``
-   place-4     5471e3c      placement  -5.3          -93        +10.8       -         -      12,361 (54%)     ``place_4.rst``
+   place-4     5471e3c      placement  -5.3          -93        -14.4       -         -      12,361 (54%)     ``place_4.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================

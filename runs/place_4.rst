@@ -22,7 +22,8 @@ clocks):
 
    tns max -92.58
    wns max -5.26
-   worst slack min 10.80
+   worst slack min 10.80          (slow corner)
+   worst slack min -14.40         (fast corner, a session of its own)
    Startpoint: u_proposal_seq.state[2]$_SDFFE_PP0P_
    Endpoint: u_proposal_seq.g_entry[8].top_row[8]$_DFF_P_
    ...
@@ -30,7 +31,8 @@ clocks):
 
 The bin-sum paths from the hold no longer lead: the worst path is now the
 proposal sequencer's state decode into the order table, 5.3 ps short, which
-the repair after the clock tree takes up.
+the repair after the clock tree takes up. The fast-corner hold miss is the
+macros' 58 ps data-pin hold before the tree, as in every placement so far.
 
 .. table:: place-3 against place-4
 
@@ -41,5 +43,5 @@ the repair after the clock tree takes up.
    Flops           11,714    11,723
    WNS setup (ps)  -76.9     -5.3
    TNS setup (ps)  -3569     -92.6
-   WNS hold (ps)   -14.5     +10.8
+   WNS hold (ps)   -14.5     -14.4
    ==============  ========  ========
