@@ -396,10 +396,14 @@ bench runs.
 
 The outline is a rectangle twice as wide as it is high, long east to west,
 sized by the flow for 54% utilization of the core by standard cells (flops at
-their scan size) and macros. The first synthesis of the full RTL gave 91,102
-cells and 12,529 um2 of cell area, and with 6,086 um2 of macros the core is
-262.7 x 131.2 um (run place-2 of the layout record). The outline is fixed at
-RTL freeze.
+their scan size) and macros.
+
+RTL freeze: the RTL of commit 5471e3c is frozen. Its synthesis (run place-4
+of the layout record) gave 88,849 cells and 12,212 um2 of cell area at scan
+size; with 6,086 um2 of macros, 54% utilization and the 2:1 outline give a
+core of 260.496 x 130.140 um (33,901 um2) and, with the 2.16 um margin, a die
+of 264.816 x 134.460 um (35,607 um2). Later RTL changes need a reason from a
+report, a review or a failing test.
 
 .. table:: Regions, west to east
 
