@@ -26,4 +26,5 @@ utilization. A dash marks a figure that the stage does not give.
    place-3     acb1c59      placement  -76.9         -3569      -14.5       -         -      11,995 (54%)     ``place_3.rst``
    place-4     5471e3c      placement  -5.3          -93        -14.4       -         -      12,361 (54%)     ``place_4.rst``
    cts-3       5471e3c      clock      +0.1          0          +5.0        -         -      -                ``cts_3.rst``
+   grt-3       5471e3c      global     +0.1          0          +5.0        0         -      -                ``grt_3.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================
