@@ -193,7 +193,7 @@ $(STAMPS)/views.done: $(STAMPS)/views.key
 
 CHECK_FLOORPLAN = $(OPENROAD) -python -exit -no_init -no_splash $(PROJECT_ROOT)/scripts/check_floorplan.py
 
-.PHONY: flow-check-floorplan flow-check-place flow-check-bad flow-bumps flow-gui flow-clean
+.PHONY: flow-check-floorplan flow-check-place flow-check-bad flow-bumps flow-gui flow-clean flow-worst-by-unit
 
 flow-check-floorplan: $(STAMPS)/pdn.done
 	$(CHECK_FLOORPLAN) --config $(FLOW_DIR)/config.mk --stage floorplan $(RESULTS)/2_floorplan.odb
@@ -220,6 +220,17 @@ flow-bumps: $(STAMPS)/pdn.done
 	@$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/bumps.tcl RUN_LOG_NAME_STEM=2_5_bumps > /dev/null
 	@grep "^bumps:" $(LOGS)/2_5_bumps.log
 	@test -s $(RESULTS)/power_sources.toml
+
+# Worst setup and hold slack of each unit, on a stage's database (WORST_STAGE, default the
+# final one) with the parasitics in WORST_SPEF, or placement estimates (WORST_ESTIMATE=placement).
+WORST_STAGE ?= 6_final
+WORST_SPEF  ?= $(RESULTS)/6_final.spef
+
+flow-worst-by-unit:
+	@WORST_ODB=$(WORST_STAGE).odb WORST_SDC=$(WORST_STAGE).sdc WORST_SPEF=$(WORST_SPEF) \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/worst_by_unit.tcl RUN_LOG_NAME_STEM=8_worst_by_unit > /dev/null
+	@sed -n '/^unit /,/^TOTAL/p' $(LOGS)/8_worst_by_unit.log | tee $(REPORTS)/worst_by_unit.txt
+	@grep -q "^TOTAL" $(REPORTS)/worst_by_unit.txt
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -40,3 +40,34 @@ cells. These figures are the flow's own; with grt-2, reloading the database
 and timing it again from the guides read 12.5 ps of setup and 51 ps of hold
 worse than the flow's last line, so the extracted figures of the routed
 database, which the ECO stage reads, are the ones that count.
+
+Checks on the netlist of grt-3
+==============================
+
+While the database was being routed, its netlist (clock tree, hold buffers
+and scan chains in place, no wires) stood in for the final one in a scratch
+sign-off configuration that differs from ``signoff/erigeron_roi.toml`` only
+in ``[files]``: ``synth`` is the synthesized netlist of place-4 and ``odb``
+the grt-3 database. ``signoff run --only gatesim,equiv,structure,crossings,size``
+(3 cores):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 80 s        83890 cells (at most 1.5e+05), buffers and ties aside
+   PASS  structure    6 of 6 items passed, 91 s
+   PASS  crossings    5 of 5 items passed, 159 s
+   equiv        outputs 78 of 78, registers 11724 of 11724, clocks 11723 of 11723,
+                resets 11723 of 11723, macro inputs 888 of 888 proved equal to the synthesised netlist
+   gatesim      12 runs on the synthesized and 12 on the grt-3 netlist, each from three random
+                starts and from all ones: all pass (705 s)
+
+``equiv`` and ``gatesim`` reported FAIL only for their rows in
+``signoff/pending``, under which nothing failed. ``make scan-shift`` on the
+same database traced and shifted every chain:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 16 chains, 11723 of 11723 scan flops shifted
+
+These are not sign-off results: the final netlist comes from the routed
+database after the ECO stage.
