@@ -66,3 +66,24 @@ the repair was not settled. The extracted timing of the ECO stage decides it.
 
 The RTL changed (commit 661000a) while this stage ran, so the database no
 longer matches the sources and was not routed further.
+
+Deck check of the grid and cells
+================================
+
+To try the kit's deck on this design before any routed database existed, the
+grt-2 database (no signal wires and no filler cells yet) was streamed to GDS
+with the flow's ``do-gds`` and given to ``signoff run --only drc`` through a
+scratch configuration that differs from ``signoff/erigeron_roi.toml`` only in
+``[files]`` and in the feed points of this outline (3 cores, 1321 s):
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1321 s
+           fail pending/*: nothing fails under the pending row erigeron_roi:drc: remove the row
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x64, fakeregfile_64x64
+           note: the deck ran on 76 of the die's 378 windows; --seed draws others
+           note: 68991 markers lie in 11 rules that stock blocks break too, and are not judged
+
+So the grid (M1 to M9, with the V6 and V7 cut pitches of ``flow/pdn.tcl``)
+and the placed cells gave no judged marker in the 76 windows drawn. Signal
+wires and fillers were not in this GDS.
