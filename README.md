@@ -12,27 +12,28 @@ one bin every 2 cycles per channel group. It is one flat block,
 The picture shows run place-2, colored by unit (flops carry their unit's name):
 banks in the middle, proposal logic west, lerp slots south and east.
 
-**Status: not signed off.** The block is placed at full size and has a
-clock tree. Routing, GDS and the whole sign-off run are open (see below).
+**Status: not signed off.** The RTL is frozen at commit 5471e3c. Its layout
+has a clock tree and a global route without overflow (runs place-4, cts-3,
+grt-3); detailed routing, the ECO stage, the GDS and the whole sign-off run
+are open (see below).
 
 ## Targets
 
-Each figure names the run or check that made it. Runs place-2, cts-2 and
-grt-2 are of the RTL at commit 88dcebe. Commit 661000a then changed three
-units (see Open), and run place-3 is the placement of that RTL.
+Each figure names the run or check that made it. Runs place-4, cts-3 and
+grt-3 are of the frozen RTL (5471e3c); their records are in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | -1.1 ps after the clock tree (old RTL); -76.9 ps at placement (current RTL) | cts-2, place-3 (runs/) |
-| Hold at SS and FF | slack >= 0 | +4.7 ps after the clock tree, placement parasitics | cts-2 |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +0.09 ps after repair at global route (flow's figure, global-route parasitics); extracted figure open | grt-3 |
+| Hold at SS and FF | slack >= 0 | +5.0 ps after repair at global route (flow's figure) | grt-3 |
 | Bin rate | 2 cycles per bin at 8 channels a slot | 2.000 | bench `throughput` (signoff bench) |
-| Latency, bank address register to east port | <= 12 cycles | 10 cycles, every bin checked by an RTL assertion | bench `latency` |
-| Flops behind clock gates | >= 90% | 99.50% of 11,714 | `scripts/cell_mix.py`, synthesized netlist of place-3 |
-| SLVT cells | <= 35% | 11.57% | `scripts/cell_mix.py`, same netlist |
+| Latency, bank address register to east port | <= 12 cycles | 10 cycles, every bin checked by an RTL assertion; not shown in the gate-level runs | bench `latency` |
+| Flops behind clock gates | >= 90% | 99.51% of 11,723 | `scripts/cell_mix.py`, synthesized netlist of place-4 |
+| SLVT cells | <= 35% | 10.14% | `scripts/cell_mix.py`, same netlist |
 | Idle standard-cell power | <= 15% of full load | not measured: needs the routed netlist | - |
 | Partial-load standard-cell power | <= 45% of full load | not measured: needs the routed netlist | - |
 | Static IR drop per rail | <= 3% | not measured: needs the routed database | - |
-| Standard cells | about 50,000 (limit 100,000) | 86,761 after synthesis | place-3 |
+| Standard cells | about 50,000 (limit 100,000) | 88,849 after synthesis; 83,890 by signoff's count (buffers and ties aside) | place-4, signoff `size` on grt-3 |
 
 Figures without a run are open. Sign-off timing with extracted parasitics has
 not been run. The SRAM timing rests on the kit's typical-only fake models, so
@@ -43,40 +44,36 @@ any figure that includes them is an estimate.
 Closed:
 
 - Specification, interface description, design review and integration notes
-  (`doc/`).
+  (`doc/`). RTL freeze is declared in the specification (section 8) at commit
+  5471e3c: die 264.816 x 134.460 um (35,607 um2), core 260.496 x 130.140 um.
 - Bit-exact reference model (`model/`) and a self-checking top-level bench of
-  twelve runs (`tb/`). It passes on the RTL with line and branch coverage above
-  90% and the mutant bars met (signoff `lock,design,bench,coverage,mutants`).
-  The survivors that no test allowed by the specification can catch are listed
-  in `tb/README.rst`.
+  twelve runs (`tb/`). On the frozen RTL it passes with 99.0% of lines and
+  98.3% of branches covered, and 28 of 30 and 18 of 20 mutants caught
+  (signoff `lock,design,bench,coverage,mutants`, which CI runs). The survivors
+  that no test allowed by the specification can catch are listed in
+  `tb/README.rst`.
 - Full RTL of every unit (`rtl/`) and constraints for both modes
   (`constraints/`).
-- On the layout of run place-2, signoff's `size`, `structure`, `crossings`,
-  `gatesim` (synthesized and placed netlists) and `--early` checks pass. The
-  own scan shift simulation passes all 16 chains of run place-1.
-- The flow through the clock tree, with the clock balanced by measurement
-  (cts-2). Global routing of cts-1 had no overflow.
+- The flow through global routing on the frozen RTL: clock tree balanced by
+  measurement, setup and hold repaired at both corners, no routing overflow
+  (grt-3).
+- On the grt-3 database, used as a stand-in for the final one: signoff's
+  `size`, `structure`, `crossings`, `equiv` and `gatesim` (all 24 runs) pass,
+  and the own scan shift simulation passes all 16 chains (11,723 flops). The
+  kit's deck found no judged marker in the grid and placed cells of grt-2.
 
 Open:
 
-- Detailed routing, the ECO stage, GDS, hand-off views and the whole
-  sign-off run. None has finished on this design yet, so the block is not
-  signed off. `signoff/pending` lists every check that needs the routed
-  database.
-- The RTL of 661000a gives each lerp lane its own column fraction (lerp slot 0
-  was -33 ps after the first clock tree), splits the IoU's weighted product
-  over two stages (-13 ps), and removes the seven reorder entries that were
-  never written (review row R6). Its placement (place-3) clears those paths but
-  misses by 76.9 ps from the select of the new reorder hold into the bin sum,
-  whose fanout the placer buffered for about 230 ps; a copy of that flag per
-  lane is the next RTL change, and then the flow runs again from synthesis.
-- `signoff/power_sources.toml` was written from the grid of run place-2 and
-  must be written again (`make flow-bumps`) for the next outline.
+- Detailed routing of grt-3, the ECO stage, the GDS, the hand-off views and the
+  whole sign-off run (`make signoff`). So the block is not signed off, and
+  `signoff/pending` lists every check that needs the routed database.
 - Power ratios and IR drop, which need the routed database; their scripts and
-  the bump feed points are in place.
-- RTL freeze is not declared, since the changes above have not been through the
-  flow.
-- The cell count is 1.7 times the planned 50,000. The lerp slots (two slots of
+  the bump feed points (`signoff/power_sources.toml`, written from this
+  outline's grid) are in place.
+- The latency bound is checked by an RTL assertion on every bin; the
+  gate-level runs pass the latency run's data checks but do not measure the
+  latency, since the bank address register is not visible at the ports.
+- The cell count is 1.8 times the planned 50,000. The lerp slots (two slots of
   eight lanes, three lerps a lane) are about a third of it. `SLOT_CHANNELS` is
   8, since the only other value allowed, 4, needs a pipeline that the stage plan
   shows at 13 cycles of latency, over the limit of 12.
@@ -101,15 +98,17 @@ Other targets:
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | layout stages, each rerun when its inputs' content changes |
 | `make flow-views` | hand-off views: GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, SDC |
 | `make own-checks` | gated-flop and SLVT shares, and the four-state run after reset, on the synthesized netlist |
-| `make signoff` | the whole sign-off run on the final layout, from a clean checkout through GDS |
+| `make signoff` | from a clean checkout through GDS: the whole sign-off run (recorded in `runs/signoff.csv`), the own checks, power ratios and the scan shift on the final layout |
 | `make scan-shift`, `make power-ratios` | own checks of the layout that signoff does not make |
+| `make flow-worst-by-unit` | worst setup and hold slack of each unit (`scripts/worst_by_unit.tcl`) |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` counts as signed off. It also needs OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with the
-slang front end, Verilator 5, Icarus Verilog and Python 3. `.ci/run` installs
+slang front end, Verilator 5, Icarus Verilog, Python 3 and KLayout's Python
+module (for `scripts/gds_picture.py`). `.ci/run` installs
 the Debian packages that the scripts use and stops if a tool is missing.
 
 ## Layout of the repository
