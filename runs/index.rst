@@ -27,4 +27,5 @@ utilization. A dash marks a figure that the stage does not give.
    place-4     5471e3c      placement  -5.3          -93        -14.4       -         -      12,361 (54%)     ``place_4.rst``
    cts-3       5471e3c      clock      +0.1          0          +5.0        -         -      -                ``cts_3.rst``
    grt-3       5471e3c      global     +0.1          0          +5.0        0         -      -                ``grt_3.rst``
+   route-1     5471e3c      route      -             -          -           -         0      -                ``route_1.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================
