@@ -28,4 +28,5 @@ utilization. A dash marks a figure that the stage does not give.
    cts-3       5471e3c      clock      +0.1          0          +5.0        -         -      -                ``cts_3.rst``
    grt-3       5471e3c      global     +0.1          0          +5.0        0         -      -                ``grt_3.rst``
    route-1     5471e3c      route      -             -          -           -         0      -                ``route_1.rst``
+   signoff-1   5471e3c      sign-off   +1.6          -          -11.6       -         0      13,183 (57%)     ``signoff_1.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================

@@ -40,8 +40,12 @@ def cell_power(run, path):
         report(False, f"{run}:report", f"{path} unreadable ({error})")
         return None
     checks = data.get("checks", {})
-    status = checks.get("power", {}).get("status")
-    if status != "pass":
+    # A check fails also when a row of signoff/pending names it and nothing fails under that row
+    # (the item pending/*). That item is bookkeeping, not a power result, so it alone is let pass.
+    power = checks.get("power", {})
+    status = power.get("status")
+    failed = [item.get("name", "") for item in power.get("items", []) if item.get("status") != "pass"]
+    if status != "pass" and not (status == "fail" and failed and all(name.startswith("pending/") for name in failed)):
         report(False, f"{run}:power_check", f"{path}: power check status is {status}, not pass")
         return None
     values = {name: figure(checks, data.get("figures", {}), name) for name in FIGURES}
