@@ -138,3 +138,60 @@ is in the clock structure, not the RTL: delay behind the gates rather than
 ahead of them, or balancing that needs shorter chains once the estimate of
 the clock wires matches the routed ones (see the port skew above). It needs
 a new clock tree and so a new route, which did not fit in this session.
+
+Worst slack by unit
+===================
+
+``make flow-worst-by-unit`` (``scripts/worst_by_unit.tcl``) on the same
+database, with the flow's SDC (scan enable free, as the flow times it) and
+the sign-off run's extracted SS parasitics read for both corners (one set of
+RC rules serves both), over every register data pin and macro input, worst
+first by setup:
+
+.. code-block:: text
+
+   unit                           setup_ps    hold_ps    ends setup<0  hold<0
+   u_nms                               1.6        5.3    1896       0       0
+   u_proposal_seq                      7.5        1.0    2618       0       0
+   u_lerp_slot_0                      18.3        3.7    2056       0       0
+   u_lerp_slot_1                      20.6        0.5    2048       0       0
+   u_topk_sorter                      21.8        3.8    2564       0       0
+   u_sample_gen                       22.0        4.3    1412       0       0
+   u_bin_accum                        23.8        3.4     310       0       0
+   u_box_decode                       25.6        2.7    1107       0       0
+   u_pool_out                         31.9        3.4    1212       0       0
+   u_fill_intake                      86.5      -10.4     972       0      81
+   u_rpn_intake                      137.2       -5.0     202       0       7
+   u_kept_store                      140.6       28.1     155       0       0
+   u_bank_regs_2                     209.0        6.7     278       0       0
+   u_bank_regs_3                     232.2        6.0     278       0       0
+   u_reorder_0                       243.3        6.8     204       0       0
+   (top)                             244.2       17.5       4       0       0
+   u_bank_regs_7                     255.2        3.2     278       0       0
+   u_cfg_regs                        259.8      -10.9    2290       0      24
+   u_bank_regs_1                     274.2        2.7     278       0       0
+   u_bank_regs_0                     277.5        6.0     278       0       0
+   u_frame_ctrl                      278.0       -8.8      58       0      15
+   u_bank_arbiter                    304.5        5.1     806       0       0
+   u_bank_regs_4                     307.6        5.6     278       0       0
+   u_bank_regs_6                     314.9        7.1     278       0       0
+   u_bank_regs_5                     334.6        0.7     278       0       0
+   u_crossbar                        357.1        2.5    1364       0       0
+   u_box_store                       482.6        7.7     141       0       0
+   u_bank_0                          618.2        9.8     149       0       0
+   u_bank_5                          620.1        6.6     149       0       0
+   u_bank_1                          633.2        8.2     149       0       0
+   u_bank_3                          633.8        8.0     149       0       0
+   u_bank_2                          641.5       12.7     149       0       0
+   u_bank_4                          663.6       19.1     149       0       0
+   u_bank_7                          672.6       10.0     149       0       0
+   u_bank_6                          679.3       14.1     149       0       0
+   u_reset_sync_core                 798.1       -1.5       4       0       1
+   u_reset_sync_ring                 928.4       18.8       4       0       0
+   u_cfg_ring                       1888.9        7.0      88       0       0
+   TOTAL 24931 timing-check pins in 38 units; worst setup 1.6 ps, worst hold -10.9 ps
+
+The hold misses lie in the refill intake (81 ends), the configuration
+registers' scan inputs (24), the frame control (15), the RPN intake (7) and
+one reset synchronizer input: 128 ends, the count that the ECO stage found.
+Setup is tightest in the NMS and the proposal sequencer.
