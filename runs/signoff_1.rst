@@ -195,3 +195,13 @@ The hold misses lie in the refill intake (81 ends), the configuration
 registers' scan inputs (24), the frame control (15), the RPN intake (7) and
 one reset synchronizer input: 128 ends, the count that the ECO stage found.
 Setup is tightest in the NMS and the proposal sequencer.
+
+Scan shift
+==========
+
+``scripts/scan_shift.sh`` traced and simulated every chain of the same
+routed database (Icarus, about 13 minutes):
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 16 chains, 11723 of 11723 scan flops shifted

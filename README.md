@@ -70,8 +70,10 @@ Closed:
   has no antenna rules), `power`, `ir`, `drc`, `lvs` (metal traced to pins,
   since the kit has no LVS deck), `corners`, `parasitics`, `electrical`,
   `sdc`, `constrained`, `exceptions` and `goals` pass.
-- Own checks on the same layout: idle power 4.5% of full load, IR drop within
-  3%.
+- Own checks on the same layout: idle power 4.5% of full load, and the scan
+  shift simulation through all 16 chains (11,723 flops) passes. The own
+  checks on the synthesized netlist pass (gated flops 99.51%, SLVT 10.14%,
+  no unknown control output after reset).
 
 Open (each is in `signoff/pending` with its figure and cause):
 
