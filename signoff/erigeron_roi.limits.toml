@@ -93,3 +93,8 @@ load_ff    = 5.0
 figure = "bin_rate_product"
 value  = "bench_cycles_per_bin * bench_slot_channels"
 max    = 16.0
+
+# Outline fixed at RTL freeze: 54% utilization, 2:1 core, die 264.816 x 134.460 um
+[[goal]]
+figure = "die_area_um2"
+max    = 35608.0
