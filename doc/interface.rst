@@ -26,38 +26,38 @@ has 40% of the 10 ns period in and out.
 
 .. table:: Ports
 
-   ====================  ====  ===========  =========  ========  =====================================
-   Port                  Dir   Clock        Edge       Budget    Function
-   ====================  ====  ===========  =========  ========  =====================================
-   ``clk``               in    -            west       -         core clock
-   ``rst_n``             in    async        west       -         core reset, active low
-   ``ring_clk``          in    -            west       -         ring clock
-   ``ring_rst_n``        in    async        west       -         ring reset, active low
-   ``rpn_tdata[63:0]``   in    clk          west (N)   400 ps    RPN beat (section 4.1)
-   ``rpn_tvalid``        in    clk          west (N)   400 ps
-   ``rpn_tuser``         in    clk          west (N)   400 ps    first anchor of a frame
-   ``rpn_tlast``         in    clk          west (N)   400 ps    last anchor of a frame
-   ``rpn_tready``        out   clk          west (N)   400 ps
-   ``fill_tdata[127:0]`` in    clk          west (S)   450 ps    two feature words (section 4.2)
-   ``fill_tvalid``       in    clk          west (S)   450 ps
-   ``fill_tuser[5:0]``   in    clk          west (S)   450 ps    map start, frame start, frame number
-   ``fill_tlast``        in    clk          west (S)   450 ps    last beat of a map
-   ``fill_tready``       out   clk          west (S)   450 ps
-   ``pool_tdata[63:0]``  out   clk          east       500 ps    descriptor or bin (section 4.3)
-   ``pool_tvalid``       out   clk          east       500 ps
-   ``pool_tuser``        out   clk          east       500 ps    descriptor beat
-   ``pool_tlast``        out   clk          east       500 ps    last bin of a proposal
-   ``pool_tready``       in    clk          east       500 ps
-   ``ring_in_valid``     in    ring_clk     west       45%       ring byte valid
-   ``ring_in_data[7:0]`` in    ring_clk     west       45%       ring byte
-   ``ring_out_valid``    out   ring_clk     east       45%
-   ``ring_out_data[7:0]`` out  ring_clk     east       45%
-   ``scan_en``           in    clk          west       40%       scan shift enable
-   ``scan_in[15:0]``     in    clk, [15]    west       40%       chain inputs
-                               ring_clk
-   ``scan_out[15:0]``    out   clk, [15]    east       40%       chain outputs
-                               ring_clk
-   ====================  ====  ===========  =========  ========  =====================================
+   ======================  ====  ===========  =========  ========  =====================================
+   Port                    Dir   Clock        Edge       Budget    Function
+   ======================  ====  ===========  =========  ========  =====================================
+   ``clk``                 in    -            west       -         core clock
+   ``rst_n``               in    async        west       -         core reset, active low
+   ``ring_clk``            in    -            west       -         ring clock
+   ``ring_rst_n``          in    async        west       -         ring reset, active low
+   ``rpn_tdata[63:0]``     in    clk          west (N)   400 ps    RPN beat (section 4.1)
+   ``rpn_tvalid``          in    clk          west (N)   400 ps
+   ``rpn_tuser``           in    clk          west (N)   400 ps    first anchor of a frame
+   ``rpn_tlast``           in    clk          west (N)   400 ps    last anchor of a frame
+   ``rpn_tready``          out   clk          west (N)   400 ps
+   ``fill_tdata[127:0]``   in    clk          west (S)   450 ps    two feature words (section 4.2)
+   ``fill_tvalid``         in    clk          west (S)   450 ps
+   ``fill_tuser[5:0]``     in    clk          west (S)   450 ps    map start, frame start, frame number
+   ``fill_tlast``          in    clk          west (S)   450 ps    last beat of a map
+   ``fill_tready``         out   clk          west (S)   450 ps
+   ``pool_tdata[63:0]``    out   clk          east       500 ps    descriptor or bin (section 4.3)
+   ``pool_tvalid``         out   clk          east       500 ps
+   ``pool_tuser``          out   clk          east       500 ps    descriptor beat
+   ``pool_tlast``          out   clk          east       500 ps    last bin of a proposal
+   ``pool_tready``         in    clk          east       500 ps
+   ``ring_in_valid``       in    ring_clk     west       45%       ring byte valid
+   ``ring_in_data[7:0]``   in    ring_clk     west       45%       ring byte
+   ``ring_out_valid``      out   ring_clk     east       45%
+   ``ring_out_data[7:0]``  out   ring_clk     east       45%
+   ``scan_en``             in    clk          west       40%       scan shift enable
+   ``scan_in[15:0]``       in    clk, [15]    west       40%       chain inputs
+                                 ring_clk
+   ``scan_out[15:0]``      out   clk, [15]    east       40%       chain outputs
+                                 ring_clk
+   ======================  ====  ===========  =========  ========  =====================================
 
 The three streams follow AXI4-Stream. A beat transfers on a rising edge of
 ``clk`` at which both ``tvalid`` and ``tready`` are high. ``tready`` may depend
@@ -132,7 +132,8 @@ The STATUS register is read-only but for bit 1.
    ======  ==================  ===================================================================
    Bit     Name                Set when
    ======  ==================  ===================================================================
-   0       COMMIT_PENDING      a commit has been taken and its copy has not been acknowledged
+   0       COMMIT_PENDING      a commit has been taken, or a core reset has asked for a copy, and
+                               the acknowledge of that copy has not yet fallen
    1       WRITE_REFUSED       a write arrived while COMMIT_PENDING was set (write 1 to clear)
    2       CONFIG_ERROR        the shadow set holds an illegal value (section 3.4)
    3       RPN_COUNT_ERROR     an RPN frame's tlast disagreed with its anchor count
@@ -140,11 +141,12 @@ The STATUS register is read-only but for bit 1.
                                outside a frame
    5       FRAME_ABANDONED     a frame lost proposals to a cut-short or newer refill frame
    6       FRAME_SKIPPED       a refill frame older than the proposal list was drained
-   15:8    FRAME_COUNT         frames completed, modulo 256
+   15:8    FRAME_COUNT         frames whose list was pooled whole, modulo 256 (a frame that sets
+                               FRAME_ABANDONED is not counted)
    ======  ==================  ===================================================================
 
 Bits 2 to 15 come from the core. They are sticky in the core, cleared by a core
-reset, and cleared when the core takes the copy of a commit. Bits 0 and 1
+reset, and cleared whenever the core takes a copy. Bits 0 and 1
 are kept in the ring domain.
 
 3.3 Commit and copy
@@ -280,38 +282,224 @@ low. Lanes at or beyond CHANNELS (in the last group) carry zero.
 5. Contention and ordering
 ==========================
 
-The table gives the outcome wherever two requests can meet on one address or
-resource, or states that the order is free.
+Requests that meet on one bank, register or frame resolve as given in this
+section. Where the outcome depends on the phase between ``ring_clk`` and
+``clk``, the order is free and the possible outcomes are listed. The Runs
+column names the testbench runs that check an outcome, or says none.
 
-.. table:: Outcomes of meeting requests
+5.1 Feature banks
+-----------------
 
-   ==============================================  ==================================================================
-   Case                                            Outcome
-   ==============================================  ==================================================================
-   Refill write and sample read on one bank in     The write takes the bank and the sample waits. A sample never
-   one cycle                                       reads a row that is being written, because rows are written only
-                                                   ahead of every unfinished proposal (specification, section 6.1).
-   Two slots need the same word                    The word is read once and both slots use it. The result equals two
-                                                   separate reads.
-   Two slots need one bank at two addresses        Slot 1 issues one cycle after slot 0, and the next pair waits for
-                                                   it. Output values and order are unchanged.
-   Equal logits                                    The earlier anchor of the frame ranks first. A logit equal to the
-                                                   lowest key of a full sorter is dropped.
-   Equal order keys                                The proposal kept first is pooled first.
-   16 I equal to T U                               The candidate is not suppressed.
-   Commit while frames run                         Frames in progress finish on the old shadow set. The next RPN frame
-                                                   start is held until the copy is taken.
-   Register write while COMMIT_PENDING is set      Refused and flagged in WRITE_REFUSED, except a write of STATUS.
-   Read and write of one register                  A read packet returns the value written by any earlier packet, since
-                                                   a write takes effect at its byte 3.
-   STATUS read while the core status changes       Either the old or the new value is returned. The new value is
-                                                   shown within 16 ``ring_clk`` cycles.
-   New RPN frame while the previous frame's NMS,   The first beat is held (``rpn_tready`` low) until the previous
-   order or copy-out is unfinished                 ordered list has left the sorter.
-   Refill frame start before its list is loaded    The first beat is held (``fill_tready`` low) until it is loaded.
-   ``pool_tready`` low                             Beats wait in order in the output queue, issue stops once the
-                                                   queue's credits are used, and no beat is lost or reordered.
-   ==============================================  ==================================================================
+Each bank takes one access per cycle. The table gives the outcome for each
+pair of requests that can meet on one bank or one address.
+
+.. table:: Bank requests
+
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Case                       | Outcome                                                | Runs               |
+   +============================+========================================================+====================+
+   | Refill write and sample    | The write takes both banks of its beat. A slot of the  | every run (arbiter |
+   | read on one bank in one    | held pair that needs either bank waits with all four   | assertion)         |
+   | cycle                      | of its words, and slot 1 never issues before slot 0. A |                    |
+   |                            | bank never sees a read and a write in one cycle, so    |                    |
+   |                            | the read-during-write data of the macro are never      |                    |
+   |                            | used.                                                  |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Refill write of a row and  | The read returns the new word. A proposal is offered   | every run (pooled  |
+   | a later read of that row   | only once its row b has been taken, and its first bank | values)            |
+   |                            | read reaches the bank more than ten cycles after the   |                    |
+   |                            | bank write of that row.                                |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Refill write over a row    | Does not occur. Row r is written only while r - floor  | ordering,          |
+   | that a proposal still      | < H_w, so row r - H_w, which shares its address, lies  | tall_maps          |
+   | reads                      | below every unfinished proposal, and the first beat of |                    |
+   |                            | a map waits until every proposal of the previous map   |                    |
+   |                            | has issued its last sample (specification, section     |                    |
+   |                            | 6.1). The last read of a proposal reaches its bank     |                    |
+   |                            | before any write that can replace the word.            |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Two slots need the same    | The word is read once and both slots use it. The       | every run          |
+   | word                       | result equals two separate reads.                      |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Two slots need one bank at | Slot 1 issues one cycle after slot 0, and the next     | conflicts          |
+   | two addresses              | pair waits for it. Output values and order are         |                    |
+   |                            | unchanged.                                             |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+
+5.2 Configuration ring and commit
+---------------------------------
+
+The ring carries one byte per cycle, so two packets never meet. The table
+gives the outcome of a packet against a commit, a copy or a reset.
+
+.. table:: Register requests
+
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Case                       | Outcome                                                | Runs               |
+   +============================+========================================================+====================+
+   | Write of any address but   | Ignored, and WRITE_REFUSED is set. This covers COMMIT, | commits            |
+   | STATUS while               | CONTROL and unused addresses. COMMIT_PENDING is set    |                    |
+   | COMMIT_PENDING is set      | from the ring cycle after byte 3 of the COMMIT packet, |                    |
+   |                            | so every later packet sees it.                         |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Write of STATUS while      | Accepted. A 1 in bit 1 clears WRITE_REFUSED, and the   | commits (after the |
+   | COMMIT_PENDING is set      | other bits are ignored.                                | copy only)         |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Read while COMMIT_PENDING  | Returns the working set, which cannot change until the | commits            |
+   | is set                     | acknowledge has fallen.                                |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Read and write of one      | A read packet returns the value written by any earlier | commits            |
+   | register                   | packet, since a write takes effect at its byte 3.      |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Commit while frames run    | The core takes the copy in a cycle in which no frame   | commits, resets    |
+   |                            | is in progress, from its taken RPN start beat to its   |                    |
+   |                            | last beat on the east port, so frames in progress      |                    |
+   |                            | finish on the old shadow set. From the cycle in which  |                    |
+   |                            | the request reaches the core, RPN start beats are held |                    |
+   |                            | (``rpn_tready`` low) until the copy is taken. Which of |                    |
+   |                            | the frames around the commit is the last on the old    |                    |
+   |                            | set is free, because the request crosses from          |                    |
+   |                            | ``ring_clk`` to ``clk``. Once one frame has run on the |                    |
+   |                            | new set, every later frame does. The copy clears       |                    |
+   |                            | STATUS bits 15:2, after which CONFIG_ERROR shows       |                    |
+   |                            | whether the new set is legal.                          |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Core reset while           | The handshake completes with the reset core, and the   | resets             |
+   | COMMIT_PENDING is set      | first frame after the reset runs on that commit's set. |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Core reset with no commit  | Once a commit has been taken since the last ring       | none               |
+   | pending                    | reset, the ring node raises the copy request for the   |                    |
+   |                            | committed set as it stands. COMMIT_PENDING is set      |                    |
+   |                            | during this handshake too, and writes in that time are |                    |
+   |                            | refused as after a commit.                             |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Ring reset while           | The copy in progress is undefined, so software must    | none               |
+   | COMMIT_PENDING is set      | not reset the ring during a commit.                    |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | STATUS read while the core | Either the old or the new value is returned. The new   | none               |
+   | status changes             | value is shown within 16 ``ring_clk`` cycles.          |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+
+5.3 Frame starts
+----------------
+
+A frame start can arrive while a frame is still in progress. The table gives
+the outcome for each stream. Frame numbers pair RPN and refill frames as in
+the specification, section 5.5.
+
+.. table:: Frame starts
+
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Case                       | Outcome                                                | Runs               |
+   +============================+========================================================+====================+
+   | RPN start beat while the   | The beat waits in the intake register with             | workload,          |
+   | previous list has not left | ``rpn_tready`` low until a frame may start.            | ordering, commits, |
+   | the sorter, while a copy   |                                                        | resets             |
+   | is requested, before the   |                                                        |                    |
+   | first copy after a core    |                                                        |                    |
+   | reset, or while ENABLE is  |                                                        |                    |
+   | 0 or CONFIG_ERROR is set   |                                                        |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | ``rpn_tuser`` on a beat    | Ignored. The beat is the next anchor of the current    | none               |
+   | inside an RPN frame        | frame, which still ends at ``rpn_tlast`` or beat N.    |                    |
+   |                            | When beat N arrives without ``rpn_tlast``,             |                    |
+   |                            | RPN_COUNT_ERROR is set and the following beats are     |                    |
+   |                            | dropped until the next ``rpn_tuser``, so a frame       |                    |
+   |                            | started inside another is lost, and its first beats    |                    |
+   |                            | are decoded as anchors of the other.                   |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | ``fill_tuser[1]`` on a     | The current refill frame ends before that beat. If it  | frames             |
+   | beat after the first of a  | was pooling a list, FRAME_ABANDONED is set, no further |                    |
+   | refill frame and before    | proposal of the list starts, a proposal already taken  |                    |
+   | its last map has ended     | by the sample generator is pooled to its last bin, and |                    |
+   |                            | the frame is not counted in FRAME_COUNT. If it was     |                    |
+   |                            | being drained as older, no bit is set. The beat is     |                    |
+   |                            | then paired as a new frame start.                      |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Refill frame start before  | The beat is held (``fill_tready`` low) until the list  | workload, ordering |
+   | the next list is loaded    | is loaded.                                             |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Refill frame newer than    | The list is abandoned without output, FRAME_ABANDONED  | frames             |
+   | the list                   | is set, and the frame is not counted in FRAME_COUNT.   |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Refill frame older than    | The refill frame is drained without bank writes and    | frames             |
+   | the list                   | FRAME_SKIPPED is set. The list waits for the next      |                    |
+   |                            | refill frame.                                          |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | ``fill_tuser[0]`` inside a | Ignored. The beat after the last beat of a map opens   | none               |
+   | map                        | the next map whether or not it carries                 |                    |
+   |                            | ``fill_tuser[0]``, which only ends an overrun (section |                    |
+   |                            | 4.2).                                                  |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+
+5.4 Resets
+----------
+
+Each reset acts on its own domain. The table gives the outcome of a reset of
+one domain while the other runs.
+
+.. table:: Resets
+
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Case                       | Outcome                                                | Runs               |
+   +============================+========================================================+====================+
+   | Core reset while frames    | Every frame is cleared and a partly sent proposal is   | resets, frames     |
+   | run                        | dropped, so the beats before the reset are a prefix of |                    |
+   |                            | the expected stream. Every frame whose RPN start beat  |                    |
+   |                            | is taken after the reset is pooled exactly. The rest   |                    |
+   |                            | of an RPN or refill frame cut by the reset is dropped  |                    |
+   |                            | without an error bit.                                  |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Stream transfers in the    | At the first rising edge of ``clk`` at which ``rst_n`` | resets, frames     |
+   | first cycle after a core   | is high, ``rpn_tready``, ``fill_tready`` and           |                    |
+   | reset                      | ``pool_tvalid`` are low, so a beat offered then is     |                    |
+   |                            | held.                                                  |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Ring reset while frames    | Frames continue on the shadow set and the pooled       | resets             |
+   | run                        | stream is unchanged. The working set returns to its    |                    |
+   |                            | reset values, and the committed set is not copied to   |                    |
+   |                            | the core again until a new commit.                     |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | First ring byte after a    | A packet whose first byte arrives in the fifth         | resets             |
+   | ring reset                 | ``ring_clk`` cycle after ``ring_rst_n`` rises, the     |                    |
+   |                            | first one allowed, is handled normally, and a read     |                    |
+   |                            | returns the reset value.                               |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Core reset after a ring    | The core starts no frame until a commit has been       | none               |
+   | reset and before a commit  | taken.                                                 |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+
+5.5 Shared units and ties
+-------------------------
+
+Consecutive frames share the sorter, the kept-box store and the output
+queue, in a fixed order that shows at the ports as held beats. Ties between
+keys and boxes resolve as given.
+
+.. table:: Shared units and ties
+
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Case                       | Outcome                                                | Runs               |
+   +============================+========================================================+====================+
+   | Decode of frame n+1 and    | The RPN start of frame n+1 is held until the ordered   | workload, ordering |
+   | order of frame n on the    | list of frame n has left the sorter.                   |                    |
+   | sorter                     |                                                        |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | NMS of frame n+1 and       | NMS of frame n+1 waits until pooling of frame n has    | workload, frames   |
+   | pooling of frame n on the  | ended, so the list of frame n+1, and with it refill    |                    |
+   | kept-box store             | frame n+1, waits.                                      |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | ``pool_tready`` low        | Beats wait in order in the output queue, issue stops   | ordering,          |
+   |                            | once the queue's credits are used, and no beat is lost | conflicts,         |
+   |                            | or reordered.                                          | tall_maps          |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Equal logits               | The earlier anchor of the frame ranks first. A logit   | edges              |
+   |                            | equal to the lowest key of a full sorter is dropped.   |                    |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | Equal order keys           | The proposal kept first is pooled first.               | edges              |
+   +----------------------------+--------------------------------------------------------+--------------------+
+   | 16 I equal to T U          | The candidate is not suppressed.                       | edges              |
+   +----------------------------+--------------------------------------------------------+--------------------+
 
 6. Flow control
 ===============
@@ -325,8 +513,8 @@ high until its beat is taken, and the beat does not change meanwhile.
 
 After a core reset ends, the block takes the copy of the committed register
 set, then accepts RPN beats and drops them until one with ``rpn_tuser``, and
-accepts refill beats and drops them until one with ``fill_tuser[1]``. A beat
-offered in the first cycle after a reset ends is either held or dropped by
-these rules, never taken as part of a frame. After a ring reset ends, the ring
-must stay idle for four ``ring_clk`` cycles, and the first packet after that
-is handled normally.
+accepts refill beats and drops them until one with ``fill_tuser[1]``. No beat
+is taken in the first cycle after the reset, so a beat offered then is held and
+later dropped or taken as a frame start by these rules. After a ring reset
+ends, the ring must stay idle for four ``ring_clk`` cycles, and the first
+packet after that is handled normally.

@@ -148,6 +148,11 @@ module erigeron_roi_tb;
   string       case_folder;
   int          seed;
 
+  // Bad cases of the run's own reset checks, run by hand with +fault=sink_idle
+  // (pool_tready low after a core reset) or +fault=ring_early (a ring byte in
+  // the fourth cycle after a ring reset). No registered run sets it.
+  string       fault_name;
+
   logic [31:0] header_words  [HEADER_WORDS];
   logic [31:0] config_words  [CONFIG_MAX];
   logic [79:0] frame_words   [FRAMES_MAX];
@@ -682,6 +687,8 @@ module erigeron_roi_tb;
   int          ring_gap_percent;
   int unsigned ring_random;
   longint      ring_allowed_cycle;
+  longint      ring_release_cycle;
+  longint      ring_first_byte;
   bit          ring_checking;
   logic [15:0] register_model [128];
   bit          commit_pending_model;
@@ -777,6 +784,8 @@ module erigeron_roi_tb;
 
       previous_in_valid = ring_in_valid;
       previous_in_data  = ring_in_data;
+      if (ring_in_valid && ring_first_byte < 0)
+        ring_first_byte = ring_cycle;
       if (ring_in_valid) begin
         in_packet[in_count] = ring_in_data;
         if (in_count == 1 && in_packet[0] == RING_NODE && !ring_in_data[7]) begin
@@ -880,6 +889,8 @@ module erigeron_roi_tb;
     @(negedge clk);
     in_core_reset      = 1'b1;
     core_reset_request = 1'b1;
+    if (fault_name == "sink_idle")
+      pool_ready_percent = 0;
 
     // Ports are judged from the fifth cycle of reset on, once the two-stage
     // synchronizer, the unit register and the port register have acted.
@@ -896,10 +907,16 @@ module erigeron_roi_tb;
     rpn_remainder  = rpn_active && rpn_index > 0;
     fill_remainder = fill_active && fill_sent > 0;
     restart_tracks(first_frame, new_set_only);
-    @(posedge clk);
-    $display("core reset ends at cycle %0d after %0d pooled beats: rpn_tvalid %b, fill_tvalid %b in its first cycle, frames from %0d pooled, rest of a frame dropped: rpn %b, refill %b",
-             release_cycle, pool_beats, rpn_tvalid, fill_tvalid, first_frame, rpn_remainder, fill_remainder);
+
+    // Ports are sampled on the falling edge, so the values are those of the
+    // first rising edge at which the block sees rst_n high.
+    @(negedge clk);
+    $display("core reset ends at cycle %0d after %0d pooled beats: rpn_tvalid %b, fill_tvalid %b, pool_tready %b in its first cycle, frames from %0d pooled, rest of a frame dropped: rpn %b, refill %b",
+             release_cycle, pool_beats, rpn_tvalid, fill_tvalid, pool_tready, first_frame, rpn_remainder, fill_remainder);
+    if ({rpn_tvalid, fill_tvalid, pool_tready} !== 3'b111)
+      fail("a stream port is offered no transfer in the first cycle after a core reset");
     check_quiet_ports("in the first cycle after a core reset");
+    @(posedge clk);
     in_core_reset = 1'b0;
     fork
       begin
@@ -913,7 +930,9 @@ module erigeron_roi_tb;
   // is sampled in the fifth ring cycle after ring_rst_n rises.
   task automatic ring_reset();
     logic [15:0] value;
+    int          beats_before;
     ring_idle(2);
+    beats_before = pool_beats;
     @(negedge ring_clk);
     ring_reset_request = 1'b1;
     repeat (4) @(posedge ring_clk);
@@ -926,8 +945,16 @@ module erigeron_roi_tb;
     ring_reset_request = 1'b0;
     @(posedge ring_clk);
     reset_register_model();
-    ring_allowed_cycle = ring_cycle + 4;
+    ring_allowed_cycle = ring_cycle + ((fault_name == "ring_early") ? 3 : 4);
+    ring_release_cycle = ring_cycle;
+    ring_first_byte    = -1;
+    if (pool_beats == beats_before)
+      fail("no pooled beat was taken during the ring reset");
     ring_read(REG_CONTROL, value);
+    $display("ring reset ends at ring cycle %0d after %0d beats pooled during it: first byte sampled %0d ring cycles later, CONTROL reads %04h",
+             ring_release_cycle, pool_beats - beats_before, ring_first_byte - ring_release_cycle, value);
+    if (ring_first_byte - ring_release_cycle != 5)
+      fail("the first ring byte after a ring reset is not sampled in the first ring cycle that allows one");
     ring_read(REG_IMAGE_WIDTH, value);
     ring_read(REG_ANCHOR_HEIGHT, value);
   endtask
@@ -1017,6 +1044,7 @@ module erigeron_roi_tb;
   task automatic run_resets();
     logic [15:0] status;
     int          first_frame;
+    int          pooled;
     longint      release_cycle;
     release_frames(frame_count);
     while (!reached(1))
@@ -1036,7 +1064,9 @@ module erigeron_roi_tb;
       fail("core reset came too late to leave frames after it");
     while (!reached(first_frame + 1))
       @(posedge clk);
-    repeat (300) @(posedge clk);
+    pooled = pool_beats;
+    while (pool_beats < pooled + 200)
+      @(posedge clk);
     ring_reset();
     wait_frames(frame_count);
 
@@ -1135,6 +1165,8 @@ module erigeron_roi_tb;
     read_status(status);
     if (status[5] !== 1'b1)
       fail($sformatf("a cut-short refill frame left FRAME_ABANDONED clear (%04h)", status));
+    if (status[15:8] !== 8'd1)
+      fail($sformatf("FRAME_COUNT %0d after a cut-short frame and a whole one, expected 1 (%04h)", status[15:8], status));
     ring_write(REG_COMMIT, 16'h0001);
     wait_commit();
 
@@ -1144,6 +1176,8 @@ module erigeron_roi_tb;
     read_status(status);
     if (status[5] !== 1'b1)
       fail($sformatf("a list overtaken by a newer refill frame left FRAME_ABANDONED clear (%04h)", status));
+    if (status[15:8] !== 8'd1)
+      fail($sformatf("FRAME_COUNT %0d after an abandoned list and a whole frame, expected 1 (%04h)", status[15:8], status));
     ring_write(REG_COMMIT, 16'h0001);
     wait_commit();
 
@@ -1151,8 +1185,8 @@ module erigeron_roi_tb;
     release_frames(frame_count - 1);
     wait_frames(frame_count - 1);
     read_status(status);
-    if (status[4:3] !== 2'b11 || status[6:5] !== 2'b00)
-      fail($sformatf("STATUS %04h after frames with early and late tlast", status));
+    if (status[4:3] !== 2'b11 || status[6:5] !== 2'b00 || status[15:8] !== 8'd3)
+      fail($sformatf("STATUS %04h after three frames with early and late tlast", status));
     ring_write(REG_COMMIT, 16'h0001);
     wait_commit();
 
@@ -1160,8 +1194,8 @@ module erigeron_roi_tb;
     release_frames(frame_count);
     wait_frames(frame_count);
     read_status(status);
-    if (status[4:3] !== 2'b11 || status[6:5] !== 2'b00)
-      fail($sformatf("STATUS %04h after beats between frames", status));
+    if (status[4:3] !== 2'b11 || status[6:5] !== 2'b00 || status[15:8] !== 8'd1)
+      fail($sformatf("STATUS %04h after a frame with beats between frames", status));
   endtask
 
   // ==========================================================================
@@ -1213,6 +1247,8 @@ module erigeron_roi_tb;
     ring_gap_percent   = 0;
     pool_ready_percent = 100;
     ring_allowed_cycle = 0;
+    ring_release_cycle = 0;
+    ring_first_byte    = 0;
     ring_reads_done    = 0;
     ring_reads_issued  = 0;
     in_count           = 0;
@@ -1247,6 +1283,8 @@ module erigeron_roi_tb;
       test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("fault=%s", fault_name))
+      fault_name = "";
     rpn_random  = 32'h1234_5678 ^ seed;
     fill_random = 32'h2345_6789 ^ (seed << 3);
     pool_random = 32'h3456_789A ^ (seed << 7);
