@@ -6,7 +6,12 @@ include flow/flow.mk
 include scripts/checks.mk
 
 SIGNOFF      = signoff run signoff/erigeron_roi.toml
-SIGNOFF_JOBS ?= 6
+# Six jobs keep the whole run within 48 GB beside nothing else.
+override SIGNOFF_JOBS := 6
+
+# The layout stages and the sign-off run each need most of the machine's memory (the detailed
+# route 35 GB, sign-off about 20), so targets run one after another whatever -j is given.
+.NOTPARALLEL:
 
 .PHONY: all bench verify cases ci ci-verify ci-flow early own-checks own-checks-bad signoff-files power-sources-check \
         signoff clean

@@ -47,11 +47,19 @@ foreach entry $::flow_macro_clocks {
 
 # Port budgets
 # The SDC is read again now that the tree is built, so that at_mean_arrival gives each budget
-# a reference pin at the registers' mean clock arrival. Parasitics are estimated after it,
-# because reading the loads again leaves the nets timed without their wires.
+# a reference pin at the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
-estimate_parasitics -placement
+
+# Clock wires as routed
+# Balancing on the M5 estimate of clock_pre.tcl left the routed clock 74 ps faster than the
+# estimate (mean 457 against 531 ps at SS, signoff-1), while the chains' cell delays stayed, so
+# chained port registers arrived up to 72 ps late. The design is therefore routed globally
+# here, with the layer settings of the global-route stage, and the clock is balanced and
+# repaired on those wires' parasitics.
+source [file join [file dirname [info script]] grt_layers.tcl]
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
 # Latency balancing
@@ -60,12 +68,23 @@ estimate_parasitics -placement
 # The tree is built without insertion delays, so every sink of one net, clock gate or register,
 # gets the same latency. Registers behind a unit gate then lag the free ones by the gate and its
 # subtree, and those on clk lead the ones behind the root gate by that gate and the whole
-# core_clk tree (about 300 ps at SS). Each free register and each unit gate is therefore delayed
-# by buffer chains until its registers reach the median register arrival of its clock.
+# core_clk tree (about 300 ps at SS). Free registers and unit gates are therefore delayed by
+# buffer chains until their registers reach the median register arrival of their clock.
+#
+# A unit gate's chain goes behind the gate, on its gated clock, so that it stops with the unit:
+# ahead of the gates the chains toggled at partial load as at full load (1.19 of 1.22 mW,
+# signoff-1). A free register's chain runs with its clock, as the register does. Chains are of
+# BUFx2, whose input load and internal power are the smallest of the clock buffers, with a
+# BUFx4 last where the chain drives the original loads. A gate whose enable path has under
+# 40 ps of setup slack keeps its chain ahead: behind it, the fill intake's entry gates missed
+# by 27.6 ps at the enable after repair.
 
-set flow::clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set flow::delay_cell    BUFx4_ASAP7_75t_L
+set flow::clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set flow::delay_cell    BUFx2_ASAP7_75t_L
+set flow::drive_cell    BUFx4_ASAP7_75t_L
 set flow::delay_count   0
+set flow::enable_margin 40.0
+set flow::gates_ahead   0
 
 proc flow::driver {net} {
     foreach iterm [$net getITerms] {
@@ -138,8 +157,41 @@ proc flow::mean {values} {
     return [expr {$sum / [llength $values]}]
 }
 
-# One pass over a clock: a chain of n buffers ahead of every sink that is at least n steps early
-proc flow::balance_clock {port step} {
+# Inputs on a net: the loads that a chain on it takes over
+proc flow::net_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend found $iterm }
+    }
+    return $found
+}
+
+# A chain of n buffers ahead of the pins, drawn at their centre; the last drives the pins.
+proc flow::insert_chain {iterms stages} {
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lappend pins [flow::sta_pin $iterm]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    set count [llength $pins]
+    set location [list [flow::um [expr {$x / $count}]] [flow::um [expr {$y / $count}]]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set name clkdelay_[incr flow::delay_count]
+        set cell [expr {$stage == 0 ? $flow::drive_cell : $flow::delay_cell}]
+        insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+            -buffer_name $name -net_name ${name}_net
+        [[lindex $iterms 0] getNet] setSigType CLOCK
+    }
+}
+
+# Chains for one clock, measured in one pass: a chain of n buffers for every sink that is at
+# least n steps early. Free registers that share a net and a count share a chain; a gate's
+# chain is its own, behind it.
+proc flow::plan_clock {port step} {
     # Gates that clock further gates (the root gate) are not delayed; the sinks below them are.
     array set parent_gates {}
     foreach inst [[flow::block] getInsts] {
@@ -159,66 +211,105 @@ proc flow::balance_clock {port step} {
             lappend arrivals $arrival
             set above [flow::gate_above [$clock_pin getNet]]
             if {$above eq "" || [info exists parent_gates([$above getName])]} {
-                lappend sinks [list $clock_pin $arrival]
+                lappend sinks [list free $clock_pin $arrival]
             }
         } elseif {[flow::is_gate $inst] && ![info exists parent_gates([$inst getName])]} {
             set gated_net [[$inst findITerm GCLK] getNet]
             if {$gated_net eq "NULL"} continue
             set below {}
             foreach iterm [flow::registers_below $gated_net] { lappend below [flow::late_arrival $iterm] }
-            if {[llength $below]} { lappend sinks [list $clock_pin [flow::mean $below]] }
+            if {![llength $below]} continue
+            # A chain behind the gate leaves its clock pin early, so the enable path must
+            # afford that; a gate whose enable has less than the margin keeps its chain ahead.
+            set enable_slack [get_property [flow::sta_pin [$inst findITerm ENA]] slack_max]
+            if {![string is double -strict $enable_slack] || $enable_slack >= $::flow::enable_margin} {
+                lappend sinks [list gate [$inst findITerm GCLK] [flow::mean $below]]
+            } else {
+                lappend sinks [list free $clock_pin [flow::mean $below]]
+                incr ::flow::gates_ahead
+            }
         }
     }
     set arrivals [lsort -real $arrivals]
     set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 
     array set groups {}
+    set chains {}
+    set stage_count 0
+    array set by_kind {free 0 gate 0}
     foreach sink $sinks {
-        lassign $sink iterm arrival
+        lassign $sink kind iterm arrival
         set stages [expr {int(floor(($target - $arrival) / $step))}]
         if {$stages < 1} continue
-        lappend groups([[$iterm getNet] getName],$stages) $iterm
+        incr stage_count $stages
+        incr by_kind($kind) $stages
+        if {$kind eq "free"} {
+            lappend groups([[$iterm getNet] getName],$stages) $iterm
+        } else {
+            lappend chains [list [flow::net_loads [$iterm getNet]] $stages]
+        }
     }
-
-    set inserted 0
+    set gate_chains [llength $chains]
     foreach key [array names groups] {
-        set stages [lindex [split $key ,] end]
-        set pins {}
-        set x 0.0
-        set y 0.0
-        foreach iterm $groups($key) {
-            lappend pins [flow::sta_pin $iterm]
-            lassign [$iterm getAvgXY] found pin_x pin_y
-            set x [expr {$x + $pin_x}]
-            set y [expr {$y + $pin_y}]
-        }
-        set count [llength $pins]
-        set location [list [flow::um [expr {$x / $count}]] [flow::um [expr {$y / $count}]]]
-        for {set stage 0} {$stage < $stages} {incr stage} {
-            set name clkdelay_[incr flow::delay_count]
-            insert_buffer -buffer_cell $flow::delay_cell -load_pins $pins -location $location \
-                -buffer_name $name -net_name ${name}_net
-            [[lindex $groups($key) 0] getNet] setSigType CLOCK
-            incr inserted
-        }
+        lappend chains [list $groups($key) [lindex [split $key ,] end]]
     }
-    puts [format "clock: %s median register arrival %.1f ps, %d registers, %d sinks, %d delay buffers" \
-              $port $target [llength $arrivals] [llength $sinks] $inserted]
+    puts [format "clock: %s median register arrival %.1f ps, %d registers, %d sinks, %d chains (%d behind gates, %d gates kept ahead for their enable), %d delay buffers" \
+              $port $target [llength $arrivals] [llength $sinks] [llength $chains] $gate_chains $::flow::gates_ahead $stage_count]
+    puts [format "clock: %s %d buffers ahead of registers and gates, %d behind gates" $port $by_kind(free) $by_kind(gate)]
+    set ::flow::gates_ahead 0
+    return $chains
 }
 
-# Two passes, the second with a finer step after the first chains are timed
-foreach step {24 16} {
-    flow::balance_clock clk $step
-    flow::balance_clock ring_clk $step
-    estimate_parasitics -placement
+# Spread of the registers' arrivals about their mean, for the record
+proc flow::report_spread {port label} {
+    set arrivals {}
+    foreach inst [[flow::block] getInsts] {
+        if {![flow::is_register $inst]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        if {[flow::clock_port [$clock_pin getNet]] ne $port} continue
+        lappend arrivals [flow::late_arrival $clock_pin]
+    }
+    set mean [flow::mean $arrivals]
+    set arrivals [lsort -real $arrivals]
+    puts [format "clock: %s %s, %d registers, mean %.1f ps, min %.1f, max %.1f" $port $label \
+              [llength $arrivals] $mean [lindex $arrivals 0] [lindex $arrivals end]]
 }
-detailed_placement
+
+flow::report_spread clk "before balancing, global-route parasitics"
+
+# Scan chains by clock leaf
+# The odb edits leave the timer's parasitics behind (EST-0104 in the repair), so the estimate
+# is taken afresh from the placement before the design is routed globally again.
+source [file join [file dirname [info script]] scan_restitch.tcl]
 estimate_parasitics -placement
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+
+# Two passes, the second with a finer step after the first chains are timed. The chains are
+# planned on the global route, drawn, legalized and routed globally again with the design, so
+# that each pass measures them on their own wires.
+foreach step {24 16} {
+    set chains [concat [flow::plan_clock clk $step] [flow::plan_clock ring_clk $step]]
+    estimate_parasitics -placement
+    foreach chain $chains { flow::insert_chain {*}$chain }
+    detailed_placement
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
+}
+flow::report_spread clk "balanced, global-route parasitics"
+flow::report_spread ring_clk "balanced, global-route parasitics"
+estimate_parasitics -placement
+flow::report_spread clk "balanced, placement estimate with M5 clock wires"
+
+estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
-# Repair at the slow and fast corners
+# Repair at the slow and fast corners, on the global route's parasitics
 # ----------------------------------------------------------------------------
 
 repair_timing_helper
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
 check_placement -verbose

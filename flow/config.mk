@@ -91,6 +91,9 @@ export SCAN_SYNC_FIRST_STAGE = *sync*stage_0*
 # ----------------------------------------------------------------------------
 
 export SKIP_CTS_REPAIR_TIMING = 1
+# Layer settings of the global route; clock_post.tcl routes with them too, to balance the clock
+# on global-route parasitics.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_layers.tcl
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_post.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
@@ -110,5 +113,6 @@ export SETUP_SLACK_MARGIN     = 0
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_pre.tcl
 export SKIP_REPORT_METRICS   = 1

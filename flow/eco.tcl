@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
@@ -24,9 +25,69 @@ proc flow::report_slack {label} {
     return [expr {$setup >= 0.0 && $hold >= 0.0}]
 }
 
+# ----------------------------------------------------------------------------
+# Clock arrivals on extracted parasitics
+# ----------------------------------------------------------------------------
+
+proc flow::is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
+proc flow::driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc flow::clock_port {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [flow::driver $net]
+        if {$driver eq ""} { return "" }
+        set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc flow::arrival {inst pin} {
+    return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+# Registers of each clock with their late arrival at the slow corner
+proc flow::clock_arrivals {} {
+    set found [dict create]
+    foreach inst [[flow::block] getInsts] {
+        if {![flow::is_register $inst]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        set port [flow::clock_port [$clock_pin getNet]]
+        if {$port eq ""} continue
+        dict lappend found $port [list $inst [flow::arrival $inst CLK]]
+    }
+    return $found
+}
+
+proc flow::report_clocks {label} {
+    dict for {port registers} [flow::clock_arrivals] {
+        set values {}
+        foreach entry $registers { lappend values [lindex $entry 1] }
+        set sum 0.0
+        foreach value $values { set sum [expr {$sum + $value}] }
+        set values [lsort -real $values]
+        puts [format "eco: %s %s, %d registers, mean %.1f ps, min %.1f, max %.1f" $label $port \
+                  [llength $values] [expr {$sum / [llength $values]}] [lindex $values 0] [lindex $values end]]
+    }
+}
+
 define_process_corner -ext_model_index 0 X
 flow::extract $::env(RESULTS_DIR)/5_4_eco_before.spef
-if {[flow::report_slack "routed"]} {
+flow::report_clocks "routed, extracted"
+set port_skew [flow::report_port_skew "routed, extracted"]
+if {[flow::report_slack "routed"] && $port_skew <= 40.0} {
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     puts "eco: nothing to repair"
     exit
@@ -38,6 +99,70 @@ if {[flow::report_slack "routed"]} {
 
 remove_fillers
 global_route -start_incremental
+
+# Delay chains that the extracted clock leaves late
+# clock_post.tcl sized the chains on global-route parasitics. Where a chain's registers now
+# arrive at least half a stage after their clock's mean, stages come out from the chain's input
+# end, the loads of each going to its input net. Chain buffers sit together, so those nets keep
+# their extracted wires until they are routed again.
+proc flow::chain_end {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        set driver [flow::driver $net]
+        if {$driver eq ""} { return "" }
+        if {[string match clkdelay_* [$driver getName]]} { return $driver }
+        set master [[$driver getMaster] getName]
+        set input [$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set trimmed_nets {}
+set trimmed 0
+dict for {port registers} [flow::clock_arrivals] {
+    set sum 0.0
+    foreach entry $registers { set sum [expr {$sum + [lindex $entry 1]}] }
+    set mean [expr {$sum / [llength $registers]}]
+    array unset group
+    foreach entry $registers {
+        lassign $entry inst arrival
+        set end [flow::chain_end [[$inst findITerm CLK] getNet]]
+        if {$end ne ""} { lappend group([$end getName]) $arrival }
+    }
+    foreach end_name [array names group] {
+        set end [[flow::block] findInst $end_name]
+        set chain [list $end]
+        while 1 {
+            set upstream [flow::driver [[[lindex $chain end] findITerm A] getNet]]
+            if {$upstream eq "" || ![string match clkdelay_* [$upstream getName]]} break
+            lappend chain $upstream
+        }
+        set top [lindex $chain end]
+        set stage [expr {([flow::arrival $end Y] - [flow::arrival $top A]) / [llength $chain]}]
+        set sum 0.0
+        foreach arrival $group($end_name) { set sum [expr {$sum + $arrival}] }
+        set late [expr {$sum / [llength $group($end_name)] - $mean}]
+        set count [expr {min(int(floor($late / $stage + 0.5)), [llength $chain] - 1)}]
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer [lindex $chain end-$index]
+            set input  [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] eq $buffer} continue
+                $iterm disconnect
+                $iterm connect $input
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            lappend trimmed_nets $input
+            incr trimmed
+        }
+    }
+}
+puts "eco: $trimmed delay-chain stages taken out"
+flow::report_clocks "trimmed, extracted wires kept"
+flow::report_port_skew "trimmed, extracted wires kept"
 
 set placed {}
 foreach inst [[flow::block] getInsts] {
@@ -74,6 +199,7 @@ foreach inst [[flow::block] getInsts] {
         dict set nets [$net getName] $net
     }
 }
+foreach net $trimmed_nets { dict set nets [$net getName] $net }
 foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -100,3 +226,5 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 flow::extract $::env(RESULTS_DIR)/5_4_eco_after.spef
 flow::report_slack "repaired"
+flow::report_clocks "repaired, extracted"
+flow::report_port_skew "repaired, extracted"

@@ -1,0 +1,174 @@
+# ----------------------------------------------------------------------------
+# scan_restitch.tcl    scan chains reordered by clock leaf after the tree
+# ----------------------------------------------------------------------------
+
+# Chains were stitched by location before the tree existed, so neighbours in a chain often sit
+# on different leaves of the clock, and the 5% derates on their unshared clock paths turn each
+# such hop into a hold repair (6,584 hold buffers at cts-3, most of them on scan inputs). Each
+# chain keeps its flops, but they are now walked leaf by leaf: the leaves from west to east by
+# their centre, and the flops of a leaf from west to east, so that most hops share the clock
+# up to the leaf buffer. A synchronizer's first stage stays right ahead of its second.
+
+set report_path $::env(REPORTS_DIR)/scan_chains.txt
+set first_stage $::env(SCAN_SYNC_FIRST_STAGE)
+
+proc flow::centre_x {inst} {
+    set box [$inst getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2.0}]
+}
+
+# Chains as the netlist holds them
+# Each chain is traced from its scan_in port, through buffers, from each flop's QN to the next
+# scan input, until scan_out. The stitching step's report is not read, since this step rewrites
+# it and may run again.
+proc flow::scan_successor {net} {
+    set frontier [list $net]
+    set found {}
+    set at_port 0
+    while {[llength $frontier]} {
+        set next {}
+        foreach current $frontier {
+            if {[llength [$current getBTerms]]} {
+                foreach bterm [$current getBTerms] {
+                    if {[string match scan_out* [$bterm getName]]} { set at_port 1 }
+                }
+            }
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                    lappend found $inst
+                } elseif {[regexp {^(BUF|HB)} $master]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} { lappend next $output }
+                }
+            }
+        }
+        set frontier $next
+    }
+    if {[llength $found] > 1 || ([llength $found] == 1 && $at_port)} {
+        error "scan: [$net getName] reaches [llength $found] scan inputs and [expr {$at_port ? "" : "no "}]scan output"
+    }
+    return [lindex $found 0]
+}
+
+set chains {}
+for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
+    set scan_in [[flow::block] findBTerm "scan_in\[$index\]"]
+    if {$scan_in eq "NULL"} { error "scan: no port scan_in\[$index\]" }
+    set flops {}
+    set net [$scan_in getNet]
+    while {[set flop [flow::scan_successor $net]] ne ""} {
+        if {[llength $flops] > 20000} { error "scan: chain $index does not end" }
+        lappend flops $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+    if {![llength $flops]} { error "scan: chain $index is empty" }
+    set clock [expr {$index == $::env(SCAN_RING_CHAIN) ? "ring_clk" : "clk"}]
+    lappend chains [list $index $clock $flops]
+}
+
+# A net left without loads loses its driving buffer, and so on upstream
+proc flow::sweep_buffers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return 0 }
+    }
+    if {[llength [$net getBTerms]]} { return 0 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return 0 }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    return [expr {1 + [flow::sweep_buffers $input]}]
+}
+
+set hops_before 0
+set hops_after  0
+set swept       0
+set rewritten {}
+foreach chain $chains {
+    lassign $chain index clock flops
+
+    # Units: a synchronizer pair or a single flop, on the leaf of its last member
+    set units {}
+    for {set position 0} {$position < [llength $flops]} {incr position} {
+        set flop [lindex $flops $position]
+        set members [list $flop]
+        if {[string match $first_stage [$flop getName]]} {
+            incr position
+            lappend members [lindex $flops $position]
+        }
+        lappend units $members
+    }
+    set previous_leaf ""
+    foreach unit $units {
+        set leaf [[[lindex $unit end] findITerm CLK] getNet]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr hops_before }
+        set previous_leaf $leaf
+    }
+
+    # Leaves from west to east by their centre, flops of a leaf from west to east. The last
+    # unit stays last, since the path to scan_out behind it may hold repair buffers.
+    set last_unit [lindex $units end]
+    array unset leaf_units
+    foreach unit [lrange $units 0 end-1] {
+        set leaf [[[[lindex $unit end] findITerm CLK] getNet] getName]
+        lappend leaf_units($leaf) [list [flow::centre_x [lindex $unit 0]] $unit]
+    }
+    set leaves {}
+    foreach leaf [array names leaf_units] {
+        set sum 0.0
+        foreach entry $leaf_units($leaf) { set sum [expr {$sum + [lindex $entry 0]}] }
+        lappend leaves [list [expr {$sum / [llength $leaf_units($leaf)]}] $leaf]
+    }
+    set order {}
+    foreach leaf [lsort -real -index 0 $leaves] {
+        foreach entry [lsort -real -index 0 $leaf_units([lindex $leaf 1])] {
+            lappend order {*}[lindex $entry 1]
+        }
+    }
+    lappend order {*}$last_unit
+    set hops_after [expr {$hops_after + [llength $leaves] - 1}]
+
+    # Each scan input onto the output of the flop before it. Buffers that repair put on the
+    # old hops are left driving nothing and are swept.
+    set old_nets {}
+    set previous [[[lindex $flops 0] findITerm SI] getNet]
+    foreach flop $order {
+        set si [$flop findITerm SI]
+        lappend old_nets [$si getNet]
+        $si disconnect
+        $si connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} { error "scan: [$flop getName] has no net on QN" }
+    }
+    foreach net $old_nets { incr swept [flow::sweep_buffers $net] }
+    lappend rewritten [list $index $clock $order]
+}
+
+# The chain report, in the stitching step's form
+set report [open $report_path w]
+foreach chain $rewritten {
+    lassign $chain index clock order
+    puts $report "chain $index clock $clock length [llength $order]"
+    foreach flop $order { puts $report "  [$flop getName]" }
+}
+close $report
+puts "scan: [llength $rewritten] chains walked leaf by leaf, hops between clock leaves $hops_before before, $hops_after after, $swept buffers swept"
+
+# Each chain traced again must give the new order
+foreach chain $rewritten {
+    lassign $chain index clock order
+    set net [[[flow::block] findBTerm "scan_in\[$index\]"] getNet]
+    set traced {}
+    while {[set flop [flow::scan_successor $net]] ne ""} {
+        if {[llength $traced] > [llength $order]} break
+        lappend traced $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+    if {$traced ne $order} { error "scan: chain $index traces to [llength $traced] flops, not its new order" }
+}
