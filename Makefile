@@ -65,7 +65,7 @@ power-sources-check: flow-bumps
 # ----------------------------------------------------------------------------
 
 # Each own check must fail on its bad input before its result is trusted.
-own-checks-bad: power-ratios-bad
+own-checks-bad: power-ratios-bad power-report-bad
 	@if python3 scripts/cell_mix.py tests/cases/cell_mix_bad.v > build/cell_mix_bad.log 2>&1; then \
 	   echo "cell_mix passed a bad netlist"; exit 1; fi
 	@grep -q "^FAIL gated_flops_pct" build/cell_mix_bad.log
@@ -107,6 +107,7 @@ signoff: signoff-files flow-views power-sources-check
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory power-ratios || status=1; \
+	$(MAKE) --no-print-directory power-report-write || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 

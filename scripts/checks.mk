@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk    own checks of the layout: scan shift and power ratios
+# checks.mk    own checks of the layout: scan shift and power
 # ----------------------------------------------------------------------------
 
 CHECKS_WORK       ?= build/checks
@@ -72,3 +72,46 @@ power-ratios-bad:
 	@grep -q "^FAIL partial:figures: .* lacks macro_power_mw" $(CHECKS_WORK)/power_missing.log
 	@grep -q "^FAIL idle:power_check: " $(CHECKS_WORK)/power_missing.log
 	@echo "power-ratios-bad: power_ratios failed both bad cases, as it must"
+
+# ----------------------------------------------------------------------------
+# Power report
+# ----------------------------------------------------------------------------
+
+# The report reads the runs of power-ratios, so it is written also when a ratio misses its limit.
+# The whole run's report.json adds IR drop and slack when it is there.
+POWER_REPORT         ?= $(CHECKS_WORK)/power_report.rst
+POWER_REPORT_SIGNOFF ?= build/signoff/erigeron_roi/report.json
+POWER_REPORT_BAD      = tests/cases/power_report_bad
+
+.PHONY: power-report power-report-write power-report-bad
+
+power-report: $(SIGNOFF_FILES)/synth.v
+	-@$(MAKE) --no-print-directory power-ratios
+	@$(MAKE) --no-print-directory power-report-write
+
+# The report alone, on the runs that power-ratios left
+power-report-write: $(SIGNOFF_FILES)/synth.v
+	python3 scripts/power_report.py --workload $(POWER_WORK)/workload --partial $(POWER_WORK)/partial \
+	  --idle $(POWER_WORK)/idle --netlist $(SIGNOFF_FILES)/synth.v --out $(POWER_REPORT) \
+	  $$(test -f $(POWER_REPORT_SIGNOFF) && echo --signoff-report $(POWER_REPORT_SIGNOFF))
+
+# Hand-written runs: the idle run lacks its instance table, then the partial run its activity. Each
+# must stop the script with exit 2 and be named in the report.
+power-report-bad:
+	@mkdir -p $(CHECKS_WORK)
+	@python3 scripts/power_report.py --workload $(POWER_REPORT_BAD)/workload --partial $(POWER_REPORT_BAD)/partial \
+	   --idle $(POWER_REPORT_BAD)/idle --netlist tests/cases/cell_mix_bad.v --out $(CHECKS_WORK)/power_report_bad_1.rst \
+	   > $(CHECKS_WORK)/power_report_bad_1.log 2>&1; status=$$?; \
+	 if [ $$status -ne 2 ]; then cat $(CHECKS_WORK)/power_report_bad_1.log; echo "power_report exited $$status without an instance table"; exit 1; fi
+	@grep -q "^ERROR .*/idle/power/instances.tsv unreadable" $(CHECKS_WORK)/power_report_bad_1.log
+	@grep -q "^INCOMPLETE" $(CHECKS_WORK)/power_report_bad_1.rst
+	@! grep -Eq "^[0-9]+\. Power by group" $(CHECKS_WORK)/power_report_bad_1.rst
+	@python3 scripts/power_report.py --workload $(POWER_REPORT_BAD)/workload --partial $(POWER_REPORT_BAD)/partial \
+	   --idle $(POWER_REPORT_BAD)/idle_complete --netlist tests/cases/cell_mix_bad.v --out $(CHECKS_WORK)/power_report_bad_2.rst \
+	   > $(CHECKS_WORK)/power_report_bad_2.log 2>&1; status=$$?; \
+	 if [ $$status -ne 2 ]; then cat $(CHECKS_WORK)/power_report_bad_2.log; echo "power_report exited $$status without activity"; exit 1; fi
+	@grep -q "^ERROR .*/partial/activity/activity.tcl unreadable.*not accessible" $(CHECKS_WORK)/power_report_bad_2.log
+	@grep -q "^Not available: .*/partial/activity/activity.tcl" $(CHECKS_WORK)/power_report_bad_2.rst
+	@! grep -q "idle toggles" $(CHECKS_WORK)/power_report_bad_2.rst
+	@grep -h "^ERROR" $(CHECKS_WORK)/power_report_bad_1.log $(CHECKS_WORK)/power_report_bad_2.log
+	@echo "power-report-bad: power_report stopped on both bad cases, as it must"
