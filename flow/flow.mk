@@ -6,7 +6,12 @@ FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 
 FLOW_WORK    ?= $(PROJECT_ROOT)/build/flow
-FLOW_CORES   ?= 8
+# Thread counts are fixed here, not taken from the command line: the placer, the repairs and
+# above all the detailed router give other results at another count, and the record check
+# compares a rerun with the recorded figures. The detailed route and the ECO, which routes
+# again, take 12 threads (35 GB at route-1); every other stage 8.
+override FLOW_CORES  := 8
+override ROUTE_CORES := 12
 FLOW_VARIANT ?= base
 override FLOW_WORK := $(abspath $(FLOW_WORK))
 
@@ -50,13 +55,18 @@ FLOORPLAN_INPUTS = $(SHARED_INPUTS) $(FLOW_WORK)/outline.mk $(RESULTS)/1_synth.o
                    $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macro_place.tcl
 PDN_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/pdn.tcl $(RESULTS)/2_3_floorplan_tapcell.odb
 PLACE_INPUTS     = $(SHARED_INPUTS) $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_connect.tcl $(RESULTS)/2_floorplan.odb
-CTS_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/clock_pre.tcl $(FLOW_DIR)/clock_post.tcl $(RESULTS)/3_place.odb
-GRT_INPUTS       = $(SHARED_INPUTS) $(RESULTS)/4_cts.odb
+CTS_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/clock_pre.tcl $(FLOW_DIR)/clock_post.tcl $(FLOW_DIR)/grt_layers.tcl \
+                   $(FLOW_DIR)/scan_restitch.tcl \
+                   $(RESULTS)/3_place.odb
+GRT_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/grt_layers.tcl $(FLOW_DIR)/grt_post.tcl $(FLOW_DIR)/port_skew.tcl \
+                   $(RESULTS)/4_cts.odb
 ROUTE_INPUTS     = $(SHARED_INPUTS) $(RESULTS)/5_1_grt.odb
-ECO_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/eco.tcl $(RESULTS)/5_3_fillcell.odb
+ECO_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_skew.tcl $(RESULTS)/5_3_fillcell.odb
 FINAL_INPUTS     = $(SHARED_INPUTS) $(FLOW_DIR)/final_pre.tcl $(RESULTS)/5_route.odb
 VIEWS_INPUTS     = $(SHARED_INPUTS) $(PROJECT_ROOT)/constraints/shift.sdc $(FLOW_DIR)/views.tcl \
-                   $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+                   $(PROJECT_ROOT)/scripts/views_abstract.tcl $(PROJECT_ROOT)/scripts/pin_order.py \
+                   $(PROJECT_ROOT)/scripts/views_readback.py $(PROJECT_ROOT)/design.json \
+                   $(VIEWS_DATABASE) $(VIEWS_GDS)
 
 # A key holds the hashes of a stage's inputs, of the settings in config.mk up to the section of
 # the next stage (config.mk is ordered by stage), and of the settings given to ORFS here. It is
@@ -66,16 +76,18 @@ define write_key
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(1); \
 	   awk '/^# $(2)$$/ { exit } { print }' $(FLOW_DIR)/config.mk | sha256sum; \
-	   echo "$(VERILOG_FILES) | $(DONT_USE_CELLS) | $(FLOW_VARIANT)"; } > $@.new
+	   echo "$(VERILOG_FILES) | $(DONT_USE_CELLS) | $(FLOW_VARIANT)$(if $(3), | threads $(3))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(notdir $(basename $@)) inputs changed"; fi
 endef
 
+# Each stage's wall time and peak memory (the largest process's resident set, in kB, as
+# getrusage gives it for waited children) go to stamps/STAGE.seconds and STAGE.kbytes.
+MEASURE = python3 $(PROJECT_ROOT)/scripts/measure.py
+
 define run_stage
 	@echo "flow: running $(1)"
-	@start=$$(date +%s); \
-	$(ORFS) $(2) || exit 1; \
-	echo $$(( $$(date +%s) - start )) > $(STAMPS)/$(1).seconds
-	@echo "flow: $(1) took $$(cat $(STAMPS)/$(1).seconds) s"
+	@$(MEASURE) $(STAMPS)/$(1) env $(ORFS) $(if $(3),NUM_CORES=$(3)) $(2)
+	@echo "flow: $(1) took $$(cat $(STAMPS)/$(1).seconds) s, peak $$(( $$(cat $(STAMPS)/$(1).kbytes) / 1048576 )) GB"
 	@touch $@
 endef
 
@@ -141,22 +153,21 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.key
 	$(call run_stage,grt,do-5_1_grt)
 
 $(STAMPS)/route.key: $(STAMPS)/grt.done FORCE
-	$(call write_key,$(ROUTE_INPUTS),END)
+	$(call write_key,$(ROUTE_INPUTS),END,$(ROUTE_CORES))
 $(STAMPS)/route.done: $(STAMPS)/route.key
-	$(call run_stage,route,do-5_2_route do-5_3_fillcell)
+	$(call run_stage,route,do-5_2_route do-5_3_fillcell,$(ROUTE_CORES))
 
 # The ECO stage writes 5_route.odb, which the final stage reads. With no violation left after
 # extraction it passes the routed database on unchanged.
 $(STAMPS)/eco.key: $(STAMPS)/route.done FORCE
-	$(call write_key,$(ECO_INPUTS),END)
+	$(call write_key,$(ECO_INPUTS),END,$(ROUTE_CORES))
 $(STAMPS)/eco.done: $(STAMPS)/eco.key
 	@echo "flow: running eco"
 	@rm -f $(RESULTS)/5_route.odb
-	@start=$$(date +%s); \
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null; \
-	test -s $(RESULTS)/5_route.odb || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }; \
-	$(ORFS) do-5_route.sdc || exit 1; \
-	echo $$(( $$(date +%s) - start )) > $(STAMPS)/eco.seconds
+	@$(MEASURE) $(STAMPS)/eco env $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl \
+	   RUN_LOG_NAME_STEM=5_4_eco > /dev/null || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
+	@test -s $(RESULTS)/5_route.odb || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
+	@$(ORFS) do-5_route.sdc
 	@grep "^eco:" $(LOGS)/5_4_eco.log
 	@touch $@
 
@@ -169,8 +180,23 @@ $(STAMPS)/final.done: $(STAMPS)/final.key
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each view is written in a session of its own, with the scan enable held as sign-off holds it.
-VIEWS := $(FLOW_WORK)/views
+# Each view is written in a session of its own, with the scan enable held as sign-off holds it,
+# then read back. VIEWS_DATABASE and VIEWS_GDS can name a copy of an earlier stage for a test,
+# and VIEWS_PARASITICS = placement then gives estimated parasitics to a database without wires.
+VIEWS            := $(FLOW_WORK)/views
+VIEWS_DATABASE   ?= $(RESULTS)/6_final.odb
+VIEWS_GDS        ?= $(RESULTS)/6_final.gds
+VIEWS_PARASITICS ?= extracted
+override VIEWS_CORES := 3
+VIEW_SESSIONS     = abstract func shift slow typical fast
+
+VIEWS_ENV = env FLOW_VIEWS_DIR=$(VIEWS) FLOW_VIEWS_DATABASE=$(VIEWS_DATABASE) \
+                FLOW_VIEWS_PARASITICS=$(VIEWS_PARASITICS) FLOW_VIEWS_DESIGN=$(PROJECT_ROOT)/design.json
+
+# Wall time and peak memory of one session, from the figures that MEASURE wrote
+define views_figures
+echo "flow: views $(1) took $$(cat $(STAMPS)/views_$(1).seconds) s, peak $$(( $$(cat $(STAMPS)/views_$(1).kbytes) / 1024 )) MB"
+endef
 
 $(STAMPS)/views.key: $(STAMPS)/final.done FORCE
 	$(call write_key,$(VIEWS_INPUTS),END)
@@ -178,13 +204,32 @@ $(STAMPS)/views.done: $(STAMPS)/views.key
 	@echo "flow: writing views"
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)
-	@cp $(RESULTS)/6_final.gds $(VIEWS)/erigeron_roi.gds
-	@cp $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc $(VIEWS)/
-	@for view in abstract slow typical fast; do \
-	   env -u FLOW_SCAN_ENABLE_FREE FLOW_VIEW=$$view FLOW_VIEWS_DIR=$(VIEWS) \
-	     $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$view > /dev/null; \
-	   grep "^views:" $(LOGS)/7_views_$$view.log || { tail -20 $(LOGS)/7_views_$$view.log; exit 1; }; \
+	@cp $(VIEWS_GDS) $(VIEWS)/erigeron_roi.gds
+	@for view in $(VIEW_SESSIONS); do \
+	   $(MEASURE) $(STAMPS)/views_$$view $(VIEWS_ENV) FLOW_VIEW=$$view \
+	     $(ORFS) NUM_CORES=$(VIEWS_CORES) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$view \
+	     > /dev/null || { tail -20 $(LOGS)/7_views_$$view.log; exit 1; }; \
+	   grep "^views:" $(LOGS)/7_views_$$view.log; \
+	   $(call views_figures,$$view); \
 	 done
+	@$(MEASURE) $(STAMPS)/views_pins $(OPENROAD) -python -exit -no_init -no_splash $(PROJECT_ROOT)/scripts/pin_order.py \
+	   --database $(VIEWS_DATABASE) --sdc $(VIEWS)/erigeron_roi_func.sdc --design $(PROJECT_ROOT)/design.json \
+	   --output $(VIEWS)/erigeron_roi_pins.csv
+	@$(call views_figures,pins)
+	@$(MEASURE) $(STAMPS)/views_readback $(VIEWS_ENV) FLOW_VIEWS_PIN_ORDER=$(VIEWS)/erigeron_roi_pins.csv \
+	   $(ORFS) NUM_CORES=$(VIEWS_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/views_readback.py \
+	   RUN_LOG_NAME_STEM=7_views_readback > /dev/null || { grep "^FAIL\|rror" $(LOGS)/7_views_readback.log; exit 1; }
+	@grep "^views:" $(LOGS)/7_views_readback.log
+	@$(call views_figures,readback)
+	@# The pin check must fail on a pin order whose first west pin is moved down one M4 track.
+	@awk -F, -v OFS=, '$$5 == "W" && $$6 == 1 { $$9 = sprintf("%.4f", $$9 - 0.048) } { print }' \
+	   $(VIEWS)/erigeron_roi_pins.csv > $(VIEWS)/work/pins_moved.csv
+	@if $(VIEWS_ENV) FLOW_VIEWS_PIN_ORDER=$(VIEWS)/work/pins_moved.csv FLOW_VIEWS_CHECKS=pins \
+	   $(ORFS) NUM_CORES=1 run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/views_readback.py \
+	   RUN_LOG_NAME_STEM=7_views_readback_bad > /dev/null 2>&1; then \
+	   echo "flow: the readback passed a pin order with a moved pin"; exit 1; fi
+	@grep "^FAIL pins:" $(LOGS)/7_views_readback_bad.log
+	@echo "flow: the readback failed the moved pin, as it must"
 	@touch $@
 
 # ----------------------------------------------------------------------------
