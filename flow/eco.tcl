@@ -100,11 +100,15 @@ if {[flow::report_slack "routed"] && $port_skew <= 40.0} {
 remove_fillers
 global_route -start_incremental
 
+set placed {}
+foreach inst [[flow::block] getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
 # Delay chains that the extracted clock leaves late
 # clock_post.tcl sized the chains on global-route parasitics. Where a chain's registers now
 # arrive at least half a stage after their clock's mean, stages come out from the chain's input
-# end, the loads of each going to its input net. Chain buffers sit together, so those nets keep
-# their extracted wires until they are routed again.
+# end. Edits go through the resizer, since odb edits leave its parasitics behind (EST-0104).
 proc flow::chain_end {net} {
     for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
         set driver [flow::driver $net]
@@ -120,6 +124,7 @@ proc flow::chain_end {net} {
 
 set trimmed_nets {}
 set trimmed 0
+set touched [dict create]
 dict for {port registers} [flow::clock_arrivals] {
     set sum 0.0
     foreach entry $registers { set sum [expr {$sum + [lindex $entry 1]}] }
@@ -138,6 +143,14 @@ dict for {port registers} [flow::clock_arrivals] {
             if {$upstream eq "" || ![string match clkdelay_* [$upstream getName]]} break
             lappend chain $upstream
         }
+        # A chain that shares stages with one already trimmed is left, since its arrivals
+        # were taken before that trim.
+        set shared 0
+        foreach buffer $chain {
+            if {[dict exists $touched [$buffer getName]]} { set shared 1 }
+        }
+        if {$shared} continue
+        foreach buffer $chain { dict set touched [$buffer getName] 1 }
         set top [lindex $chain end]
         set stage [expr {([flow::arrival $end Y] - [flow::arrival $top A]) / [llength $chain]}]
         set sum 0.0
@@ -146,28 +159,61 @@ dict for {port registers} [flow::clock_arrivals] {
         set count [expr {min(int(floor($late / $stage + 0.5)), [llength $chain] - 1)}]
         for {set index 0} {$index < $count} {incr index} {
             set buffer [lindex $chain end-$index]
-            set input  [[$buffer findITerm A] getNet]
-            set output [[$buffer findITerm Y] getNet]
-            foreach iterm [$output getITerms] {
-                if {[$iterm getInst] eq $buffer} continue
-                $iterm disconnect
-                $iterm connect $input
-            }
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $output
-            lappend trimmed_nets $input
+            lappend trimmed_nets [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
+            remove_buffers [$buffer getName]
             incr trimmed
         }
     }
 }
 puts "eco: $trimmed delay-chain stages taken out"
+
+# Port registers that arrive early
+# A port register more than 40 ps before its clock's mean gets BUFx2 stages of its own ahead of
+# its clock pin, one for every 15 ps or so, at most four. A late one is left to the chain trim.
+proc flow::port_register_names {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {![regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|scan_in.*)$} [get_full_name $port]]} { lappend inputs $port }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_out* [get_full_name $port]]} { lappend outputs $port }
+    }
+    set names [dict create]
+    foreach pin [get_fanout -from $inputs -flat -endpoints_only] { dict set names [file dirname [get_full_name $pin]] 1 }
+    foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+        if {[string first / [get_full_name $pin]] >= 0} { dict set names [file dirname [get_full_name $pin]] 1 }
+    }
+    return $names
+}
+
+# A port register more than 40 ps before the mean gets BUFx2 stages of its own ahead of its
+# clock pin, one for every 15 ps or so, at most four.
+set port_names [flow::port_register_names]
+set delayed 0
+dict for {port registers} [flow::clock_arrivals] {
+    set sum 0.0
+    foreach entry $registers { set sum [expr {$sum + [lindex $entry 1]}] }
+    set mean [expr {$sum / [llength $registers]}]
+    foreach entry $registers {
+        lassign $entry inst arrival
+        set offset [expr {$arrival - $mean}]
+        if {$offset >= -40.0} continue
+        if {![dict exists $port_names [string map {\\ ""} [$inst getName]]]} continue
+        set clock_pin [$inst findITerm CLK]
+        lassign [$clock_pin getAvgXY] found x y
+        set location [list [flow::um $x] [flow::um $y]]
+        set stages [expr {min(4, int(floor(-$offset / 15.0 + 0.5)))}]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set name clkdelay_eco_[incr delayed]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins "[$inst getName]/CLK"] \
+                -location $location -buffer_name $name -net_name ${name}_net
+        }
+    }
+}
+puts "eco: $delayed delay buffers ahead of early port registers"
 flow::report_clocks "trimmed, extracted wires kept"
 flow::report_port_skew "trimmed, extracted wires kept"
-
-set placed {}
-foreach inst [[flow::block] getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 
 repair_timing_helper
 
@@ -199,7 +245,10 @@ foreach inst [[flow::block] getInsts] {
         dict set nets [$net getName] $net
     }
 }
-foreach net $trimmed_nets { dict set nets [$net getName] $net }
+foreach name $trimmed_nets {
+    set net [[flow::block] findNet $name]
+    if {$net ne "NULL"} { dict set nets $name $net }
+}
 foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
