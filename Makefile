@@ -106,8 +106,8 @@ signoff: signoff-files flow-views power-sources-check
 	@status=0; \
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory power-ratios || status=1; \
-	$(MAKE) --no-print-directory power-report-write || status=1; \
+	$(MAKE) --no-print-directory power-ratios POWER_RUNS="partial idle" POWER_WORKLOAD=build/signoff/erigeron_roi || status=1; \
+	$(MAKE) --no-print-directory power-report-write POWER_WORKLOAD=build/signoff/erigeron_roi || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 

@@ -45,17 +45,20 @@ scan-shift-bad:
 
 # The power check of sign-off runs once for each bench run, which [power] workload takes from
 # power_run, on the final layout.
+# make signoff takes the full-load figures from its whole run (POWER_WORKLOAD), which ran the
+# same power check on the same database, and runs the other two side by side.
 POWER_SIGNOFF     ?= signoff run signoff/erigeron_roi.toml
-POWER_RUNS         = workload partial idle
 POWER_WORK         = $(CHECKS_WORK)/power
+POWER_RUNS        ?= workload partial idle
+POWER_WORKLOAD    ?= $(POWER_WORK)/workload
 
 power-ratios: $(SIGNOFF_FILES)/final.odb
 	@mkdir -p $(CHECKS_WORK)
 	@for run in $(POWER_RUNS); do \
-	   $(POWER_SIGNOFF) --only power -D power_run=$$run --out $(POWER_WORK)/$$run -j $(CHECKS_THREADS) \
-	     > $(POWER_WORK)-$$run.log 2>&1 || echo "power-ratios: the $$run run did not pass, see $(POWER_WORK)-$$run.log"; \
-	 done
-	python3 scripts/power_ratios.py --workload $(POWER_WORK)/workload --partial $(POWER_WORK)/partial \
+	   ( $(POWER_SIGNOFF) --only power -D power_run=$$run --out $(POWER_WORK)/$$run -j $(CHECKS_THREADS) \
+	       > $(POWER_WORK)-$$run.log 2>&1 || echo "power-ratios: the $$run run did not pass, see $(POWER_WORK)-$$run.log" ) & \
+	 done; wait
+	python3 scripts/power_ratios.py --workload $(POWER_WORKLOAD) --partial $(POWER_WORK)/partial \
 	  --idle $(POWER_WORK)/idle
 
 # Hand-written reports: one set over both limits, one with a figure missing and a failed check
@@ -91,7 +94,7 @@ power-report: $(SIGNOFF_FILES)/synth.v
 
 # The report alone, on the runs that power-ratios left
 power-report-write: $(SIGNOFF_FILES)/synth.v
-	python3 scripts/power_report.py --workload $(POWER_WORK)/workload --partial $(POWER_WORK)/partial \
+	python3 scripts/power_report.py --workload $(POWER_WORKLOAD) --partial $(POWER_WORK)/partial \
 	  --idle $(POWER_WORK)/idle --netlist $(SIGNOFF_FILES)/synth.v --out $(POWER_REPORT) \
 	  $$(test -f $(POWER_REPORT_SIGNOFF) && echo --signoff-report $(POWER_REPORT_SIGNOFF))
 
