@@ -133,9 +133,11 @@ until that copy has arrived. The RPN intake then discards beats until one with
 core reset in the middle of overlapping frames cannot pair one frame's
 proposals with another frame's features.
 
-A ring reset alone (``ring_rst_n``) clears the ring node, the working
-register set and the committed register set. The core keeps its shadow set and
-keeps running frames on it until the next commit. The ring has no
+A ring reset alone (``ring_rst_n``) clears the ring node and the working
+register set. The committed register set keeps its contents, but nothing reads
+it until the next commit overwrites it, so this cannot be seen at the ports.
+The core keeps its shadow set and keeps running frames on it until the next
+commit. The ring has no
 back-pressure, so it must carry no byte during a ring reset and for four
 ``ring_clk`` cycles after ``ring_rst_n`` rises.
 
@@ -231,9 +233,11 @@ number F_p:
 
 The first beat of a refill frame is held until the next ordered list is
 loaded. When ``fill_tuser[1]`` arrives before the current refill frame's last
-map has ended, FRAME_ABANDONED is set, the current frame issues no further
-proposal, a proposal already started finishes, and the new frame start is
-then handled as above.
+map has ended, the current frame issues no further proposal, a proposal
+already started finishes, and the new frame start is then handled as above.
+FRAME_ABANDONED is set when the frame that is cut was pooling a list; a frame
+that was being drained as older has already set FRAME_SKIPPED and sets
+nothing more.
 
 5.6 Sample positions
 --------------------
