@@ -430,7 +430,7 @@ pair of banks on M5 to M7, which the macros leave free. Pins are placed by
 script in interface order, inputs on the west edge and outputs on the east
 edge, on M4.
 
-Signals use M1 to M7. The grid has M1 and M2 rails, straps on M5, M6 and M7
+Signals use M2 to M7. The grid has M1 and M2 rails, straps on M5, M6 and M7
 that share those layers with the signals, and a mesh on M8 and M9, with the
 block pins on M9. The static drop analysis feeds each rail at bumps no more than 40 um
 apart, several feed points across each pad, and adds 4 mW for each bank and
