@@ -122,10 +122,13 @@ proc flow::chain_end {net} {
     return ""
 }
 
+# Only when the port skew needs it: removing a routed chain stage stops the incremental global
+# route with GRT-0703 (seen on route-2, whose port skew was 30.1 ps and needed no trim).
 set trimmed_nets {}
 set trimmed 0
 set touched [dict create]
-dict for {port registers} [flow::clock_arrivals] {
+set clock_edits [expr {$port_skew > 40.0 ? [flow::clock_arrivals] : {}}]
+dict for {port registers} $clock_edits {
     set sum 0.0
     foreach entry $registers { set sum [expr {$sum + [lindex $entry 1]}] }
     set mean [expr {$sum / [llength $registers]}]
@@ -189,9 +192,9 @@ proc flow::port_register_names {} {
 
 # A port register more than 40 ps before the mean gets BUFx2 stages of its own ahead of its
 # clock pin, one for every 15 ps or so, at most four.
-set port_names [flow::port_register_names]
+set port_names [expr {$port_skew > 40.0 ? [flow::port_register_names] : {}}]
 set delayed 0
-dict for {port registers} [flow::clock_arrivals] {
+dict for {port registers} [expr {$port_skew > 40.0 ? [flow::clock_arrivals] : {}}] {
     set sum 0.0
     foreach entry $registers { set sum [expr {$sum + [lindex $entry 1]}] }
     set mean [expr {$sum / [llength $registers]}]
