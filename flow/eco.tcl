@@ -11,9 +11,24 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
 # Extracted parasitics, read for each corner in its own right
-proc flow::extract {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+# The extractor rewrites the wires it reads, after which the router found 825,000 markers in
+# the untouched routing of route-2. So the routed database is extracted in a session of its own
+# and only the SPEF comes back.
+proc flow::extract {spef {database ""}} {
+    if {$database eq ""} {
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $spef
+    } else {
+        set script [file rootname $spef].tcl
+        set handle [open $script w]
+        puts $handle "read_db $database"
+        puts $handle "define_process_corner -ext_model_index 0 X"
+        puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+        puts $handle "write_spef $spef"
+        close $handle
+        exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script \
+            > [file rootname $spef].log 2>@1
+    }
     foreach corner {slow fast} { read_spef -corner $corner $spef }
 }
 
@@ -84,7 +99,7 @@ proc flow::report_clocks {label} {
 }
 
 define_process_corner -ext_model_index 0 X
-flow::extract $::env(RESULTS_DIR)/5_4_eco_before.spef
+flow::extract $::env(RESULTS_DIR)/5_4_eco_before.spef $::env(RESULTS_DIR)/5_3_fillcell.odb
 flow::report_clocks "routed, extracted"
 set port_skew [flow::report_port_skew "routed, extracted"]
 if {[flow::report_slack "routed"] && $port_skew <= 40.0} {
@@ -259,6 +274,19 @@ foreach net [dict values $nets] {
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
 
 global_route -end_incremental
+
+# The incremental global route of a fresh session writes guides for every net, and the router
+# then routes every net again over its own wires (1.3 million markers in the first try of this
+# stage on route-2). Only the nets routed again keep their guides.
+set kept 0
+foreach net [[flow::block] getNets] {
+    if {[dict exists $nets [$net getName]]} {
+        incr kept
+    } else {
+        $net clearGuides
+    }
+}
+puts "eco: guides kept on $kept nets"
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
