@@ -15,94 +15,84 @@ read data crossing them on M5 and M6, proposal logic west, lerp slots east.
 `doc/layout.png` shows the placement of run place-4 by unit, and
 `doc/ir_map.png` the static drop of run signoff-1.
 
-**Status: not signed off.** The RTL is frozen at commit 5471e3c. Its layout is
-routed without violations (route-1), and the whole sign-off run on that
-database (signoff-1, taken before the ECO stage) passes every check except
-hold slack (-11.6 ps), port skew (72 ps) and the record. The partial-load
-power target is missed (47.6% against 45%). See below.
+**Status: not signed off.** The RTL is frozen at commit 5471e3c. It was laid
+out again with a new clock structure (cts-4), global-route layer adjustments
+(grt-4) and a detailed route (route-2) that ends without violations. On the
+flow's extraction of route-2, setup is +6.7 ps, port-register skew is 30.1 ps
+(clk) and 25.9 ps (ring_clk) against 50, and hold misses by 15.6 ps on 18
+ends, which the ECO stage repairs. The whole sign-off run of that layout has
+not been recorded yet; the latest whole run is signoff-1, of the earlier
+layout. Figures below name their run.
 
 ## Targets
 
 Each figure names the run or check that made it. All runs are of the frozen
-RTL (5471e3c); their records are in `runs/`.
+RTL (5471e3c); their records are in `runs/`. Flow figures are the flow's own
+timer on its own extraction; sign-off figures are the `signoff` command's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +1.6 ps (TT +159, FF +225) | signoff-1 `slack` |
-| Hold at SS, TT and FF | slack >= 0 | -11.6 / -11.6 / -10.9 ps (16 / 122 / 181 ends): **missed**, the ECO stage that repairs it did not finish | signoff-1 `slack` |
-| Port-register clock skew | 5% of the period (50 ps) | 72 ps at SS (6 of 596 port registers): **missed** | signoff-1 `clocks` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +6.7 ps (flow, extracted) | route-2, ECO stage's extraction |
+| Hold at SS, TT and FF, both modes | slack >= 0 | -15.6 ps on 18 ends before the ECO (flow, extracted); signoff-1: -11.6 / -11.6 / -10.9 ps | route-2; signoff-1 `slack` |
+| Port-register clock skew | 5% of the period (50 ps) | 30.1 ps clk, 25.9 ps ring_clk (flow, extracted); signoff-1: 72 ps | route-2; signoff-1 `clocks` |
 | Bin rate | 2 cycles per bin at 8 channels a slot | 2.000 (goal `bin_rate_product` 16, at most 16) | signoff-1 `bench`, `goals` |
-| Latency, bank address register to east port | <= 12 cycles | 10 cycles, every bin checked by an RTL assertion; not measured in the gate-level runs | bench `latency` |
-| Flops behind clock gates | >= 90% | 99.51% of 11,723 | `scripts/cell_mix.py`, synthesized netlist of place-4 |
+| Latency, bank address register to east port | <= 12 cycles | 10 cycles, every bin checked by an RTL assertion; not measured at gate level (the bench may not reach inside the design) | bench `latency` |
+| Flops behind clock gates | >= 90% | 99.51% of 11,723 | `scripts/cell_mix.py`, synthesized netlist |
 | SLVT cells | <= 35% | 10.14% | `scripts/cell_mix.py`, same netlist |
-| Idle standard-cell power | <= 15% of full load | 4.5% (0.738 of 16.567 mW) | `scripts/power_ratios.py` on signoff-1 |
-| Partial-load standard-cell power | <= 45% of full load | 47.6% (7.888 of 16.567 mW): **missed** | same |
-| Static IR drop per rail | <= 3% | 2.88% VDD (20.2 mV), 2.35% VSS | signoff-1 `ir` |
-| Standard cells | about 50,000 (limit 100,000) | 88,849 after synthesis; 83,890 by signoff's count (buffers and ties aside); 97,226 placed | place-4, signoff-1 `size`, `placement` |
-| Die | 54% utilization, 2:1 outline | 264.816 x 134.460 um (35,607 um2), 57.3% after routing | place-4, signoff-1 |
+| Idle standard-cell power | <= 15% of full load | 4.5% (signoff-1, earlier clock structure) | `scripts/power_ratios.py` |
+| Partial-load standard-cell power | <= 45% of full load | 47.6% (signoff-1, earlier clock structure): **missed there**; the new structure is not measured yet | same |
+| Static IR drop per rail | <= 3% | 2.88% VDD, 2.35% VSS (signoff-1; same grid now) | signoff-1 `ir` |
+| Standard cells | about 50,000 (limit 100,000) | 88,849 after synthesis; 83,890 by signoff's count (buffers and ties aside) at signoff-1 | synthesis, signoff-1 `size` |
+| Die | at most 35,608 um2 (locked) | 264.816 x 134.460 um (35,607 um2) | floorplan |
 
 The SRAM timing and power rest on the kit's typical-only fake models and on
 the per-macro power estimates of the specification, so any figure that
-includes them is an estimate.
+includes them is an estimate. The planned size of about 50,000 cells was set
+before the lerp slots were sized: two slots of eight lanes, three lerps a
+lane, are about a third of the cells, and `SLOT_CHANNELS` 4, the only smaller
+value, needs a pipeline of 13 cycles against the limit of 12.
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface description, design review and integration notes
-  (`doc/`). RTL freeze is declared in the specification (section 8) at commit
-  5471e3c: die 264.816 x 134.460 um (35,607 um2), core 260.496 x 130.140 um.
-- Bit-exact reference model (`model/`) and a self-checking top-level bench of
-  twelve runs (`tb/`). On the frozen RTL it passes with 99.0% of lines and
-  98.3% of branches covered, and 28 of 30 and 18 of 20 mutants caught
-  (signoff `lock,design,bench,coverage,mutants`, which CI runs). The survivors
-  that no test allowed by the specification can catch are listed in
-  `tb/README.rst`.
-- Full RTL of every unit (`rtl/`) and constraints for both modes
-  (`constraints/`).
-- The flow from synthesis to a routed, filled database and a GDS: clock tree
-  balanced by measurement, setup and hold repaired at both corners at the tree
-  and at global route, global route without overflow, detailed route with no
-  violation (place-4, cts-3, grt-3, route-1).
-- On that database (signoff-1): `design`, `bench`, `coverage`, `mutants`,
-  `gatesim` (24 gate-level runs), `size`, `equiv`, `rtl`, `structure`,
-  `crossings`, `placement`, `macros`, `grid`, `routing`, `antenna` (the kit
-  has no antenna rules), `power`, `ir`, `drc`, `lvs` (metal traced to pins,
-  since the kit has no LVS deck), `corners`, `parasitics`, `electrical`,
-  `sdc`, `constrained`, `exceptions` and `goals` pass.
-- Own checks on the same layout: idle power 4.5% of full load, and the scan
-  shift simulation through all 16 chains (11,723 flops) passes. The own
-  checks on the synthesized netlist pass (gated flops 99.51%, SLVT 10.14%,
-  no unknown control output after reset).
+- Specification, interface description (with the outcome of every request
+  that meets another on one resource), design review and integration notes
+  (`doc/`). RTL freeze at commit 5471e3c.
+- Bit-exact reference model (`model/`) and a self-checking bench of twelve
+  runs (`tb/`), with checks of the first cycle after each reset and of a ring
+  reset while frames are pooled; CI runs lock, design, bench, coverage and
+  mutants.
+- Clock structure (cts-4): balanced on global-route parasitics, delay behind
+  the unit gates where the enable allows, scan chains re-stitched by clock
+  leaf (leaf changes along the chains 7,714 to 2,127, hold buffers 6,584 to
+  4,131). Port skew on route-2's extraction is 30.1 ps against 72 ps at
+  signoff-1.
+- Global route without overflow with demand moved from M2 and M3 to M4 and
+  M5 (grt-4), and a detailed route without violations in 1 h 11 min
+  (route-2).
+- Hand-off views by `make flow-views` (abstract LEF, Liberty per corner,
+  resolved SDC per mode, pin order from the database, netlist, SPEF, GDS),
+  each read back; tried on clock-tree databases, not yet on a final one.
+- Power report (`make power-report-write`): the three workloads by group,
+  both ratios, cell mix, IR and the toggles of the operand-isolation
+  registers; it needs routed power runs.
 
 Open (each is in `signoff/pending` with its figure and cause):
 
-- Hold: 181 ends at FF miss by up to 10.9 ps, and a few input ports at SS and
-  TT by 11.6 ps, after extraction. The committed flow's ECO stage
-  (`flow/eco.tcl`) repairs on extracted parasitics; its first run found 128
-  ends and sized 296 cells, then was killed by the out-of-memory killer (31 GB)
-  because a sign-off run shared the machine. So `make signoff` from a clean
-  checkout has not yet run through to its own whole run, and signoff-1 was
-  taken on the database before the ECO, through a scratch configuration.
-- Port skew: the BUFx4 chains that balance free registers were sized on the
-  M5 clock-wire estimate before routing; the routed clock is faster, so six
-  port registers arrive up to 72 ps after the mean. Balancing on global-route
-  parasitics is the next change to `flow/clock_post.tcl`.
-- Partial-load power 47.6% against 45%: the balancing chains ahead of the
-  clock gates (1.2 mW) and the tree buffers keep toggling at partial load.
-  The same clock-structure change addresses it; it needs a new tree and
-  route.
-- `record`: no whole run of the committed configuration has been recorded in
-  `runs/signoff.csv` yet.
-- The latency bound is checked by an RTL assertion on every bin; the
-  gate-level runs pass the latency run's data checks but do not measure the
-  latency, since the bank address register is not visible at the ports.
-- The hand-off views (`make flow-views`) have not been written from a final
-  database of the committed flow.
-- The cell count is 1.8 times the planned 50,000. The lerp slots (two slots of
-  eight lanes, three lerps a lane) are about a third of it. `SLOT_CHANNELS` is
-  8, since the only other value allowed, 4, needs a pipeline that the stage plan
-  shows at 13 cycles of latency, over the limit of 12.
+- Hold on route-2 until the ECO stage finishes: its router first met 825,000
+  markers in untouched routing, because the extractor rewrites the wires it
+  reads; the stage now extracts in a session of its own.
+- A whole recorded `make signoff` run (`record`), and with it the sign-off
+  figures of the new layout, partial-load power among them.
+- Operand isolation is shown by structure and by toggle counts of the power
+  runs, not by bench assertions, which the design check refuses because they
+  name registers inside the design.
+- The latency bound is checked by an RTL assertion on every bin, not at gate
+  level.
+- The region fractions of `flow/macro_place.tcl` are shares of the core width
+  (28.5%, 44% and 27.6%, as the specification's floorplan table gives); their
+  comment still names the 228 um core of an earlier outline.
 - The block is flat, so there is no hierarchy to time flat.
 
 ## Use
