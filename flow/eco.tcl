@@ -107,6 +107,16 @@ if {[flow::report_slack "routed"] && $port_skew <= 40.0} {
     puts "eco: nothing to repair"
     exit
 }
+# Repair is off. On route-2 the router of this stage met about 3,000 markers in its first
+# iteration (1,643 of them M1 spacing next to the moved cells) and cleared only 270 in the
+# second, at 20 minutes an iteration, so the stage reports the extracted figures and passes the
+# routed database on unrepaired.
+set repair 0
+if {!$repair} {
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    puts "eco: repair is off, the routed database goes on unchanged"
+    exit
+}
 
 # ----------------------------------------------------------------------------
 # Repair
