@@ -15,6 +15,23 @@ synth = "build/erigeron_roi/synth.v"
 odb   = "build/erigeron_roi/final.odb"
 gds   = "build/erigeron_roi/final.gds"
 
+# Hand-off views, committed under views/ and written by make flow-views
+[[rebuilt]]
+committed = "views/erigeron_roi.lef"
+built     = "build/flow/views/erigeron_roi.lef"
+
+[[rebuilt]]
+committed = "views/erigeron_roi_*.lib"
+built     = "build/flow/views/erigeron_roi_*.lib"
+
+[[rebuilt]]
+committed = "views/erigeron_roi_*.sdc"
+built     = "build/flow/views/erigeron_roi_*.sdc"
+
+[[rebuilt]]
+committed = "views/erigeron_roi_pins.csv"
+built     = "build/flow/views/erigeron_roi_pins.csv"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
