@@ -32,4 +32,5 @@ utilization. A dash marks a figure that the stage does not give.
    cts-4       f8ff594      clock      +0.0          0          +5.0        -         -      -                ``cts_4.rst``
    grt-4       f8ff594      global     +0.0          0          +5.0        0         -      -                ``grt_4.rst``
    route-2     f8ff594      route      +6.7          0          -15.6       -         0      -                ``route_2.rst``
+   eco-1       3d5fb13      ECO        +6.7          0          -15.6       -         0      -                ``eco_1.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================
