@@ -41,13 +41,14 @@ cts-3. Because the balance now holds in proportion, the port skew stayed at
                                                           to all 94,000 nets, and the extractor had
                                                           rewritten the wires in that session
    3     guides kept only on the 456 nets routed again,   3,004 markers after 22 minutes (1,643 M1 and
-         extraction in a session of its own              1,024 M2 spacing next to the moved cells);
+         extraction in a session of its own              1,024 M2 spacing next to the new cells);
                                                           2,735 after the second iteration's 90%
    ====  ===============================================  ===========================================
 
-The third try routed only its own nets, but the cells that the repair moved
-or resized left M1 and M2 spacing faults next to their neighbours that the
-router cleared at about 270 in 20 minutes. It was stopped, and the stage now
+The third try routed only its own nets, but the cells that the repair added
+left M1 and M2 spacing faults next to their neighbours that the router
+cleared at about 270 in 20 minutes (the stage's message counts 228 "new or
+resized" cells; all 228 are new). It was stopped, and the stage now
 passes the routed database on unrepaired (``set repair 0`` in
 ``flow/eco.tcl``, with the reason), so the hold miss stands at sign-off.
 The 18 ends that miss lie at the input ports, as ``make flow-worst-by-unit``
@@ -64,12 +65,15 @@ free):
    u_frame_ctrl                      277.7       -2.8      58       0       3
    TOTAL 24931 timing-check pins in 38 units; worst setup 6.7 ps, worst hold -15.6 ps
 
-What is left to try: an ECO that only adds hold buffers on those input paths,
-placed in the gaps that the fillers leave, with no resizing (the repair of
-the third try resized 216 cells to add 12 buffers, and the spacing faults lay
-next to moved cells); or a larger hold margin on the input ports before
-detailed routing, since their paths extract faster than global route
-estimates them.
+The cause of the spacing faults was found afterwards, in a scratch session
+that repeated the third try's repair on the same database and SPEF and listed
+what it added: 228 new cells, every one an HB4xp67 delay cell (the repair's
+own message counts 12 "hold buffers"). The ECO session never applies the
+platform's dont-use list, which bars the ``*xp*`` cells, so the repair chose
+them, and the router met their M1 shapes beside the neighbouring cells. The
+next try of this stage sets the dont-use list before the repair, as the flow's
+own stages do, so that hold is repaired with the BUFx2 cells of cts-4; it was
+not run in this session, and repair stays off until it has routed clean.
 
 The stage as it now runs took 138 s; the final stage (fill, reports, GDS
 merge) 325 s at a peak of 3.4 GB; the views 10 minutes with their read-back,
