@@ -167,6 +167,7 @@ proc flow::net_loads {net} {
 }
 
 # A chain of n buffers ahead of the pins, drawn at their centre; the last drives the pins.
+# Each insert_buffer puts its buffer next to the pins, so the BUFx4 is drawn last.
 proc flow::insert_chain {iterms stages} {
     set pins {}
     set x 0.0
@@ -181,7 +182,7 @@ proc flow::insert_chain {iterms stages} {
     set location [list [flow::um [expr {$x / $count}]] [flow::um [expr {$y / $count}]]]
     for {set stage 0} {$stage < $stages} {incr stage} {
         set name clkdelay_[incr flow::delay_count]
-        set cell [expr {$stage == 0 ? $flow::drive_cell : $flow::delay_cell}]
+        set cell [expr {$stage == $stages - 1 ? $flow::drive_cell : $flow::delay_cell}]
         insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
             -buffer_name $name -net_name ${name}_net
         [[lindex $iterms 0] getNet] setSigType CLOCK

@@ -243,6 +243,9 @@ puts "eco: $delayed delay buffers ahead of early port registers"
 flow::report_clocks "trimmed, extracted wires kept"
 flow::report_port_skew "trimmed, extracted wires kept"
 
+# The flow's own stages bar the platform's *xp* cells; without the list, hold repair chose
+# HB4xp67 delay cells, whose M1 shapes the router could not clear beside their neighbours.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper
 
 # Only new and resized cells move in legalization.
