@@ -33,4 +33,5 @@ utilization. A dash marks a figure that the stage does not give.
    grt-4       f8ff594      global     +0.0          0          +5.0        0         -      -                ``grt_4.rst``
    route-2     f8ff594      route      +6.7          0          -15.6       -         0      -                ``route_2.rst``
    eco-1       3d5fb13      ECO        +6.7          0          -15.6       -         0      -                ``eco_1.rst``
+   signoff-2   d365695      sign-off   +6.7          -          -15.6       -         0      12,994 (57%)     ``signoff_2.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================

@@ -9,41 +9,41 @@ one bin every 2 cycles per channel group. It is one flat block,
 
 ![Routed erigeron_roi](doc/layout_routed.png)
 
-The picture is the routed GDS of run route-1, M2 to M7 (M2 blue, M3 green, M4
+The picture is the final GDS of run route-2 (signoff-2), M2 to M7 (M2 blue, M3 green, M4
 yellow, M5 orange, M6 red, M7 violet): the eight banks in the middle with the
 read data crossing them on M5 and M6, proposal logic west, lerp slots east.
 `doc/layout.png` shows the placement of run place-4 by unit, and
 `doc/ir_map.png` the static drop of run signoff-1.
 
-**Status: not signed off.** The RTL is frozen at commit 5471e3c. It was laid
-out again with a new clock structure (cts-4), global-route layer adjustments
-(grt-4) and a detailed route (route-2) that ends without violations. On the
-flow's extraction of route-2, setup is +6.7 ps, port-register skew is 30.1 ps
-(clk) and 25.9 ps (ring_clk) against 50, and hold misses by 15.6 ps on 18
-ends, which the ECO stage repairs. The whole sign-off run of that layout has
-not been recorded yet; the latest whole run is signoff-1, of the earlier
-layout. Figures below name their run.
+**Status: not signed off.** The RTL is frozen at commit 5471e3c. Its
+layout with the new clock structure (cts-4, grt-4, route-2) went through the
+first recorded `make signoff` (signoff-2, at commit d365695, row in
+`runs/signoff.csv`): 27 checks pass, among them port skew (31.6 ps) and setup
+(+6.7 ps); hold misses by up to 15.6 ps on 5 to 8 ends at the intakes, and
+clock slew is 75.6 ps on 13 register clock pins against 60. Partial-load
+power is 46.3% against 45%. All figures below come from signoff-2 unless
+another run is named.
 
 ## Targets
 
 Each figure names the run or check that made it. All runs are of the frozen
-RTL (5471e3c); their records are in `runs/`. Flow figures are the flow's own
-timer on its own extraction; sign-off figures are the `signoff` command's.
+RTL (5471e3c); their records are in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +6.7 ps (flow, extracted) | route-2, ECO stage's extraction |
-| Hold at SS, TT and FF, both modes | slack >= 0 | -15.6 ps on 18 ends before the ECO (flow, extracted); signoff-1: -11.6 / -11.6 / -10.9 ps | route-2; signoff-1 `slack` |
-| Port-register clock skew | 5% of the period (50 ps) | 30.1 ps clk, 25.9 ps ring_clk (flow, extracted); signoff-1: 72 ps | route-2; signoff-1 `clocks` |
-| Bin rate | 2 cycles per bin at 8 channels a slot | 2.000 (goal `bin_rate_product` 16, at most 16) | signoff-1 `bench`, `goals` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +6.7 ps (TT +163, FF +229) | signoff-2 `slack` |
+| Hold at SS and FF, both modes | slack >= 0 | -15.6 ps SS, -11.1 TT, -6.5 FF (5 / 8 / 7 ends): **missed**, the ECO's repair is off (eco-1) | signoff-2 `slack` |
+| Port-register clock skew | 5% of the period (50 ps) | 31.6 ps | signoff-2 `clocks` |
+| Clock slew at TT | 60 ps | 75.6 ps on 13 pins behind one balancing chain: **missed** | signoff-2 `clocks` |
+| Bin rate | 2 cycles per bin at 8 channels a slot | 2.000 (goal `bin_rate_product` 16, at most 16) | signoff-2 `bench`, `goals` |
 | Latency, bank address register to east port | <= 12 cycles | 10 cycles, every bin checked by an RTL assertion; not measured at gate level (the bench may not reach inside the design) | bench `latency` |
-| Flops behind clock gates | >= 90% | 99.51% of 11,723 | `scripts/cell_mix.py`, synthesized netlist |
-| SLVT cells | <= 35% | 10.14% | `scripts/cell_mix.py`, same netlist |
-| Idle standard-cell power | <= 15% of full load | 4.5% (signoff-1, earlier clock structure) | `scripts/power_ratios.py` |
-| Partial-load standard-cell power | <= 45% of full load | 47.6% (signoff-1, earlier clock structure): **missed there**; the new structure is not measured yet | same |
-| Static IR drop per rail | <= 3% | 2.88% VDD, 2.35% VSS (signoff-1; same grid now) | signoff-1 `ir` |
-| Standard cells | about 50,000 (limit 100,000) | 88,849 after synthesis; 83,890 by signoff's count (buffers and ties aside) at signoff-1 | synthesis, signoff-1 `size` |
-| Die | at most 35,608 um2 (locked) | 264.816 x 134.460 um (35,607 um2) | floorplan |
+| Flops behind clock gates | >= 90% | 99.51% of 11,723 | `scripts/cell_mix.py`, signoff-2 |
+| SLVT cells | <= 35% | 10.14% | `scripts/cell_mix.py`, signoff-2 |
+| Idle standard-cell power | <= 15% of full load | 3.6% (0.585 of 16.043 mW) | `make power-ratios`, signoff-2 |
+| Partial-load standard-cell power | <= 45% of full load | 46.3% (7.430 of 16.043 mW): **missed** (47.6% at signoff-1) | same |
+| Static IR drop per rail | <= 3% | 2.88% VDD (20.2 mV), 2.35% VSS | signoff-2 `ir` |
+| Standard cells | about 50,000 (limit 100,000) | 88,849 after synthesis; 83,890 by signoff's count (buffers and ties aside); 94,726 placed | signoff-2 `size`, `placement` |
+| Die | at most 35,608 um2 (locked) | 264.816 x 134.460 um (35,607 um2), 56.7% utilization | signoff-2 |
 
 The SRAM timing and power rest on the kit's typical-only fake models and on
 the per-macro power estimates of the specification, so any figure that
@@ -63,37 +63,50 @@ Closed:
   runs (`tb/`), with checks of the first cycle after each reset and of a ring
   reset while frames are pooled; CI runs lock, design, bench, coverage and
   mutants.
+- A recorded `make signoff` from an empty build folder in about 3 h 13 min
+  (signoff-2): synthesis, layout, ECO stage, final stage, views, the whole
+  run with `--record`, own checks, power ratios, power report and scan shift,
+  all through the committed configuration. Thread counts are fixed and the
+  Makefile runs one target at a time.
 - Clock structure (cts-4): balanced on global-route parasitics, delay behind
   the unit gates where the enable allows, scan chains re-stitched by clock
-  leaf (leaf changes along the chains 7,714 to 2,127, hold buffers 6,584 to
-  4,131). Port skew on route-2's extraction is 30.1 ps against 72 ps at
-  signoff-1.
-- Global route without overflow with demand moved from M2 and M3 to M4 and
-  M5 (grt-4), and a detailed route without violations in 1 h 11 min
-  (route-2).
-- Hand-off views by `make flow-views` (abstract LEF, Liberty per corner,
-  resolved SDC per mode, pin order from the database, netlist, SPEF, GDS),
-  each read back; tried on clock-tree databases, not yet on a final one.
-- Power report (`make power-report-write`): the three workloads by group,
-  both ratios, cell mix, IR and the toggles of the operand-isolation
-  registers; it needs routed power runs.
+  leaf (hold buffers 6,584 to 4,131). Port skew 72 ps at signoff-1, 31.6 ps
+  at signoff-2.
+- Global route with demand moved from M2 and M3 to M4 and M5 (grt-4), and a
+  detailed route without violations in 1 h 11 min (route-2).
+- Hand-off views from the final database (`make flow-views`): abstract LEF,
+  Liberty at SS, TT and FF, resolved SDC for `func` and `shift`, pin order,
+  netlist, SPEF and GDS, each read back; the small ones are committed in
+  `views/` and sign-off's `rebuilt` check compares them with the build.
+- Power report (`build/checks/power_report.rst`, written by `make signoff`):
+  the three workloads by group, both ratios, cell mix, IR and slack, and the
+  operand-isolation registers, which toggle 0 times in the idle run.
 
 Open (each is in `signoff/pending` with its figure and cause):
 
-- Hold on route-2 until the ECO stage finishes: its router first met 825,000
-  markers in untouched routing, because the extractor rewrites the wires it
-  reads; the stage now extracts in a session of its own.
-- A whole recorded `make signoff` run (`record`), and with it the sign-off
-  figures of the new layout, partial-load power among them.
+- Hold: -15.6 ps on 5 to 8 ends at the intakes. The ECO stage's repair is
+  off, because its route did not converge (eco-1); the cause was found
+  afterwards (the ECO session did not apply the dont-use list, so hold repair
+  used HB4xp67 cells) and `flow/eco.tcl` now applies it. The repair has to be
+  turned on and routed once more.
+- Clock slew 75.6 ps on 13 pins: the BUFx4 meant to end a balancing chain was
+  drawn at its input. Fixed in `flow/clock_post.tcl` after signoff-2; it needs
+  a new tree and route.
+- Partial-load power 46.3% against 45%, after two clock structures (47.6% and
+  46.3%). The clock tree's buffers above the unit gates keep 2.70 of 4.54 mW
+  at partial load.
 - Operand isolation is shown by structure and by toggle counts of the power
   runs, not by bench assertions, which the design check refuses because they
   name registers inside the design.
 - The latency bound is checked by an RTL assertion on every bin, not at gate
   level.
+- The hand-off SDC holds one reference register per mode, while sign-off picks
+  one per corner; the read-back compares them on the writing session only
+  (`views/README.rst`).
 - The region fractions of `flow/macro_place.tcl` are shares of the core width
   (28.5%, 44% and 27.6%, as the specification's floorplan table gives); their
   comment still names the 228 um core of an earlier outline.
-- The block is flat, so there is no hierarchy to time flat.
+- No release is declared: release 1.0 waits for a run with the fixes above.
 
 ## Use
 
