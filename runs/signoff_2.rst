@@ -67,7 +67,10 @@ Port skew passed at 31.6 ps.
 
 Own checks on the same layout: cell mix (gated flops 99.51%, SLVT 10.14%)
 and the four-state run pass; idle power 3.6% of full load passes; partial
-load 46.3% misses (limit 45%); scan shift: see below.
+load 46.3% misses (limit 45%); the scan shift through the routed netlist
+passes (``SCAN SHIFT PASS: 16 chains, 11723 of 11723 scan flops shifted``),
+with the chains in the order by clock leaf that cts-4 drew. ``make signoff``
+ended with status 1, from the sign-off verdict and the partial-load ratio.
 
 Figures
 =======
