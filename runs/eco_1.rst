@@ -65,15 +65,32 @@ free):
    u_frame_ctrl                      277.7       -2.8      58       0       3
    TOTAL 24931 timing-check pins in 38 units; worst setup 6.7 ps, worst hold -15.6 ps
 
-The cause of the spacing faults was found afterwards, in a scratch session
-that repeated the third try's repair on the same database and SPEF and listed
-what it added: 228 new cells, every one an HB4xp67 delay cell (the repair's
-own message counts 12 "hold buffers"). The ECO session never applies the
-platform's dont-use list, which bars the ``*xp*`` cells, so the repair chose
-them, and the router met their M1 shapes beside the neighbouring cells. The
-next try of this stage sets the dont-use list before the repair, as the flow's
-own stages do, so that hold is repaired with the BUFx2 cells of cts-4; it was
-not run in this session, and repair stays off until it has routed clean.
+A scratch session then repeated the third try's repair on the same database
+and SPEF and listed what it added: 228 new cells, every one an HB4xp67 delay
+cell (the repair's own message counts 12 "hold buffers"), since the ECO
+session never applied the platform's dont-use list, which bars the ``*xp*``
+cells. ``flow/eco.tcl`` now applies the list before its repair. A fourth try,
+in a scratch copy of the build with the repair on, the list applied and the
+65 BUFx2 chain ends resized to BUFx4 (for the clock slew of signoff-2), added
+23 hold buffers and resized 65 cells (346 cells and 692 nets in all), and its
+router met the same faults:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 3105.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Metal Spacing     1611   1019      0     25      0      4      0      0      0      0
+   Short                0    128      9     68      0     17      0      2      2      9
+   [INFO DRT-0267] cpu time = 04:06:44, elapsed time = 00:22:09, memory = 32917.60 (MB), peak = 35272.42 (MB)
+
+So the HB4xp67 cells were not the cause, and it stays open. The faults are
+as many with BUFx2 cells, which suggests that they lie between the new
+cells' pins and wires of untouched nets, which keep no guide in this stage
+and which the router therefore cannot move. The next try should route again
+the nets of every cell next to a new or resized one as well, as the closing
+notes of the sign-off tool advise for nets that a pin access blocks. The
+fourth try was stopped after its first iteration; it is not part of any
+recorded run.
 
 The stage as it now runs took 138 s; the final stage (fill, reports, GDS
 merge) 325 s at a peak of 3.4 GB; the views 10 minutes with their read-back,

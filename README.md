@@ -85,10 +85,11 @@ Closed:
 Open (each is in `signoff/pending` with its figure and cause):
 
 - Hold: -15.6 ps on 5 to 8 ends at the intakes. The ECO stage's repair is
-  off, because its route did not converge (eco-1); the cause was found
-  afterwards (the ECO session did not apply the dont-use list, so hold repair
-  used HB4xp67 cells) and `flow/eco.tcl` now applies it. The repair has to be
-  turned on and routed once more.
+  off, because its route did not converge (eco-1): four tries, the last two
+  meeting about 3,000 markers of M1 and M2 spacing next to the new cells,
+  with HB4xp67 cells and again with BUFx2 cells once `flow/eco.tcl` applied
+  the dont-use list. The cause is not found; the next try routes again the
+  nets of the cells next to each new one as well.
 - Clock slew 75.6 ps on 13 pins: the BUFx4 meant to end a balancing chain was
   drawn at its input. Fixed in `flow/clock_post.tcl` after signoff-2; it needs
   a new tree and route.
