@@ -243,8 +243,8 @@ puts "eco: $delayed delay buffers ahead of early port registers"
 flow::report_clocks "trimmed, extracted wires kept"
 flow::report_port_skew "trimmed, extracted wires kept"
 
-# The flow's own stages bar the platform's *xp* cells; without the list, hold repair chose
-# HB4xp67 delay cells, whose M1 shapes the router could not clear beside their neighbours.
+# The flow's own stages bar the platform's *xp* cells, and this session must too: without the
+# list, hold repair chose 228 HB4xp67 delay cells.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper
 

@@ -109,8 +109,7 @@ The fix is to draw the BUFx4 last; it needs a new tree and route.
 
 Hold. The 5 to 8 ends are scan and data inputs of the refill and RPN intakes
 and frame control next to the input ports; the ECO that would repair them is
-off (eco-1), and its cause is now known: the ECO session did not apply the
-platform's dont-use list, so the repair used HB4xp67 cells.
+off, because its route did not converge (eco-1, whose cause is still open).
 
 Partial load. The balancing chains now draw 0.718 mW at full load and 0.675
 at partial load, against 1.22 and 1.19 mW at signoff-1, since they are BUFx2
