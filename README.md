@@ -126,10 +126,10 @@ Other targets:
 | `make bench` | the twelve bench runs on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | layout stages, each rerun when its inputs' content changes |
-| `make flow-views` | hand-off views: GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, SDC |
+| `make flow-views` | hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, resolved SDC per mode, pin order; each read back (`views/README.rst`) |
 | `make own-checks` | gated-flop and SLVT shares, and the four-state run after reset, on the synthesized netlist |
-| `make signoff` | from a clean checkout through GDS: the whole sign-off run (recorded in `runs/signoff.csv`), the own checks, power ratios and the scan shift on the final layout |
-| `make scan-shift`, `make power-ratios` | own checks of the layout that signoff does not make |
+| `make signoff` | from a clean checkout through GDS and views: the whole sign-off run (recorded in `runs/signoff.csv`), the own checks, power ratios, power report and scan shift on the final layout; about 3 h 13 min on 15 cores and 48 GB (signoff-2) |
+| `make scan-shift`, `make power-ratios`, `make power-report` | own checks and the hand-off power report of the layout, which signoff does not make |
 | `make flow-worst-by-unit` | worst setup and hold slack of each unit (`scripts/worst_by_unit.tcl`) |
 
 ## Tools
