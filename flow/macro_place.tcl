@@ -12,7 +12,10 @@ set site_width  0.054
 
 # Regions along the data flow
 # The west region holds intake, decode, sorter and NMS, the east region the crossbar, lerp
-# slots, accumulators and pool output. Fractions follow a 228 um core (65, 100 and 63 um).
+# slots, accumulators and pool output. Each is a share of the core width, as the floorplan
+# table of the specification gives it: 28.5% west and 27.6% east, which on the frozen core of
+# 260.496 um are 74.2 and 71.9 um, and leave 114.4 um for the 92.9 um bank array (four banks
+# of 16.74 um and two channels of 12.96 um) with the sample generator and arbiter beside it.
 set west_end   [expr {$core_x0 + 0.285 * $core_width}]
 set east_start [expr {$core_x1 - 0.276 * $core_width}]
 

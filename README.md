@@ -104,9 +104,10 @@ Open (each is in `signoff/pending` with its figure and cause):
 - The hand-off SDC holds one reference register per mode, while sign-off picks
   one per corner; the read-back compares them on the writing session only
   (`views/README.rst`).
-- The region fractions of `flow/macro_place.tcl` are shares of the core width
-  (28.5%, 44% and 27.6%, as the specification's floorplan table gives); their
-  comment still names the 228 um core of an earlier outline.
+- The region shares of `flow/macro_place.tcl` (28.5%, 44% and 27.6% of the
+  core width) come from the specification's floorplan table and are given in
+  um for the frozen core there; they were not derived again from the frozen
+  netlist's unit areas, which its flat names do not give.
 - No release is declared: release 1.0 waits for a run with the fixes above.
 
 ## Use
