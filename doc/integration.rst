@@ -75,9 +75,10 @@ the ``func`` mode only and hold no power data. Shift timing at the chip is
 taken from ``erigeron_roi_shift.sdc`` on the netlist. The three SPEF files
 hold the same extraction, since the platform has one set of extraction rules.
 
-No view has been written yet from a final database of the committed flow, so
-``views/`` holds only its description. The read-back checks above describe what
-the target requires, not a result of the release run.
+The committed views were written from the final database of route-2 in the
+recorded run signoff-2 (commit d365695), and every read-back check above
+passed there; sign-off's ``rebuilt`` check found them equal to the build. No
+release run has been made yet.
 
 3. Pins
 =======
@@ -321,8 +322,7 @@ gives the figures so far.
    signoff-1    extracted, SS                         72 ps (6 of 596 registers)    -             missed
    signoff-1    extracted, TT                         51.8 ps (2 of 596 registers)  -             missed
    grt-4        global route, SS, flow figure         28.0 ps                       28.4 ps       within
-   release run  extracted, every corner               see release run               see release   see release
-                                                                                    run           run
+   signoff-2    extracted, every corner               31.6 ps (worst of both clocks)              within
    ===========  ====================================  ============================  ============  ==========
 
 The flow's figure of grt-4 counts only registers on data-port paths (scan
@@ -344,19 +344,19 @@ flops, clock tree, balancing chains, clock gates, hold buffers, tap and fill
 cells, and the macros), the gated-flop and SLVT shares, and, when the whole
 run's report is present, the static drop and the worst slack.
 The ratios are taken over standard cells only, as the specification sets
-them. The table is to be filled in from that report.
+them. The table gives the figures of signoff-2; a release run replaces them.
 
-.. table:: Power (release run)
+.. table:: Power (signoff-2, TT, bench activity on the routed netlist)
 
    ====================================  ========================  ========================
    Figure                                Standard cells            Whole block, macros as
                                                                    estimates
    ====================================  ========================  ========================
-   Full load (mW)                        see release run           see release run
-   Partial load (mW)                     see release run           see release run
-   Idle (mW)                             see release run           see release run
-   Partial load / full load (%)          see release run           -
-   Idle / full load (%)                  see release run           -
+   Full load (mW)                        16.043                    85.706
+   Partial load (mW)                     7.430                     75.863
+   Idle (mW)                             0.585                     37.874
+   Partial load / full load (%)          46.3 (limit 45)           -
+   Idle / full load (%)                  3.6 (limit 15)            -
    ====================================  ========================  ========================
 
 6.2 Supply connection
@@ -577,6 +577,6 @@ time is refused and shows as WRITE_REFUSED.
 The open items of the block are listed in the section "Closed and open" of the
 Erigeron-ROI readme, and each sign-off item still open is a row of
 ``signoff/pending`` with its figure and cause. Those that bear on integration
-are the hold slack, the port-register skew (section 5.3), the partial-load
-power ratio (section 6.1) and the hand-off views, which have not yet been
-written from a final database of the committed flow (section 2).
+are the hold slack, the clock slew behind one balancing chain, and the
+partial-load power ratio (section 6.1). Port-register skew passed at 31.6 ps
+in signoff-2.
