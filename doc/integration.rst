@@ -322,7 +322,7 @@ gives the figures so far.
    signoff-1    extracted, SS                         72 ps (6 of 596 registers)    -             missed
    signoff-1    extracted, TT                         51.8 ps (2 of 596 registers)  -             missed
    grt-4        global route, SS, flow figure         28.0 ps                       28.4 ps       within
-   signoff-2    extracted, every corner               31.6 ps (worst of both clocks)              within
+   signoff-2    extracted, every corner               31.6 ps, worst of both        -             within
    ===========  ====================================  ============================  ============  ==========
 
 The flow's figure of grt-4 counts only registers on data-port paths (scan

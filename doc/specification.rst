@@ -105,13 +105,13 @@ address being written.
 
 .. table:: Clocks
 
-   ============  ===========  ===========  ===========  ================================
-   Clock         Port         func         shift        Domain
-   ============  ===========  ===========  ===========  ================================
-   ``clk``       ``clk``      1.0 ns       10 ns        every unit but the ring node
-   ``ring_clk``  ``ring_clk`` 5.0 ns       10 ns        ring node, working and committed
-                                                        register sets
-   ============  ===========  ===========  ===========  ================================
+   ============  ============  ===========  ===========  ================================
+   Clock         Port          func         shift        Domain
+   ============  ============  ===========  ===========  ================================
+   ``clk``       ``clk``       1.0 ns       10 ns        every unit but the ring node
+   ``ring_clk``  ``ring_clk``  5.0 ns       10 ns        ring node, working and committed
+                                                         register sets
+   ============  ============  ===========  ===========  ================================
 
 The two clocks are asynchronous. Uncertainty is 30 ps for setup and 8 ps for
 hold in both modes. The core clock is specified at the SS corner (0.63 V,

@@ -50,7 +50,7 @@ delay buffers (295 BUFx2, 168 BUFx4): 117 in 69 chains behind unit gates and
    ==================================  ==============  ==============
    Parasitics of balance and repair    placement, M5   global route
    Clock arrival at registers, SS      531 ps median   550.1 ps mean
-   Delay buffers                       about 400 BUFx4 463 (295 BUFx2)
+   Delay buffers                       400 BUFx4       463, 295 BUFx2
    Delay buffers behind unit gates     0               117
    Hold ends before repair             3,947           2,180
    Hold buffers                        6,584           4,131

@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ===========================================
-eco-1: hold ECO on route-2, three tries
+eco-1: hold ECO on route-2, four tries
 ===========================================
 
 The ECO stage reads the routed and filled database, extracts it with the
@@ -28,22 +28,22 @@ grt-4), close to the 14% that signoff-1 found against the M5 estimate of
 cts-3. Because the balance now holds in proportion, the port skew stayed at
 30.1 ps, and no chain had to be trimmed.
 
-.. table:: The three tries of the ECO's route
+.. table:: The first three tries of the ECO's route
 
-   ====  ===============================================  ===========================================
-   Try   Change                                           Router, first iteration
-   ====  ===============================================  ===========================================
-   1     as committed before                              stopped by GRT-0703 when a delay-chain stage
-                                                          was removed; the clock edits are now made
-                                                          only when the port skew needs them
-   2     clock edits off                                  825,384 markers at 30%: the incremental
-                                                          global route of a fresh session gave guides
-                                                          to all 94,000 nets, and the extractor had
-                                                          rewritten the wires in that session
-   3     guides kept only on the 456 nets routed again,   3,004 markers after 22 minutes (1,643 M1 and
-         extraction in a session of its own              1,024 M2 spacing next to the new cells);
-                                                          2,735 after the second iteration's 90%
-   ====  ===============================================  ===========================================
+   ====  =========================================  ============================================
+   Try   Change                                     Router, first iteration
+   ====  =========================================  ============================================
+   1     as committed before                        stopped by GRT-0703 when a delay-chain stage
+                                                    was removed; the clock edits are now made
+                                                    only when the port skew needs them
+   2     clock edits off                            825,384 markers at 30%: the incremental
+                                                    global route of a fresh session gave guides
+                                                    to all 94,000 nets, and the extractor had
+                                                    rewritten the wires in that session
+   3     guides kept only on the 456 nets routed    3,004 markers after 22 minutes (1,643 M1
+         again, extraction in a session of its own  and 1,024 M2 spacing next to the new
+                                                    cells), 2,735 at 90% of the second iteration
+   ====  =========================================  ============================================
 
 The third try routed only its own nets, but the cells that the repair added
 left M1 and M2 spacing faults next to their neighbours that the router

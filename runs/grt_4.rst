@@ -52,8 +52,9 @@ M5, with no overflow. The flow's figures against grt-3 are in the table.
    Wire length                     616,445 um   605,479 um
    Setup ends before repair        189          161
    Hold ends before repair         328          209
-   Setup / hold after repair       +0.09 / +5.0 +0.03 / +5.0
-   Port skew clk / ring_clk        not measured 28.0 / 28.4 ps
+   Setup after repair              +0.09        +0.03
+   Hold after repair               +5.0         +5.0
+   Port skew clk / ring_clk        -            28.0 / 28.4
    Stage time                      1,561 s      502 s
    ==============================  ===========  ===========
 

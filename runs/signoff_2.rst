@@ -2,9 +2,9 @@
 .. signoff_2.rst    recorded make signoff on the route-2 layout
 .. ----------------------------------------------------------------------------
 
-===============================================================
+================================================================
 signoff-2: make signoff on route-2, the first recorded whole run
-===============================================================
+================================================================
 
 What was run
 ============
@@ -32,9 +32,9 @@ wrote its figures to ``runs/signoff.csv``.
    ECO (repair off)            138 s       2.6 GB
    Final stage and GDS         325 s       3.4 GB
    Views and read-back         661 s       3.4 GB
-   Whole sign-off run (-j 6)   about 1,820 s  -
-   Partial and idle power      about 540 s -
-   Scan shift                  about 600 s -
+   Whole sign-off run (-j 6)   1,820 s     -
+   Partial and idle power      540 s       -
+   Scan shift                  600 s       -
    ==========================  ==========  ===========
 
 From an empty build folder the steps add up to about 3 h 13 min on this
