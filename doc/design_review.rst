@@ -2,9 +2,9 @@
 .. design_review.rst    review findings against the plan and their fixes
 .. ----------------------------------------------------------------------------
 
-=========================
+==========================
 Erigeron-ROI design review
-=========================
+==========================
 
 1. Scope
 ========
@@ -41,15 +41,15 @@ The table below lists every finding and its fix.
                     taller than the window read old OR new.                                                                                           runs
    L2     serious   A core reset alone makes the intakes take the middle of a        Both intakes drain to the next frame start, and counts are       ``resets``
                     frame as a new frame.                                            checked at tlast.
-   L3     serious   A configuration write lands while frames overlap, or the core   Commit register, request held until acknowledged, writes         ``commits``
+   L3     serious   A configuration write lands while frames overlap, or the core    Commit register, request held until acknowledged, writes         ``commits``
                     copies half-written registers.                                   refused meanwhile, copy at a frame boundary.
-   L4     serious   After a reset of one domain a toggle parity hides or invents    Four-phase handshake, and a fresh copy after a core reset.       ``resets``
+   L4     serious   After a reset of one domain a toggle parity hides or invents     Four-phase handshake, and a fresh copy after a core reset.       ``resets``
                     an update.
    L5     serious   Center-row keys rounded to whole rows tie, and the first         Key t + b in half rows of the clamped span, which bounds the     ``edges``
                     pooled box needs a row that the other still holds: deadlock.     window need by H_w.
    L6     minor     Ring bytes in the cycles after a ring reset are dropped.         The ring is idle during a ring reset and for four cycles         ``resets``
                                                                                      after it (an interface rule).
-   L7/B2  serious   At 4 channels a slot the latency is 13 cycles, over 12.          ``SLOT_CHANNELS`` is 8. The value 4 is not built.                 ``latency``
+   L7/B2  serious   At 4 channels a slot the latency is 13 cycles, over 12.          ``SLOT_CHANNELS`` is 8. The value 4 is not built.                ``latency``
    L8/B6  minor     Pitch 2048 gives one window row and a 9-bit address.             Pitch limited to 4 to 1024, and CONFIG_ERROR above.              ``commits``
    B1     serious   A one-stage lerp needs about 1.1 ns at SS.                       Two stages per lerp.                                             placed timing at SS
    B3     serious   With 10% of flops ungated and every refill row written, idle     Root clock gate, decode clocked only for passing anchors,        power-ratio script
