@@ -10,7 +10,10 @@ What was run
 ============
 
 ``make signoff`` at commit d365695, in a build folder that began empty in
-this session on a new machine: synthesis, layout (place-5, cts-4, grt-4,
+this session on a new machine. The layout stages had been built by the same
+make rules one at a time, several of them again after script changes, so
+``make signoff`` found them up to date and went on from there: synthesis,
+layout (place-5, cts-4, grt-4,
 route-2), the ECO stage with its repair off (eco-1), the final stage and GDS,
 the hand-off views with their read-back, then ``signoff run
 signoff/erigeron_roi.toml -j 6 --record`` through the committed configuration
@@ -37,8 +40,9 @@ wrote its figures to ``runs/signoff.csv``.
    Scan shift                  600 s       -
    ==========================  ==========  ===========
 
-From an empty build folder the steps add up to about 3 h 13 min on this
-machine (15 cores, 48 GB), within the 5 hours aimed at; an ECO that repairs and
+The steps' measured times add up to about 3 h 13 min on this machine (15
+cores, 48 GB), within the 5 hours aimed at, though no uninterrupted run from
+a clean checkout was timed; an ECO that repairs and
 routes again would add about 40 minutes (eco-1). Thread counts are fixed in
 ``flow/flow.mk`` (8, and 12 for the detailed route) and the Makefile runs
 targets one at a time.

@@ -63,11 +63,12 @@ Closed:
   runs (`tb/`), with checks of the first cycle after each reset and of a ring
   reset while frames are pooled; CI runs lock, design, bench, coverage and
   mutants.
-- A recorded `make signoff` from an empty build folder in about 3 h 13 min
-  (signoff-2): synthesis, layout, ECO stage, final stage, views, the whole
-  run with `--record`, own checks, power ratios, power report and scan shift,
-  all through the committed configuration. Thread counts are fixed and the
-  Makefile runs one target at a time.
+- A recorded `make signoff` (signoff-2) through the committed configuration:
+  synthesis, layout, ECO stage, final stage, views, the whole run with
+  `--record`, own checks, power ratios, power report and scan shift. The build
+  folder began empty; the steps' measured times add up to about 3 h 13 min,
+  though it was not timed as one uninterrupted run. Thread counts are fixed
+  and the Makefile runs one target at a time.
 - Clock structure (cts-4): balanced on global-route parasitics, delay behind
   the unit gates where the enable allows, scan chains re-stitched by clock
   leaf (hold buffers 6,584 to 4,131). Port skew 72 ps at signoff-1, 31.6 ps
@@ -129,7 +130,7 @@ Other targets:
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | layout stages, each rerun when its inputs' content changes |
 | `make flow-views` | hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, resolved SDC per mode, pin order; each read back (`views/README.rst`) |
 | `make own-checks` | gated-flop and SLVT shares, and the four-state run after reset, on the synthesized netlist |
-| `make signoff` | from a clean checkout through GDS and views: the whole sign-off run (recorded in `runs/signoff.csv`), the own checks, power ratios, power report and scan shift on the final layout; about 3 h 13 min on 15 cores and 48 GB (signoff-2) |
+| `make signoff` | from a clean checkout through GDS and views: the whole sign-off run (recorded in `runs/signoff.csv`), the own checks, power ratios, power report and scan shift on the final layout; its steps took about 3 h 13 min on 15 cores and 48 GB (signoff-2) |
 | `make scan-shift`, `make power-ratios`, `make power-report` | own checks and the hand-off power report of the layout, which signoff does not make |
 | `make flow-worst-by-unit` | worst setup and hold slack of each unit (`scripts/worst_by_unit.tcl`) |
 
