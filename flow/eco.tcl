@@ -107,22 +107,13 @@ if {[flow::report_slack "routed"] && $port_skew <= 40.0} {
     puts "eco: nothing to repair"
     exit
 }
-# Repair is off. On route-2 the router of this stage met about 3,000 markers in its first
-# iteration (1,643 of them M1 spacing next to the moved cells) and cleared only 270 in the
-# second, at 20 minutes an iteration, so the stage reports the extracted figures and passes the
-# routed database on unrepaired.
-set repair 0
-if {!$repair} {
-    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-    puts "eco: repair is off, the routed database goes on unchanged"
-    exit
-}
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 remove_fillers
+source [file join [file dirname [info script]] grt_layers.tcl]
 global_route -start_incremental
 
 set placed {}
@@ -265,42 +256,28 @@ foreach inst [[flow::block] getInsts] {
     }
 }
 
-# Wires of every net on a new, resized or moved cell are routed again.
-set nets {}
-foreach inst [[flow::block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set nets [$net getName] $net
-    }
-}
-foreach name $trimmed_nets {
-    set net [[flow::block] findNet $name]
-    if {$net ne "NULL"} { dict set nets $name $net }
-}
-foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
-
 global_route -end_incremental
 
-# The incremental global route of a fresh session writes guides for every net, and the router
-# then routes every net again over its own wires (1.3 million markers in the first try of this
-# stage on route-2). Only the nets routed again keep their guides.
-set kept 0
+# Every signal net is routed again
+# Routing only the nets of the new, resized and moved cells, among the fixed wires of all the
+# others, did not converge on route-2's database: 3,004 markers at the router's first
+# iteration (eco-1), and with the 2,050 nets whose guides ran over the changed cells routed
+# again as well, 10,063 after its first pass and 6,568 at 60% of the next (eco-2). The route
+# stage starts the whole design at about 21,000 and clears them in 7 iterations. So every
+# signal wire goes, and every net is routed again on the guides of this stage's global route,
+# which has the layer settings of the route stage.
+set destroyed 0
 foreach net [[flow::block] getNets] {
-    if {[dict exists $nets [$net getName]]} {
-        incr kept
-    } else {
-        $net clearGuides
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-puts "eco: guides kept on $kept nets"
+puts "eco: [llength $changed] new or resized cells, the wires of all $destroyed routed nets taken out"
 
+# As the route stage routes: the same arguments and the same antenna repair
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -308,8 +285,20 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
+lappend route_args -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+detailed_route {*}$route_args
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+    set antenna_rounds 1
+    if {[repair_antennas]} { detailed_route {*}$route_args }
+    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr antenna_rounds
+    }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
