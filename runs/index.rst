@@ -34,4 +34,7 @@ utilization. A dash marks a figure that the stage does not give.
    route-2     f8ff594      route      +6.7          0          -15.6       -         0      -                ``route_2.rst``
    eco-1       3d5fb13      ECO        +6.7          0          -15.6       -         0      -                ``eco_1.rst``
    signoff-2   d365695      sign-off   +6.7          -          -15.6       -         0      12,994 (57%)     ``signoff_2.rst``
+   cts-5       5bc291c      clock      +0.0          0          -11.1       -         -      -                ``cts_5.rst``
+   grt-5       5bc291c      global     +0.0          0          +5.0        0         -      -                ``grt_5.rst``
+   eco-2       5bc291c      ECO trial  +6.7          0          -15.6       -         10063  -                ``eco_2.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================
