@@ -237,6 +237,10 @@ flow::report_port_skew "trimmed, extracted wires kept"
 # The flow's own stages bar the platform's *xp* cells, and this session must too: without the
 # list, hold repair chose 228 HB4xp67 delay cells.
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The whole design is routed again after the repair, which moves every wire a little, so the
+# hold margin here is 10 ps against the 5 ps of the earlier stages.
+set ::env(HOLD_SLACK_MARGIN) 10
 repair_timing_helper
 
 # Only new and resized cells move in legalization.
