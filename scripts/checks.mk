@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------------
-# checks.mk    own checks of the layout: scan shift and power
+# checks.mk    own checks of the layout: scan shift, latency and power
 # ----------------------------------------------------------------------------
 
 CHECKS_WORK       ?= build/checks
 CHECKS_THREADS    ?= 4
 SIGNOFF_FILES     ?= build/erigeron_roi
 
-.PHONY: scan-shift scan-shift-bad power-ratios power-ratios-bad
+.PHONY: scan-shift scan-shift-bad latency-gate latency-gate-bad power-ratios power-ratios-bad
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -38,6 +38,42 @@ scan-shift-bad:
 	@grep -q "^SCAN SHIFT FAIL" $(SCAN_BAD_WORK)/scan_shift.log
 	@grep -E "^(scan_shift|chain +$(SCAN_BAD_CHAIN) |SCAN SHIFT)" $(SCAN_BAD_WORK)/scan_shift.log
 	@echo "scan-shift-bad: scan_shift failed the broken chain $(SCAN_BAD_CHAIN), as it must"
+
+# ----------------------------------------------------------------------------
+# Latency at gate level
+# ----------------------------------------------------------------------------
+
+# The bench run LATENCY_TEST is recorded on the RTL and replayed into the netlist of
+# LATENCY_DESIGN (a database or a netlist written from one). It starts no flow stage itself.
+LATENCY_DESIGN     ?= $(RESULTS)/6_final.odb
+LATENCY_TEST       ?= latency
+LATENCY_TIME_LIMIT ?= 5400
+LATENCY_BAD_PORT   ?= pool_tvalid
+LATENCY_BAD_CYCLES ?= 14000
+LATENCY_BAD_WORK    = $(CHECKS_WORK)/latency_gate_bad
+
+latency-gate:
+	bash scripts/latency_gate.sh --test $(LATENCY_TEST) --time-limit $(LATENCY_TIME_LIMIT) \
+	  --work $(CHECKS_WORK)/latency_gate $(LATENCY_DESIGN)
+
+# The east-port valid is fed through one more flop, so every beat leaves one cycle late. Only the
+# east-port events may differ, and the run must fail on them. The first LATENCY_BAD_CYCLES cycles
+# of the run hold the first proposals.
+latency-gate-bad:
+	@mkdir -p $(LATENCY_BAD_WORK)
+	@if bash scripts/latency_gate.sh --test $(LATENCY_TEST) --cycles $(LATENCY_BAD_CYCLES) \
+	     --time-limit $(LATENCY_TIME_LIMIT) --bad-port $(LATENCY_BAD_PORT) --work $(LATENCY_BAD_WORK) \
+	     $(LATENCY_DESIGN) > $(LATENCY_BAD_WORK)/latency_gate.log 2>&1; then \
+	   cat $(LATENCY_BAD_WORK)/latency_gate.log; echo "latency_gate passed a netlist with $(LATENCY_BAD_PORT) one cycle late"; exit 1; \
+	 fi
+	@grep -q "^FAIL east: " $(LATENCY_BAD_WORK)/latency_gate.log \
+	   || { cat $(LATENCY_BAD_WORK)/latency_gate.log; echo "the late $(LATENCY_BAD_PORT) was not found in the east-port events"; exit 1; }
+	@! grep -Eq "^FAIL (bank|status|rtl|run):" $(LATENCY_BAD_WORK)/latency_gate.log \
+	   || { cat $(LATENCY_BAD_WORK)/latency_gate.log; echo "more than the east-port events changed"; exit 1; }
+	@grep -q "^LATENCY GATE FAIL" $(LATENCY_BAD_WORK)/latency_gate.log
+	@grep -E "^(latency_gate: (test|$(LATENCY_BAD_PORT))|events|bank|east|status|rtl|netlist|worst|FAIL east|LATENCY GATE)" \
+	   $(LATENCY_BAD_WORK)/latency_gate.log
+	@echo "latency-gate-bad: latency_gate failed the netlist with $(LATENCY_BAD_PORT) one cycle late, as it must"
 
 # ----------------------------------------------------------------------------
 # Power ratios
