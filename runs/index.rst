@@ -37,4 +37,6 @@ utilization. A dash marks a figure that the stage does not give.
    cts-5       5bc291c      clock      +0.0          0          -11.1       -         -      -                ``cts_5.rst``
    grt-5       5bc291c      global     +0.0          0          +5.0        0         -      -                ``grt_5.rst``
    eco-2       5bc291c      ECO trial  +6.7          0          -15.6       -         10063  -                ``eco_2.rst``
+   route-3     5bc291c      route      +15.9         0          -14.1       -         0      -                ``route_3.rst``
+   eco-3       d69aa66      ECO        +9.9          0          +2.9        -         0      -                ``eco_3.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================
