@@ -75,10 +75,10 @@ the ``func`` mode only and hold no power data. Shift timing at the chip is
 taken from ``erigeron_roi_shift.sdc`` on the netlist. The three SPEF files
 hold the same extraction, since the platform has one set of extraction rules.
 
-The committed views were written from the final database of route-2 in the
-recorded run signoff-2 (commit d365695), and every read-back check above
-passed there; sign-off's ``rebuilt`` check found them equal to the build. No
-release run has been made yet.
+The committed views were written from the final database of eco-3 (commit
+d69aa66 for the ECO stage, committed with the views at e1d27e5), and every
+read-back check above passed there. They belong to release 1.0 and its
+recorded run signoff-3, whose ``rebuilt`` check compares them with the build.
 
 3. Pins
 =======
@@ -165,23 +165,23 @@ specification, section 4. ``clk`` and ``ring_clk`` are asynchronous, and
 neither needs a phase relation to the other (section 7). The chip's tree must
 drive each clock pin early by the block's insertion delay, so that the mean
 register arrival inside the block lines up with the registers of the
-neighbouring blocks. The table gives the insertion delay measured so far.
-The figure for the chip is the one in the Liberty models of the release run,
-which are written with propagated clocks.
+neighbouring blocks. The table gives the insertion delay of the release layout. The figure for
+the chip is the one in the Liberty models of the release run, which are
+written with propagated clocks.
 
 .. table:: Clock insertion delay at SS
 
    ============  =========  ===========================  ===================================  ==========
    Clock         Registers  Mean (min to max)            Parasitics                           Run
    ============  =========  ===========================  ===================================  ==========
-   ``clk``       10,921     550.1 ps (521.7 to 605.2)    global route                         cts-4
-   ``clk``       10,921     457 ps                       extracted, tree of cts-3             signoff-1
-   ``ring_clk``  802        249.6 ps (219.0 to 280.6)    global route                         cts-4
+   ``clk``       10,921     549.7 ps (510.6 to 605.7)    global route                         cts-5
+   ``clk``       10,921     484.0 ps (456.1 to 538.5)    extracted, after the ECO             eco-3
+   ``ring_clk``  802        249.2 ps (217.5 to 280.4)    global route                         cts-5
+   ``ring_clk``  802        219.1 ps (192.4 to 245.9)    extracted, after the ECO             eco-3
    ============  =========  ===========================  ===================================  ==========
 
-The routed clock of signoff-1 came out 14% under its estimate before
-routing. Whether the global-route estimate of cts-4 closes that gap is judged
-on the extraction of the release run.
+The extracted clock is 12% faster than the global-route estimate on which
+it was balanced, for both clocks, so the balance holds in proportion.
 
 4.2 Resets
 ----------
@@ -323,11 +323,32 @@ gives the figures so far.
    signoff-1    extracted, TT                         51.8 ps (2 of 596 registers)  -             missed
    grt-4        global route, SS, flow figure         28.0 ps                       28.4 ps       within
    signoff-2    extracted, every corner               31.6 ps, worst of both        -             within
+   signoff-3    extracted, SS / TT / FF               31.0 / 22.5 / 25.0 ps         24.1 ps       within
    ===========  ====================================  ============================  ============  ==========
 
 The flow's figure of grt-4 counts only registers on data-port paths (scan
 ports, resets and clocks aside), while sign-off's figure comes from extracted
 wires.
+
+5.4 Latency
+-----------
+
+The latency limit of 12 cycles, from the bank address register of a bin's
+first sample to the east port, is checked on every bin by an RTL assertion and
+also measured on the routed netlist by ``make latency-gate``. The bench run
+``latency`` is recorded on the RTL, and its port inputs are replayed cycle by
+cycle into the netlist in Icarus with the kit's cell models. The check
+requires the bank macro pin events, the east-port events and the other output
+events of both runs to agree in every cycle, and then measures each bin on the
+netlist, from the cycle in which its first sample's address is at the bank
+macro pins to the cycle in which its beat first shows on the east port. On the
+signoff-2 netlist all 9,390 bins that the assertion checks took 10 cycles,
+with 114,562 events equal in both runs, and the ``throughput`` run gave 1,568
+bins at 10 cycles. The netlist run starts every flop and memory from a known
+state, because unknowns that reconverge in the sample generator would
+otherwise reach the bank enables in simulation, so it says nothing of reset
+behaviour. ``make latency-gate-bad`` shows that a ``pool_tvalid`` delayed by
+one flop fails the check.
 
 6. Power
 ========
@@ -344,18 +365,18 @@ flops, clock tree, balancing chains, clock gates, hold buffers, tap and fill
 cells, and the macros), the gated-flop and SLVT shares, and, when the whole
 run's report is present, the static drop and the worst slack.
 The ratios are taken over standard cells only, as the specification sets
-them. The table gives the figures of signoff-2; a release run replaces them.
+them. The table gives the figures of the release run signoff-3.
 
-.. table:: Power (signoff-2, TT, bench activity on the routed netlist)
+.. table:: Power (signoff-3, TT, bench activity on the routed netlist)
 
    ====================================  ========================  ========================
    Figure                                Standard cells            Whole block, macros as
                                                                    estimates
    ====================================  ========================  ========================
-   Full load (mW)                        16.043                    85.706
-   Partial load (mW)                     7.430                     75.863
-   Idle (mW)                             0.585                     37.874
-   Partial load / full load (%)          46.3 (limit 45)           -
+   Full load (mW)                        16.143                    85.807
+   Partial load (mW)                     7.503                     75.937
+   Idle (mW)                             0.582                     37.871
+   Partial load / full load (%)          46.5 (limit 45)           -
    Idle / full load (%)                  3.6 (limit 15)            -
    ====================================  ========================  ========================
 
@@ -447,12 +468,12 @@ its own domain. Both SDC files bound every path between the two clocks at
 
 The block has 16 scan chains, stitched by the flow after placement, and
 together they hold all 11,723 flops of the block. The lengths below are those
-of the chain report of cts-4,
+of the chain report of cts-5 (equal to that of cts-4),
 ``build/flow/reports/asap7/erigeron_roi/base/scan_chains.txt``. The clock
 stage of the release run writes the same report again, and pattern generation
 must take the flop order from that copy.
 
-.. table:: Scan chains (cts-4)
+.. table:: Scan chains (cts-5)
 
    ======  ============  ===============  =================  ==================  ================
    Chain   Clock         Length (flops)   Input (W order)    Output (E order)    End to end
@@ -483,13 +504,13 @@ Counting flop k from 0 at ``scan_in`` in a chain of L flops:
 - a value c captured in flop k leaves ``scan_out`` as c when L - k is even
   and as its complement when L - k is odd;
 - a pattern shifted straight through leaves ``scan_out`` unchanged when L is
-  even and inverted when L is odd, which in cts-4 inverts chain 0 alone.
+  even and inverted when L is odd, which inverts chain 0 alone.
 
 A pattern held in a chain therefore alternates in polarity from flop to flop.
 ``make scan-shift`` (``scripts/scan_shift.sh``) traces the inversions of each
 chain from the netlist and shifts a pattern through every chain. It passed on
-the routed database of signoff-1 (16 chains, 11,723 of 11,723 scan flops
-shifted).
+the routed database of the release run signoff-3 (16 chains, 11,723 of 11,723
+scan flops shifted).
 
 8.3 Shift mode and chain order
 ------------------------------
@@ -507,7 +528,7 @@ is built, each chain keeps its flops and length but is walked again by clock
 leaf (the leaves from west to east, then the flops of each leaf from west to
 east), so that most hops share their clock path up to the leaf buffer. The
 first stage of a synchronizer stays right ahead of its second stage, and the
-last flop of each chain stays last. In cts-4 this cut the hops between clock
+last flop of each chain stays last. In cts-4 and cts-5 this cut the hops between clock
 leaves from 7,714 to 2,127. The flop order therefore depends on the clock
 tree, while the lengths do not.
 
@@ -575,8 +596,7 @@ time is refused and shows as WRITE_REFUSED.
 ==============
 
 The open items of the block are listed in the section "Closed and open" of the
-Erigeron-ROI readme, and each sign-off item still open is a row of
-``signoff/pending`` with its figure and cause. Those that bear on integration
-are the hold slack, the clock slew behind one balancing chain, and the
-partial-load power ratio (section 6.1). Port-register skew passed at 31.6 ps
-in signoff-2.
+Erigeron-ROI readme. The release run signoff-3 passed every sign-off check,
+among them hold, clock slew and port-register skew (31.0 ps). The one target
+that it misses, the partial-load power ratio (section 6.1), is a row of
+``signoff/pending`` with its figure, cause and attempts.

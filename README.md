@@ -9,20 +9,20 @@ one bin every 2 cycles per channel group. It is one flat block,
 
 ![Routed erigeron_roi](doc/layout_routed.png)
 
-The picture is the final GDS of run route-2 (signoff-2), M2 to M7 (M2 blue, M3 green, M4
-yellow, M5 orange, M6 red, M7 violet): the eight banks in the middle with the
-read data crossing them on M5 and M6, proposal logic west, lerp slots east.
-`doc/layout.png` shows the placement of run place-4 by unit, and
-`doc/ir_map.png` the static drop of run signoff-1.
+The picture is the final GDS of release 1.0 (eco-3, signoff-3), M2 to M7 (M2
+blue, M3 green, M4 yellow, M5 orange, M6 red, M7 violet): the eight banks in
+the middle with the read data crossing them on M5 and M6, proposal logic west,
+lerp slots east. `doc/layout.png` shows the placement of run place-4 by unit,
+and `doc/ir_map.png` the static drop of run signoff-1.
 
-**Status: not signed off.** The RTL is frozen at commit 5471e3c. Its
-layout with the new clock structure (cts-4, grt-4, route-2) went through the
-first recorded `make signoff` (signoff-2, at commit d365695, row in
-`runs/signoff.csv`): 27 checks pass, among them port skew (31.6 ps) and setup
-(+6.7 ps); hold misses by up to 15.6 ps on 5 to 8 ends at the intakes, and
-clock slew is 75.6 ps on 13 register clock pins against 60. Partial-load
-power is 46.3% against 45%. All figures below come from signoff-2 unless
-another run is named.
+**Release 1.0** (`doc/release.rst`, tag `v1.0`, commit e1d27e5). The RTL is
+frozen at commit 5471e3c. Its layout (cts-5, grt-5, route-3, eco-3) went
+through the recorded `make signoff` run signoff-3 (row in `runs/signoff.csv`)
+with **SIGNOFF PASS**: every check passes, among them setup (+9.9 ps), hold
+(+2.9 ps), port skew (31.0 ps) and clock slew (39.8 ps). The project's own
+partial-load power target is missed (46.5% against 45%, best 46.3% in
+signoff-2) after three attempts and stands as a listed miss. All figures below
+come from signoff-3 unless another run is named.
 
 ## Targets
 
@@ -31,19 +31,19 @@ RTL (5471e3c); their records are in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +6.7 ps (TT +163, FF +229) | signoff-2 `slack` |
-| Hold at SS and FF, both modes | slack >= 0 | -15.6 ps SS, -11.1 TT, -6.5 FF (5 / 8 / 7 ends): **missed**, the ECO's repair is off (eco-1) | signoff-2 `slack` |
-| Port-register clock skew | 5% of the period (50 ps) | 31.6 ps | signoff-2 `clocks` |
-| Clock slew at TT | 60 ps | 75.6 ps on 13 pins behind one balancing chain: **missed** | signoff-2 `clocks` |
-| Bin rate | 2 cycles per bin at 8 channels a slot | 2.000 (goal `bin_rate_product` 16, at most 16) | signoff-2 `bench`, `goals` |
-| Latency, bank address register to east port | <= 12 cycles | 10 cycles, every bin checked by an RTL assertion; not measured at gate level (the bench may not reach inside the design) | bench `latency` |
-| Flops behind clock gates | >= 90% | 99.51% of 11,723 | `scripts/cell_mix.py`, signoff-2 |
-| SLVT cells | <= 35% | 10.14% | `scripts/cell_mix.py`, signoff-2 |
-| Idle standard-cell power | <= 15% of full load | 3.6% (0.585 of 16.043 mW) | `make power-ratios`, signoff-2 |
-| Partial-load standard-cell power | <= 45% of full load | 46.3% (7.430 of 16.043 mW): **missed** (47.6% at signoff-1) | same |
-| Static IR drop per rail | <= 3% | 2.88% VDD (20.2 mV), 2.35% VSS | signoff-2 `ir` |
-| Standard cells | about 50,000 (limit 100,000) | 88,849 after synthesis; 83,890 by signoff's count (buffers and ties aside); 94,726 placed | signoff-2 `size`, `placement` |
-| Die | at most 35,608 um2 (locked) | 264.816 x 134.460 um (35,607 um2), 56.7% utilization | signoff-2 |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +9.9 ps (TT +149, FF +217) | signoff-3 `slack` |
+| Hold at SS and FF, both modes | slack >= 0 | +16.5 ps SS, +8.4 TT, +2.9 FF, both modes | signoff-3 `slack` |
+| Port-register clock skew | 5% of the period (50 ps) | 31.0 ps (SS; TT 22.5, FF 25.0); `ring_clk` 24.1 ps | signoff-3 `clocks` |
+| Clock slew at TT | 60 ps | 39.8 ps | signoff-3 `clocks` |
+| Bin rate | 2 cycles per bin at 8 channels a slot | 2.000 (goal `bin_rate_product` 16, at most 16) | signoff-3 `bench`, `goals` |
+| Latency, bank address register to east port | <= 12 cycles | 10 cycles: every bin by an RTL assertion, and on the routed netlist 9,390 bins at 10 cycles with the bank-pin and east-port events equal to the RTL in every cycle | bench `latency`; `make latency-gate` on the signoff-2 netlist |
+| Flops behind clock gates | >= 90% | 99.51% of 11,723 | `scripts/cell_mix.py`, signoff-3 |
+| SLVT cells | <= 35% | 10.14% | `scripts/cell_mix.py`, signoff-3 |
+| Idle standard-cell power | <= 15% of full load | 3.6% (0.582 of 16.143 mW) | `make power-ratios`, signoff-3 |
+| Partial-load standard-cell power | <= 45% of full load | 46.5% (7.503 of 16.143 mW): **missed** (47.6% signoff-1, 46.3% signoff-2) | `make power-ratios`, signoff-3 |
+| Static IR drop per rail | <= 3% | 2.88% VDD (20.2 mV), 2.35% VSS | signoff-3 `ir` |
+| Standard cells | about 50,000 (limit 100,000) | 88,849 after synthesis; 83,890 by signoff's count (buffers and ties aside); 95,922 placed | signoff-3 `size`, `placement` |
+| Die | at most 35,608 um2 (locked) | 264.816 x 134.460 um (35,607 um2), 57.0% utilization | signoff-3 |
 
 The SRAM timing and power rest on the kit's typical-only fake models and on
 the per-macro power estimates of the specification, so any figure that
@@ -63,45 +63,45 @@ Closed:
   runs (`tb/`), with checks of the first cycle after each reset and of a ring
   reset while frames are pooled; CI runs lock, design, bench, coverage and
   mutants.
-- A recorded `make signoff` (signoff-2) through the committed configuration:
-  synthesis, layout, ECO stage, final stage, views, the whole run with
-  `--record`, own checks, power ratios, power report and scan shift. The build
-  folder began empty; the steps' measured times add up to about 3 h 13 min,
-  though it was not timed as one uninterrupted run. Thread counts are fixed
-  and the Makefile runs one target at a time.
-- Clock structure (cts-4): balanced on global-route parasitics, delay behind
-  the unit gates where the enable allows, scan chains re-stitched by clock
-  leaf (hold buffers 6,584 to 4,131). Port skew 72 ps at signoff-1, 31.6 ps
-  at signoff-2.
-- Global route with demand moved from M2 and M3 to M4 and M5 (grt-4), and a
-  detailed route without violations in 1 h 11 min (route-2).
-- Hand-off views from the final database (`make flow-views`): abstract LEF,
-  Liberty at SS, TT and FF, resolved SDC for `func` and `shift`, pin order,
-  netlist, SPEF and GDS, each read back; the small ones are committed in
-  `views/` and sign-off's `rebuilt` check compares them with the build.
+- Timing: setup and hold in both modes at every corner, port skew and clock
+  slew pass in signoff-3. Hold is closed by the ECO stage, which repairs on
+  the extracted routed database with a 10 ps margin and then routes the whole
+  design again (eco-3: 1,217 cells, clean route, hold +2.9 ps); routing only
+  the changed nets had not converged (eco-1, eco-2). The balancing chains now
+  end in the BUFx4 that drives their loads (cts-5), which closed the clock
+  slew miss of signoff-2.
+- Clock structure balanced on global-route parasitics, with delay behind the
+  unit gates where the enable allows and scan chains re-stitched by clock
+  leaf (cts-4, cts-5). The extracted clock is 12% faster than its global-route
+  estimate for both clocks, so the balance holds in proportion.
+- Release 1.0: the recorded `make signoff` run signoff-3 (`doc/release.rst`),
+  with the hand-off views from its final database (`make flow-views`:
+  abstract LEF, Liberty at SS, TT and FF, resolved SDC for `func` and `shift`,
+  pin order, netlist, SPEF and GDS, each read back), committed in `views/` and
+  compared with the build by sign-off's `rebuilt` check.
 - Power report (`build/checks/power_report.rst`, written by `make signoff`):
   the three workloads by group, both ratios, cell mix, IR and slack, and the
   operand-isolation registers, which toggle 0 times in the idle run.
+- Latency on the routed netlist (`make latency-gate`), with its bad case.
 
-Open (each is in `signoff/pending` with its figure and cause):
+Open:
 
-- Hold: -15.6 ps on 5 to 8 ends at the intakes. The ECO stage's repair is
-  off, because its route did not converge (eco-1): four tries, the last two
-  meeting about 3,000 markers of M1 and M2 spacing next to the new cells,
-  with HB4xp67 cells and again with BUFx2 cells once `flow/eco.tcl` applied
-  the dont-use list. The cause is not found; the next try routes again the
-  nets of the cells next to each new one as well.
-- Clock slew 75.6 ps on 13 pins: the BUFx4 meant to end a balancing chain was
-  drawn at its input. Fixed in `flow/clock_post.tcl` after signoff-2; it needs
-  a new tree and route.
-- Partial-load power 46.3% against 45%, after two clock structures (47.6% and
-  46.3%). The clock tree's buffers above the unit gates keep 2.70 of 4.54 mW
-  at partial load.
+- Partial-load power 46.5% against 45% (best 46.3%, `signoff/pending`), after three
+  attempts: the first clock structure (47.6%, signoff-1), balancing chains of
+  BUFx2 behind the unit gates (46.3%, signoff-2), and BUFx4 sink buffers in
+  place of BUFx12, which the estimate at the clock stage put at 45.4% while
+  the tree broke the clock slew limit (cts-5 trial, not routed). What limits
+  it: the clock tree above the unit gates runs whenever the root gate is
+  open, which at partial load is most of every frame, and carries the SRAM
+  clock pins. At partial load the clock tree draws 2.71 mW and the balancing
+  chains 0.71 mW of the 7.50 mW (signoff-3).
 - Operand isolation is shown by structure and by toggle counts of the power
   runs, not by bench assertions, which the design check refuses because they
   name registers inside the design.
-- The latency bound is checked by an RTL assertion on every bin, not at gate
-  level.
+- The gate-level latency run starts every flop and memory from a known state
+  (unknowns that reconverge in the sample generator reach the bank enables in
+  simulation otherwise), covers the `latency` and `throughput` bench runs,
+  and was run on the signoff-2 netlist, not on the release netlist.
 - The hand-off SDC holds one reference register per mode, while sign-off picks
   one per corner; the read-back compares them on the writing session only
   (`views/README.rst`).
@@ -109,7 +109,8 @@ Open (each is in `signoff/pending` with its figure and cause):
   core width) come from the specification's floorplan table and are given in
   um for the frozen core there; they were not derived again from the frozen
   netlist's unit areas, which its flat names do not give.
-- No release is declared: release 1.0 waits for a run with the fixes above.
+- No uninterrupted `make signoff` from a clean checkout was timed: the layout
+  stages of signoff-3 were built by the same make rules one at a time.
 
 ## Use
 
@@ -130,8 +131,9 @@ Other targets:
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | layout stages, each rerun when its inputs' content changes |
 | `make flow-views` | hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, resolved SDC per mode, pin order; each read back (`views/README.rst`) |
 | `make own-checks` | gated-flop and SLVT shares, and the four-state run after reset, on the synthesized netlist |
-| `make signoff` | from a clean checkout through GDS and views: the whole sign-off run (recorded in `runs/signoff.csv`), the own checks, power ratios, power report and scan shift on the final layout; its steps took about 3 h 13 min on 15 cores and 48 GB (signoff-2) |
+| `make signoff` | from a clean checkout through GDS and views: the whole sign-off run (recorded in `runs/signoff.csv`), the own checks, power ratios, power report and scan shift on the final layout; its steps took about 5 hours on 15 cores and 48 GB (signoff-3) |
 | `make scan-shift`, `make power-ratios`, `make power-report` | own checks and the hand-off power report of the layout, which signoff does not make |
+| `make latency-gate`, `make latency-gate-bad` | bank-pin to east-port latency on the routed netlist, and its bad case (about 40 minutes each on three cores) |
 | `make flow-worst-by-unit` | worst setup and hold slack of each unit (`scripts/worst_by_unit.tcl`) |
 
 ## Tools
