@@ -65,7 +65,7 @@ power-sources-check: flow-bumps
 # ----------------------------------------------------------------------------
 
 # Each own check must fail on its bad input before its result is trusted.
-own-checks-bad: power-ratios-bad power-report-bad
+own-checks-bad: power-ratios-bad power-report-bad power-tables-bad
 	@if python3 scripts/cell_mix.py tests/cases/cell_mix_bad.v > build/cell_mix_bad.log 2>&1; then \
 	   echo "cell_mix passed a bad netlist"; exit 1; fi
 	@grep -q "^FAIL gated_flops_pct" build/cell_mix_bad.log

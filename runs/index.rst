@@ -40,4 +40,5 @@ utilization. A dash marks a figure that the stage does not give.
    route-3     5bc291c      route      +15.9         0          -14.1       -         0      -                ``route_3.rst``
    eco-3       d69aa66      ECO        +9.9          0          +2.9        -         0      -                ``eco_3.rst``
    signoff-3   e1d27e5      sign-off   +9.9          -          +2.9        -         0      13,082 (57%)     ``signoff_3.rst``
+   power-1     e1d27e5      power      -             -          -           -         -      -                ``power_1.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================

@@ -154,3 +154,35 @@ power-report-bad:
 	@! grep -q "idle toggles" $(CHECKS_WORK)/power_report_bad_2.rst
 	@grep -h "^ERROR" $(CHECKS_WORK)/power_report_bad_1.log $(CHECKS_WORK)/power_report_bad_2.log
 	@echo "power-report-bad: power_report stopped on both bad cases, as it must"
+
+# ----------------------------------------------------------------------------
+# Clock and unit power by branch
+# ----------------------------------------------------------------------------
+
+# The clock networks of the final database, joined with the power runs of power-ratios and the
+# whole sign-off run (full load).
+POWER_TABLES     ?= $(CHECKS_WORK)/power_tables.rst
+POWER_TABLES_BAD  = tests/cases/power_tables_bad
+POWER_REPORT_RUNS = tests/cases/power_report_bad
+
+.PHONY: power-tables power-tables-bad
+
+power-tables: $(SIGNOFF_FILES)/final.odb
+	@mkdir -p $(CHECKS_WORK)
+	DB=$(SIGNOFF_FILES)/final.odb OUT=$(CHECKS_WORK)/clock_map.tsv \
+	  $(OPENROAD) -exit -no_splash scripts/clock_tree_map.tcl > $(CHECKS_WORK)/clock_map.log 2>&1 || { tail $(CHECKS_WORK)/clock_map.log; exit 1; }
+	python3 scripts/clock_power_tables.py $(CHECKS_WORK)/clock_map.tsv $(POWER_WORKLOAD) $(POWER_WORK)/partial \
+	  $(POWER_WORK)/idle --gates 300 > $(POWER_TABLES)
+	@echo "power-tables: $(POWER_TABLES)"
+
+power-tables-bad:
+	@mkdir -p $(CHECKS_WORK)
+	@if python3 scripts/clock_power_tables.py $(POWER_TABLES_BAD)/clock_map.tsv $(POWER_REPORT_RUNS)/workload \
+	   $(POWER_REPORT_RUNS)/workload $(POWER_REPORT_RUNS)/idle_complete > $(CHECKS_WORK)/power_tables_bad_1.log 2>&1; then \
+	   echo "clock_power_tables passed a map with an unknown gate"; exit 1; fi
+	@grep -q "clock_power_tables: 1 clock instances missing from the full power table" $(CHECKS_WORK)/power_tables_bad_1.log
+	@if python3 scripts/clock_power_tables.py $(POWER_TABLES_BAD)/clock_map.tsv $(POWER_REPORT_RUNS)/workload \
+	   $(POWER_REPORT_RUNS)/partial $(POWER_REPORT_RUNS)/idle_complete > $(CHECKS_WORK)/power_tables_bad_2.log 2>&1; then \
+	   echo "clock_power_tables passed a run without activity"; exit 1; fi
+	@grep -q "clock_power_tables: .*/partial/activity/activity.tcl unreadable" $(CHECKS_WORK)/power_tables_bad_2.log
+	@echo "power-tables-bad: clock_power_tables stopped on both bad cases, as it must"
