@@ -39,42 +39,16 @@ run_name="test=$test_name${seed:+,seed=$seed}"
 bench_args=(+test="$test_name" +period_ns=1)
 [ -z "$seed" ] || bench_args+=(+seed="$seed")
 
-# Step times go to the terminal even when a step's output is redirected.
-exec 3>&1
-step() {
-  local name=$1 start=$SECONDS status=0
-  shift
-  "$@" || status=$?
-  echo "latency_gate: $name took $((SECONDS - start)) s" >&3
-  return $status
-}
+script_name=latency_gate
+source "$root/scripts/netlist_common.sh"
 
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
 
-# Taps, fillers and decaps have no function and no model, so they are left out.
-write_netlist() {
-  cat > "$work/write_netlist.tcl" <<EOF
-read_db {$design}
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [\$library getMasters] {
-    set type [\$master getType]
-    if {\$type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* \$type]} {
-      lappend physical [\$master getName]
-    }
-  }
-}
-write_verilog -remove_cells \$physical {$work/written.v}
-EOF
-  timeout 900 openroad -no_init -no_splash -threads 3 -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
-    || { cat "$work/write_netlist.log"; echo "latency_gate: netlist not written" >&2; return 1; }
-}
-
 source_netlist=$design
 case $design in
-  *.odb) step "netlist" write_netlist; source_netlist=$work/written.v ;;
+  *.odb) step "netlist" write_netlist "$design" "$work/written.v" 3; source_netlist=$work/written.v ;;
 esac
 python3 "$root/scripts/latency_gate.py" netlist "$source_netlist" "$work/netlist.v"
 netlist=$work/netlist.v

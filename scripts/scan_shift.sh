@@ -23,41 +23,15 @@ mkdir -p "$work"
 [ -f "$design" ] || { echo "scan_shift: no file $design" >&2; exit 2; }
 [ -z "$chains" ] || [ -f "$chains" ] || { echo "scan_shift: no chain report $chains" >&2; exit 2; }
 
-# Step times go to the terminal even when a step's output is redirected.
-exec 3>&1
-step() {
-  local name=$1 start=$SECONDS status=0
-  shift
-  "$@" || status=$?
-  echo "scan_shift: $name took $((SECONDS - start)) s" >&3
-  return $status
-}
+script_name=scan_shift
+source "$root/scripts/netlist_common.sh"
 
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
 
-# Taps, fillers and decaps have no function and no model, so they are left out.
-write_netlist() {
-  cat > "$work/write_netlist.tcl" <<EOF
-read_db {$design}
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [\$library getMasters] {
-    set type [\$master getType]
-    if {\$type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* \$type]} {
-      lappend physical [\$master getName]
-    }
-  }
-}
-write_verilog -remove_cells \$physical {$work/netlist.v}
-EOF
-  openroad -no_init -no_splash -threads 4 -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
-    || { cat "$work/write_netlist.log"; echo "scan_shift: netlist not written" >&2; return 1; }
-}
-
 case $design in
-  *.odb) step "netlist" write_netlist; netlist=$work/netlist.v ;;
+  *.odb) step "netlist" write_netlist "$design" "$work/netlist.v" 4; netlist=$work/netlist.v ;;
   *)     netlist=$design ;;
 esac
 [ "$netlist_only" -eq 0 ] || exit 0
