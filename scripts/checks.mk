@@ -186,3 +186,40 @@ power-tables-bad:
 	   echo "clock_power_tables passed a run without activity"; exit 1; fi
 	@grep -q "clock_power_tables: .*/partial/activity/activity.tcl unreadable" $(CHECKS_WORK)/power_tables_bad_2.log
 	@echo "power-tables-bad: clock_power_tables stopped on both bad cases, as it must"
+
+# ----------------------------------------------------------------------------
+# Power estimate of a layout stage
+# ----------------------------------------------------------------------------
+
+# The sign-off power check on the stage's database simulates the bench run on its netlist, then
+# stops at extraction, since nothing is routed yet. Its pin activity is kept, and the timer's
+# power is taken with the stage's estimated wires in place of extracted ones. The estimate is a
+# guide for judging a clock structure before routing, not a sign-off figure.
+ESTIMATE_STAGE ?= 4_cts
+ESTIMATE_WORK   = $(CHECKS_WORK)/estimate/$(ESTIMATE_STAGE)
+ESTIMATE_RUNS   = workload partial idle
+
+.PHONY: power-estimate
+
+power-estimate:
+	@mkdir -p $(ESTIMATE_WORK)
+	cp $(RESULTS)/$(ESTIMATE_STAGE).odb $(ESTIMATE_WORK)/stage.odb
+	sed 's#^odb .*#odb   = "$(ESTIMATE_WORK)/stage.odb"#' signoff/erigeron_roi.toml > $(ESTIMATE_WORK)/estimate.toml
+	@for run in $(ESTIMATE_RUNS); do \
+	   $(POWER_SIGNOFF:signoff/erigeron_roi.toml=$(ESTIMATE_WORK)/estimate.toml) --only power -D power_run=$$run \
+	     --out $(ESTIMATE_WORK)/$$run -j 2 > $(ESTIMATE_WORK)/$$run.log 2>&1 & \
+	 done; wait
+	@for run in $(ESTIMATE_RUNS); do \
+	   grep -q "finish at" $(ESTIMATE_WORK)/$$run/activity/run.log 2>/dev/null && test -s $(ESTIMATE_WORK)/$$run/activity/activity.tcl || \
+	     { echo "power-estimate: no activity from the $$run run, see $(ESTIMATE_WORK)/$$run.log"; exit 1; }; \
+	 done
+	@for run in $(ESTIMATE_RUNS); do \
+	   ( DB=$(ESTIMATE_WORK)/stage.odb RUN=$(ESTIMATE_WORK)/$$run OUT=$(ESTIMATE_WORK)/$$run-estimate WIRES=global_route \
+	     $(OPENROAD) -exit -no_splash -threads 2 scripts/power_estimate.tcl > $(ESTIMATE_WORK)/$$run-estimate.log 2>&1 || \
+	     echo "power-estimate: the $$run estimate failed, see $(ESTIMATE_WORK)/$$run-estimate.log" ) & \
+	 done; wait
+	DB=$(ESTIMATE_WORK)/stage.odb OUT=$(ESTIMATE_WORK)/clock_map.tsv \
+	  $(OPENROAD) -exit -no_splash scripts/clock_tree_map.tcl > $(ESTIMATE_WORK)/clock_map.log 2>&1
+	python3 scripts/clock_power_tables.py $(ESTIMATE_WORK)/clock_map.tsv $(ESTIMATE_WORK)/workload-estimate \
+	  $(ESTIMATE_WORK)/partial-estimate $(ESTIMATE_WORK)/idle-estimate --gates 40 > $(ESTIMATE_WORK)/tables.rst
+	@grep "^   standard cells" $(ESTIMATE_WORK)/tables.rst
