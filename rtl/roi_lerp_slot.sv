@@ -46,6 +46,20 @@ module roi_lerp_slot
   end
 
   // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  logic unit_enable;
+  logic clk_unit;
+
+  roi_clock_gate u_gate_unit (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_unit)
+  );
+
+  // ==========================================================================
   // Stage valids and tags, cycles 4 to 7
   // ==========================================================================
 
@@ -58,9 +72,18 @@ module roi_lerp_slot
   tag_t       tag_vertical;
   tag_t       tag_sample;
 
+  // The lane gates enable on their stage valid and a lane count test, so the
+  // stage valids cover every gate below.
+  assign unit_enable = slot_valid
+                       | valid_product
+                       | valid_horizontal
+                       | valid_vertical
+                       | sample_valid
+                       | reset_q;
+
   assign tag_input = {slot_descriptor, slot_bin, slot_row, slot_lanes, slot_stamp, slot_waited};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (reset_q) begin
       valid_product    <= 1'b0;
       valid_horizontal <= 1'b0;
@@ -80,28 +103,28 @@ module roi_lerp_slot
   logic clk_tag_sample;
 
   roi_clock_gate u_gate_tag_product (
-    .clk       (clk),
+    .clk       (clk_unit),
     .enable    (slot_valid),
     .scan_en   (scan_en),
     .gated_clk (clk_tag_product)
   );
 
   roi_clock_gate u_gate_tag_horizontal (
-    .clk       (clk),
+    .clk       (clk_unit),
     .enable    (valid_product),
     .scan_en   (scan_en),
     .gated_clk (clk_tag_horizontal)
   );
 
   roi_clock_gate u_gate_tag_vertical (
-    .clk       (clk),
+    .clk       (clk_unit),
     .enable    (valid_horizontal),
     .scan_en   (scan_en),
     .gated_clk (clk_tag_vertical)
   );
 
   roi_clock_gate u_gate_tag_sample (
-    .clk       (clk),
+    .clk       (clk_unit),
     .enable    (valid_vertical),
     .scan_en   (scan_en),
     .gated_clk (clk_tag_sample)
@@ -154,28 +177,28 @@ module roi_lerp_slot
     logic clk_sample;
 
     roi_clock_gate u_gate_product (
-      .clk       (clk),
+      .clk       (clk_unit),
       .enable    (active_input),
       .scan_en   (scan_en),
       .gated_clk (clk_product)
     );
 
     roi_clock_gate u_gate_horizontal (
-      .clk       (clk),
+      .clk       (clk_unit),
       .enable    (active_product),
       .scan_en   (scan_en),
       .gated_clk (clk_horizontal)
     );
 
     roi_clock_gate u_gate_vertical (
-      .clk       (clk),
+      .clk       (clk_unit),
       .enable    (active_horizontal),
       .scan_en   (scan_en),
       .gated_clk (clk_vertical)
     );
 
     roi_clock_gate u_gate_sample (
-      .clk       (clk),
+      .clk       (clk_unit),
       .enable    (active_vertical),
       .scan_en   (scan_en),
       .gated_clk (clk_sample)
@@ -285,5 +308,14 @@ module roi_lerp_slot
     assign sample_value[lane] = value;
 
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Stage valids change only while the unit clock runs
+  assert property (@(posedge clk)
+    ((reset_q ? 4'b0000 : {slot_valid, valid_product, valid_horizontal, valid_vertical})
+     == {valid_product, valid_horizontal, valid_vertical, sample_valid}) | unit_enable);
 
 endmodule
