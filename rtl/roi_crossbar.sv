@@ -40,7 +40,25 @@ module roi_crossbar
     reset_q <= reset;
   end
 
-  always_ff @(posedge clk) begin
+  // Unit clock gate
+
+  logic unit_enable;
+  logic clk_unit;
+
+  roi_clock_gate u_gate_unit (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_unit)
+  );
+
+  assign unit_enable = select_valid[0]
+                       | select_valid[1]
+                       | slot_valid[0]
+                       | slot_valid[1]
+                       | reset_q;
+
+  always_ff @(posedge clk_unit) begin
     if (reset_q) begin
       slot_valid <= '0;
     end else begin
@@ -55,7 +73,7 @@ module roi_crossbar
     logic clk_tag;
 
     roi_clock_gate u_gate_tag (
-      .clk       (clk),
+      .clk       (clk_unit),
       .enable    (select_valid[slot]),
       .scan_en   (scan_en),
       .gated_clk (clk_tag)
@@ -104,7 +122,7 @@ module roi_crossbar
       assign active = select_valid[slot] & (4'(lane) < select_lanes[slot]);
 
       roi_clock_gate u_gate_lane (
-        .clk       (clk),
+        .clk       (clk_unit),
         .enable    (active),
         .scan_en   (scan_en),
         .gated_clk (clk_lane)
@@ -128,5 +146,12 @@ module roi_crossbar
     end
 
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Slot valids change only while the unit clock runs
+  assert property (@(posedge clk) ((reset_q ? '0 : select_valid) == slot_valid) | unit_enable);
 
 endmodule
