@@ -66,6 +66,20 @@ module roi_bank_arbiter
   end
 
   // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  logic unit_enable;
+  logic clk_unit;
+
+  roi_clock_gate u_gate_unit (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_unit)
+  );
+
+  // ==========================================================================
   // Word merge and conflict test
   // ==========================================================================
 
@@ -120,7 +134,7 @@ module roi_bank_arbiter
   logic clk_pair;
 
   roi_clock_gate u_gate_pair (
-    .clk       (clk),
+    .clk       (clk_unit),
     .enable    (pair_load),
     .scan_en   (scan_en),
     .gated_clk (clk_pair)
@@ -164,7 +178,7 @@ module roi_bank_arbiter
 
   assign last_issued = pair_done & held_row & (held_bin == 6'd48);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (reset_q) begin
       held_valid  <= 1'b0;
       held_slot   <= 1'b0;
@@ -238,7 +252,7 @@ module roi_bank_arbiter
   logic   [ROUTE_STAGES-1:0][SLOTS-1:0] route_valid;
   route_t [ROUTE_STAGES-1:0][SLOTS-1:0] route;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (reset_q) begin
       route_valid <= '0;
     end else begin
@@ -264,7 +278,7 @@ module roi_bank_arbiter
       end
 
       roi_clock_gate u_gate_route (
-        .clk       (clk),
+        .clk       (clk_unit),
         .enable    (stage_enable),
         .scan_en   (scan_en),
         .gated_clk (clk_route)
@@ -294,6 +308,16 @@ module roi_bank_arbiter
   end
 
   // ==========================================================================
+  // Unit clock enable
+  // ==========================================================================
+
+  // Every issue needs held_valid, so held_valid covers the first route stage.
+  assign unit_enable = pair_load
+                       | held_valid
+                       | (|route_valid)
+                       | reset_q;
+
+  // ==========================================================================
   // Assertions
   // ==========================================================================
 
@@ -317,5 +341,14 @@ module roi_bank_arbiter
     assert property (@(posedge clk) disable iff (reset_q)
       ~fill_banks[bank] | ~((issue[0] & held_need[0][bank]) | (issue[1] & held_need[1][bank])));
   end
+
+  // Pair state changes only while the unit clock runs
+  assert property (@(posedge clk)
+    ((reset_q ? 3'b000 : {pair_ready ? pair_valid : held_valid, ~pair_done & (issue[0] | held_slot), ~pair_ready})
+     == {held_valid, held_slot, held_waited}) | unit_enable);
+
+  // Route valids change only while the unit clock runs
+  assert property (@(posedge clk)
+    ((reset_q ? '0 : {route_valid[ROUTE_STAGES-2:0], issue}) == route_valid) | unit_enable);
 
 endmodule
