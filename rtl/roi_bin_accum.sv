@@ -34,6 +34,20 @@ module roi_bin_accum
   end
 
   // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  logic unit_enable;
+  logic clk_unit;
+
+  roi_clock_gate u_gate_unit (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_unit)
+  );
+
+  // ==========================================================================
   // Head pairing
   // ==========================================================================
 
@@ -51,6 +65,12 @@ module roi_bin_accum
   assign fire_second_row = pair_fire & head_row[0];
   assign fire_descriptor = fire_first_row & head_descriptor[0];
 
+  // fire_descriptor is part of fire_first_row and needs no term of its own.
+  assign unit_enable = fire_first_row
+                       | fire_second_row
+                       | bin_valid
+                       | reset_q;
+
   // ==========================================================================
   // First row partial sums
   // ==========================================================================
@@ -63,7 +83,7 @@ module roi_bin_accum
   logic                                clk_partial;
 
   roi_clock_gate u_gate_partial (
-    .clk       (clk),
+    .clk       (clk_unit),
     .enable    (fire_first_row),
     .scan_en   (scan_en),
     .gated_clk (clk_partial)
@@ -78,7 +98,7 @@ module roi_bin_accum
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (reset_q) begin
       partial_valid <= 1'b0;
     end else if (fire_first_row) begin
@@ -119,7 +139,7 @@ module roi_bin_accum
   logic clk_bin;
 
   roi_clock_gate u_gate_bin (
-    .clk       (clk),
+    .clk       (clk_unit),
     .enable    (fire_second_row | fire_descriptor),
     .scan_en   (scan_en),
     .gated_clk (clk_bin)
@@ -133,7 +153,7 @@ module roi_bin_accum
     bin_waited     <= partial_waited | head_waited[0] | head_waited[1];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (reset_q) begin
       bin_valid <= 1'b0;
     end else begin
@@ -157,5 +177,9 @@ module roi_bin_accum
   // Slots of a pair that met no hold left the bank registers together.
   assert property (@(posedge clk) disable iff (reset_q)
     ~(pair_fire & ~head_waited[0] & ~head_waited[1]) | (head_stamp[0] == head_stamp[1]));
+
+  // The bin valid changes only while the unit clock runs
+  assert property (@(posedge clk)
+    ((reset_q ? 1'b0 : fire_second_row | fire_descriptor) == bin_valid) | unit_enable);
 
 endmodule
