@@ -46,6 +46,20 @@ module roi_reorder
   end
 
   // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  logic unit_enable;
+  logic clk_unit;
+
+  roi_clock_gate u_gate_unit (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_unit)
+  );
+
+  // ==========================================================================
   // Held sample
   // ==========================================================================
 
@@ -63,7 +77,13 @@ module roi_reorder
   assign take_arriving = head_take & ~held_valid;
   assign store         = sample_valid & ~take_arriving;
 
-  always_ff @(posedge clk) begin
+  // The select copies equal held_valid, whose register has the slack for
+  // the enable, unlike the copies themselves.
+  assign unit_enable = store
+                       | held_valid
+                       | reset_q;
+
+  always_ff @(posedge clk_unit) begin
     if (reset_q) begin
       held_valid <= 1'b0;
     end else begin
@@ -77,7 +97,7 @@ module roi_reorder
   // so synthesis cannot merge them with the flag or with each other.
   logic [SLOT_CHANNELS:0] held_select;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (reset_q) begin
       held_select <= '0;
     end else begin
@@ -88,7 +108,7 @@ module roi_reorder
   end
 
   roi_clock_gate u_gate_held (
-    .clk       (clk),
+    .clk       (clk_unit),
     .enable    (store),
     .scan_en   (scan_en),
     .gated_clk (clk_held)
@@ -127,5 +147,10 @@ module roi_reorder
   assert property (@(posedge clk) disable iff (reset_q) ~head_take | head_valid);
   assert property (@(posedge clk) disable iff (reset_q) held_select == {(SLOT_CHANNELS + 1){held_valid}});
   assert property (@(posedge clk) disable iff (reset_q) ~(held_valid & ~head_take & sample_valid));
+
+  // The hold flags change only while the unit clock runs
+  assert property (@(posedge clk)
+    ((reset_q ? '0 : {(SLOT_CHANNELS + 2){store}} | ({held_select, held_valid} & ~{(SLOT_CHANNELS + 2){head_take}}))
+     == {held_select, held_valid}) | unit_enable);
 
 endmodule
