@@ -60,6 +60,20 @@ module roi_sample_gen
   end
 
   // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  logic unit_enable;
+  logic clk_unit;
+
+  roi_clock_gate u_gate_unit (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_unit)
+  );
+
+  // ==========================================================================
   // Proposal command
   // ==========================================================================
 
@@ -79,7 +93,7 @@ module roi_sample_gen
   logic       clk_command;
 
   roi_clock_gate u_gate_command (
-    .clk       (clk),
+    .clk       (clk_unit),
     .enable    (accept),
     .scan_en   (scan_en),
     .gated_clk (clk_command)
@@ -93,7 +107,7 @@ module roi_sample_gen
     command_lanes       <= proposal_lanes;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (reset_q) begin
       setup_step <= 3'd0;
       next_valid <= 1'b0;
@@ -144,7 +158,7 @@ module roi_sample_gen
   logic                   clk_setup;
 
   roi_clock_gate u_gate_setup (
-    .clk       (clk),
+    .clk       (clk_unit),
     .enable    (setup_step != 3'd0),
     .scan_en   (scan_en),
     .gated_clk (clk_setup)
@@ -209,13 +223,10 @@ module roi_sample_gen
   assign last_pair    = bin_end & (bin == 6'(LAST_BIN));
   assign walk_load    = next_valid & ((walk_state == WALK_IDLE) | last_pair);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (reset_q) begin
       walk_state   <= WALK_IDLE;
-      first_pair   <= 1'b0;
       bin          <= '0;
-      bin_column   <= '0;
-      phase        <= 1'b0;
       credit_count <= 4'(CREDITS);
     end else begin
       if (walk_load) begin
@@ -224,22 +235,36 @@ module roi_sample_gen
         walk_state <= WALK_IDLE;
       end
       if (walk_load) begin
+        bin <= '0;
+      end else if (bin_end) begin
+        bin <= bin + 6'd1;
+      end
+      credit_count <= credit_count + 4'(credit_return) - (emit ? 4'(credit_need) : 4'd0);
+    end
+  end
+
+  // These stay on the ungated clock, because their inputs have too little
+  // setup slack to take the earlier clock of the unit gate.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      first_pair <= 1'b0;
+      bin_column <= '0;
+      phase      <= 1'b0;
+    end else begin
+      if (walk_load) begin
         first_pair <= 1'b1;
       end else if (emit) begin
         first_pair <= 1'b0;
       end
       if (walk_load) begin
-        bin        <= '0;
         bin_column <= '0;
         phase      <= 1'b0;
       end else if (bin_end) begin
-        bin        <= bin + 6'd1;
         bin_column <= (bin_column == 3'(LAST_COLUMN)) ? 3'd0 : bin_column + 3'd1;
         phase      <= 1'b0;
       end else if (emit) begin
         phase <= 1'b1;
       end
-      credit_count <= credit_count + 4'(credit_return) - (emit ? 4'(credit_need) : 4'd0);
     end
   end
 
@@ -340,7 +365,7 @@ module roi_sample_gen
   logic                                    clk_locate;
 
   roi_clock_gate u_gate_locate (
-    .clk       (clk),
+    .clk       (clk_unit),
     .enable    (emit),
     .scan_en   (scan_en),
     .gated_clk (clk_locate)
@@ -399,7 +424,7 @@ module roi_sample_gen
   logic clk_pair;
 
   roi_clock_gate u_gate_pair (
-    .clk       (clk),
+    .clk       (clk_unit),
     .enable    (advance & locate_valid),
     .scan_en   (scan_en),
     .gated_clk (clk_pair)
@@ -424,7 +449,7 @@ module roi_sample_gen
   // The stages move together, and an empty pair register lets them fill.
   assign advance = pair_ready | ~pair_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (reset_q) begin
       locate_valid    <= 1'b0;
       pair_valid      <= 1'b0;
@@ -442,11 +467,39 @@ module roi_sample_gen
                        | (credit_count != 4'(CREDITS));
 
   // ==========================================================================
+  // Unit clock enable
+  // ==========================================================================
+
+  // The walk load and the bin end are left out for their slack. The load
+  // needs next_valid and the bin end needs emit, which cover them.
+  assign unit_enable = accept
+                       | (setup_step != 3'd0)
+                       | next_valid
+                       | emit
+                       | locate_valid
+                       | pair_valid
+                       | credit_return
+                       | last_issued
+                       | proposal_issued
+                       | reset_q;
+
+  // ==========================================================================
   // Assertions
   // ==========================================================================
 
   assert property (@(posedge clk) disable iff (reset_q) credit_count <= 4'(CREDITS));
   assert property (@(posedge clk) disable iff (reset_q) ~walk_load | ((level_pitch >= 4'd2) & (level_pitch <= 4'd10)));
   assert property (@(posedge clk) disable iff (reset_q) ~locate_valid | ~line_bottom[INDEX_WIDTH-1]);
+
+  // Setup and walk registers are written only while the unit clock runs
+  assert property (@(posedge clk)
+    ~(reset_q | accept | (setup_step != 3'd0) | walk_load | last_pair | bin_end) | unit_enable);
+
+  // Credits, stage valids and the issued flag change only while the unit clock runs
+  assert property (@(posedge clk)
+    ((reset_q ? {4'(CREDITS), 3'b000}
+              : {4'(credit_count + 4'(credit_return) - (emit ? 4'(credit_need) : 4'd0)),
+                 advance ? emit : locate_valid, advance ? locate_valid : pair_valid, last_issued})
+     == {credit_count, locate_valid, pair_valid, proposal_issued}) | unit_enable);
 
 endmodule
