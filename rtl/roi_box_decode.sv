@@ -35,10 +35,27 @@ module roi_box_decode
 
   logic       reset_q;
   logic [5:1] valid_q;
+  logic [5:1] valid_next;
+  logic       unit_enable;
+  logic       clk_unit;
 
   always_ff @(posedge clk) begin
     reset_q <= reset;
   end
+
+  // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  assign unit_enable = anchor_valid
+                     | decode_busy;
+
+  roi_clock_gate u_gate_unit (
+    .clk      (clk),
+    .enable   (unit_enable),
+    .scan_en  (scan_en),
+    .gated_clk(clk_unit)
+  );
 
   // ==========================================================================
   // Stage valid bits
@@ -46,16 +63,20 @@ module roi_box_decode
 
   // Anchors that the sorter dropped at insertion leave the pipeline after
   // stage 2, so they never write the box store.
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (reset_q) begin
-      valid_q <= '0;
+      valid_next = '0;
     end else begin
-      valid_q[1] <= anchor_valid;
-      valid_q[2] <= valid_q[1];
-      valid_q[3] <= valid_q[2] & insert_accepted;
-      valid_q[4] <= valid_q[3];
-      valid_q[5] <= valid_q[4];
+      valid_next[1] = anchor_valid;
+      valid_next[2] = valid_q[1];
+      valid_next[3] = valid_q[2] & insert_accepted;
+      valid_next[4] = valid_q[3];
+      valid_next[5] = valid_q[4];
     end
+  end
+
+  always_ff @(posedge clk_unit) begin
+    valid_q <= valid_next;
   end
 
   assign decode_busy = |valid_q;
@@ -125,7 +146,7 @@ module roi_box_decode
   logic [4:0]  fraction_h_1;
 
   roi_clock_gate u_gate_1 (
-    .clk      (clk),
+    .clk      (clk_unit),
     .enable   (anchor_valid),
     .scan_en  (scan_en),
     .gated_clk(clk_1)
@@ -171,7 +192,7 @@ module roi_box_decode
   logic signed [16:0] offset_y_high_2;
 
   roi_clock_gate u_gate_2 (
-    .clk      (clk),
+    .clk      (clk_unit),
     .enable   (valid_q[1]),
     .scan_en  (scan_en),
     .gated_clk(clk_2)
@@ -213,7 +234,7 @@ module roi_box_decode
   logic [TAG_BITS-1:0] tag_3;
 
   roi_clock_gate u_gate_3 (
-    .clk      (clk),
+    .clk      (clk_unit),
     .enable   (valid_q[2] & insert_accepted),
     .scan_en  (scan_en),
     .gated_clk(clk_3)
@@ -257,7 +278,7 @@ module roi_box_decode
   logic [TAG_BITS-1:0] tag_4;
 
   roi_clock_gate u_gate_4 (
-    .clk      (clk),
+    .clk      (clk_unit),
     .enable   (valid_q[3]),
     .scan_en  (scan_en),
     .gated_clk(clk_4)
@@ -294,7 +315,7 @@ module roi_box_decode
   logic [C-1:0] y2_5;
 
   roi_clock_gate u_gate_5 (
-    .clk      (clk),
+    .clk      (clk_unit),
     .enable   (valid_q[4]),
     .scan_en  (scan_en),
     .gated_clk(clk_5)
@@ -320,5 +341,7 @@ module roi_box_decode
       assert (!valid_q[2] || insert_done);
     end
   end
+
+  assert property (@(posedge clk) unit_enable || (valid_next == valid_q));
 
 endmodule
