@@ -25,10 +25,28 @@ module roi_iou
 
   logic       reset_q;
   logic [7:1] valid_q;
+  logic [7:1] valid_next;
+  logic       unit_enable;
+  logic       clk_unit;
 
   always_ff @(posedge clk) begin
     reset_q <= reset;
   end
+
+  // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  assign unit_enable = reset_q
+                     | in_valid
+                     | (|valid_q);
+
+  roi_clock_gate u_gate_unit (
+    .clk      (clk),
+    .enable   (unit_enable),
+    .scan_en  (scan_en),
+    .gated_clk(clk_unit)
+  );
 
   // The test 16 I > T U with U = area(A) + area(B) - I is evaluated as
   // (16 + T) I > T (area(A) + area(B)), which is the same integer inequality.
@@ -37,12 +55,10 @@ module roi_iou
   // Stage valid bits
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      valid_q <= '0;
-    end else begin
-      valid_q <= {valid_q[6:1], in_valid};
-    end
+  assign valid_next = reset_q ? '0 : {valid_q[6:1], in_valid};
+
+  always_ff @(posedge clk_unit) begin
+    valid_q <= valid_next;
   end
 
   // ==========================================================================
@@ -60,7 +76,7 @@ module roi_iou
   logic signed [C:0]  cross_y_ba_1;
 
   roi_clock_gate u_gate_1 (
-    .clk      (clk),
+    .clk      (clk_unit),
     .enable   (in_valid),
     .scan_en  (scan_en),
     .gated_clk(clk_1)
@@ -103,7 +119,7 @@ module roi_iou
   logic [C-1:0] height_i_2;
 
   roi_clock_gate u_gate_2 (
-    .clk      (clk),
+    .clk      (clk_unit),
     .enable   (valid_q[1]),
     .scan_en  (scan_en),
     .gated_clk(clk_2)
@@ -131,7 +147,7 @@ module roi_iou
   logic [P-1:0] area_i_high_3;
 
   roi_clock_gate u_gate_3 (
-    .clk      (clk),
+    .clk      (clk_unit),
     .enable   (valid_q[2]),
     .scan_en  (scan_en),
     .gated_clk(clk_3)
@@ -156,7 +172,7 @@ module roi_iou
   logic [A-1:0] area_i_4;
 
   roi_clock_gate u_gate_4 (
-    .clk      (clk),
+    .clk      (clk_unit),
     .enable   (valid_q[3]),
     .scan_en  (scan_en),
     .gated_clk(clk_4)
@@ -178,7 +194,7 @@ module roi_iou
   logic [A+3:0] threshold_i_5;
 
   roi_clock_gate u_gate_5 (
-    .clk      (clk),
+    .clk      (clk_unit),
     .enable   (valid_q[4]),
     .scan_en  (scan_en),
     .gated_clk(clk_5)
@@ -199,7 +215,7 @@ module roi_iou
   logic [A+4:0] weighted_i_6;
 
   roi_clock_gate u_gate_6 (
-    .clk      (clk),
+    .clk      (clk_unit),
     .enable   (valid_q[5]),
     .scan_en  (scan_en),
     .gated_clk(clk_6)
@@ -214,7 +230,7 @@ module roi_iou
   // Stage 7: decision
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (reset_q) begin
       suppress <= 1'b0;
     end else if (valid_q[6]) begin
@@ -223,5 +239,11 @@ module roi_iou
   end
 
   assign out_valid = valid_q[7];
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  assert property (@(posedge clk) unit_enable || (valid_next == valid_q));
 
 endmodule
