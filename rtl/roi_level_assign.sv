@@ -42,10 +42,27 @@ module roi_level_assign
   logic [2:0]  step_q;
   logic [1:0]  size_index_q;
   logic [1:0]  level_q;
+  logic        unit_enable;
+  logic        clk_unit;
 
   always_ff @(posedge clk) begin
     reset_q <= reset;
   end
+
+  // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  assign unit_enable = reset_q
+                     | start
+                     | busy;
+
+  roi_clock_gate u_gate_unit (
+    .clk      (clk),
+    .enable   (unit_enable),
+    .scan_en  (scan_en),
+    .gated_clk(clk_unit)
+  );
 
   // ==========================================================================
   // Datapath registers
@@ -68,7 +85,7 @@ module roi_level_assign
   logic [ROW_BITS-1:0]     bottom_row_q;
 
   roi_clock_gate u_gate_data (
-    .clk      (clk),
+    .clk      (clk_unit),
     .enable   (start | busy),
     .scan_en  (scan_en),
     .gated_clk(clk_data)
@@ -171,72 +188,95 @@ module roi_level_assign
   // Control
   // ==========================================================================
 
-  logic fits;
+  logic       fits;
+  state_t     state_next;
+  logic       given_next;
+  logic [2:0] step_next;
+  logic [1:0] size_index_next;
+  logic [1:0] level_next;
 
   assign fits = 12'(bottom_row_q - top_row_q) < window_rows;
 
   // The area is the first product, the squared sizes follow in order.
-  always_ff @(posedge clk) begin
+  always_comb begin
+    state_next      = state_q;
+    given_next      = given_q;
+    step_next       = step_q;
+    size_index_next = size_index_q;
+    level_next      = level_q;
     if (reset_q) begin
-      state_q      <= IDLE;
-      given_q      <= 1'b0;
-      step_q       <= '0;
-      size_index_q <= '0;
-      level_q      <= '0;
+      state_next      = IDLE;
+      given_next      = 1'b0;
+      step_next       = '0;
+      size_index_next = '0;
+      level_next      = '0;
     end else begin
       unique case (state_q)
         IDLE: begin
           if (start) begin
-            state_q      <= PREPARE;
-            given_q      <= given_level_valid;
-            level_q      <= given_level_valid ? given_level : 2'd0;
-            size_index_q <= '0;
+            state_next      = PREPARE;
+            given_next      = given_level_valid;
+            level_next      = given_level_valid ? given_level : 2'd0;
+            size_index_next = '0;
           end
         end
         PREPARE: begin
-          step_q  <= '0;
-          state_q <= given_q ? START_ROW : MULTIPLY;
+          step_next  = '0;
+          state_next = given_q ? START_ROW : MULTIPLY;
         end
         MULTIPLY: begin
-          step_q <= step_q + 3'd1;
+          step_next = step_q + 3'd1;
           if (step_q == 3'd6) begin
-            state_q <= COMPARE;
+            state_next = COMPARE;
           end
         end
         COMPARE: begin
-          step_q <= '0;
+          step_next = '0;
           if (size_index_q != 2'd0 && area_q >= size_square) begin
-            level_q <= level_q + 2'd1;
+            level_next = level_q + 2'd1;
           end
           if (size_index_q == 2'd3) begin
-            state_q <= START_ROW;
+            state_next = START_ROW;
           end else begin
-            size_index_q <= size_index_q + 2'd1;
-            state_q      <= MULTIPLY;
+            size_index_next = size_index_q + 2'd1;
+            state_next      = MULTIPLY;
           end
         end
         START_ROW: begin
-          state_q <= SAMPLE_ROWS;
+          state_next = SAMPLE_ROWS;
         end
         SAMPLE_ROWS: begin
-          state_q <= ROW_RANGE;
+          state_next = ROW_RANGE;
         end
         ROW_RANGE: begin
-          state_q <= FIT;
+          state_next = FIT;
         end
         FIT: begin
           if (given_q || fits || level_q == 2'd3) begin
-            state_q <= IDLE;
+            state_next = IDLE;
           end else begin
-            level_q <= level_q + 2'd1;
-            state_q <= START_ROW;
+            level_next = level_q + 2'd1;
+            state_next = START_ROW;
           end
         end
         default: begin
-          state_q <= IDLE;
+          state_next = IDLE;
         end
       endcase
     end
+  end
+
+  always_ff @(posedge clk_unit) begin
+    state_q      <= state_next;
+    given_q      <= given_next;
+    step_q       <= step_next;
+    size_index_q <= size_index_next;
+  end
+
+  // The level stays on clk, since its input path is too close to the setup limit
+  // for the unit gate.
+  always_ff @(posedge clk) begin
+    level_q <= level_next;
   end
 
   assign busy       = state_q != IDLE;
@@ -244,5 +284,12 @@ module roi_level_assign
   assign level      = level_q;
   assign top_row    = top_row_q;
   assign bottom_row = bottom_row_q;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  assert property (@(posedge clk) unit_enable
+    || ({state_next, given_next, step_next, size_index_next} == {state_q, given_q, step_q, size_index_q}));
 
 endmodule
