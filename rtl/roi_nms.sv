@@ -70,10 +70,27 @@ module roi_nms
   logic [5:0] slot_q;
   logic [4:0] copy_slot_q;
   logic [1:0] copy_level_q;
+  logic       unit_enable;
+  logic       clk_unit;
 
   always_ff @(posedge clk) begin
     reset_q <= reset;
   end
+
+  // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  assign unit_enable = reset_q
+                     | nms_start
+                     | nms_busy;
+
+  roi_clock_gate u_gate_unit (
+    .clk      (clk),
+    .enable   (unit_enable),
+    .scan_en  (scan_en),
+    .gated_clk(clk_unit)
+  );
 
   // ==========================================================================
   // Candidate register and overlap test
@@ -88,7 +105,7 @@ module roi_nms
   logic iou_suppress;
 
   roi_clock_gate u_gate_candidate (
-    .clk      (clk),
+    .clk      (clk_unit),
     .enable   (state_q == WALK_LOAD),
     .scan_en  (scan_en),
     .gated_clk(clk_candidate)
@@ -150,107 +167,135 @@ module roi_nms
   // Sequencer
   // ==========================================================================
 
-  logic last_slot;
+  logic       last_slot;
+  state_t     state_next;
+  logic [5:0] kept_count_next;
+  logic [5:0] issue_next;
+  logic [5:0] result_next;
+  logic       suppressed_next;
+  logic       read_next;
+  logic [5:0] slot_next;
 
   assign last_slot = slot_q + 6'd1 == kept_count_q;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    state_next      = state_q;
+    kept_count_next = kept_count_q;
+    issue_next      = issue_q;
+    result_next     = result_q;
+    suppressed_next = suppressed_q;
+    read_next       = test_read;
+    slot_next       = slot_q;
     if (reset_q) begin
-      state_q      <= IDLE;
-      kept_count_q <= '0;
-      issue_q      <= '0;
-      result_q     <= '0;
-      suppressed_q <= 1'b0;
-      read_q       <= 1'b0;
-      slot_q       <= '0;
+      state_next      = IDLE;
+      kept_count_next = '0;
+      issue_next      = '0;
+      result_next     = '0;
+      suppressed_next = 1'b0;
+      read_next       = 1'b0;
+      slot_next       = '0;
     end else begin
-      read_q <= test_read;
       unique case (state_q)
         IDLE: begin
           if (nms_start) begin
-            kept_count_q <= '0;
-            state_q      <= WALK_FETCH;
+            kept_count_next = '0;
+            state_next      = WALK_FETCH;
           end
         end
         WALK_FETCH: begin
-          state_q <= walk_more ? WALK_LOAD : ORDER_CLEAR;
+          state_next = walk_more ? WALK_LOAD : ORDER_CLEAR;
         end
         WALK_LOAD: begin
-          issue_q      <= '0;
-          result_q     <= '0;
-          suppressed_q <= 1'b0;
-          state_q      <= WALK_TEST;
+          issue_next      = '0;
+          result_next     = '0;
+          suppressed_next = 1'b0;
+          state_next      = WALK_TEST;
         end
         WALK_TEST: begin
           if (test_read) begin
-            issue_q <= issue_q + 6'd1;
+            issue_next = issue_q + 6'd1;
           end
           if (iou_valid) begin
-            result_q     <= result_q + 6'd1;
-            suppressed_q <= suppressed_q | iou_suppress;
+            result_next     = result_q + 6'd1;
+            suppressed_next = suppressed_q | iou_suppress;
           end
           if (tests_done) begin
-            state_q <= WALK_DECIDE;
+            state_next = WALK_DECIDE;
           end
         end
         WALK_DECIDE: begin
           if (!suppressed_q) begin
-            kept_count_q <= kept_count_q + 6'd1;
+            kept_count_next = kept_count_q + 6'd1;
           end
-          state_q <= WALK_FETCH;
+          state_next = WALK_FETCH;
         end
         ORDER_CLEAR: begin
-          slot_q  <= '0;
-          state_q <= (kept_count_q == 6'd0) ? FINISH : ORDER_READ;
+          slot_next  = '0;
+          state_next = (kept_count_q == 6'd0) ? FINISH : ORDER_READ;
         end
         ORDER_READ: begin
-          state_q <= ORDER_START;
+          state_next = ORDER_START;
         end
         ORDER_START: begin
-          state_q <= ORDER_WAIT;
+          state_next = ORDER_WAIT;
         end
         ORDER_WAIT: begin
           if (assign_done) begin
-            slot_q  <= slot_q + 6'd1;
-            state_q <= last_slot ? ORDER_SETTLE : ORDER_READ;
+            slot_next  = slot_q + 6'd1;
+            state_next = last_slot ? ORDER_SETTLE : ORDER_READ;
           end
         end
         ORDER_SETTLE: begin
           if (sorter_insert_done) begin
-            slot_q  <= '0;
-            state_q <= COPY_FETCH;
+            slot_next  = '0;
+            state_next = COPY_FETCH;
           end
         end
         COPY_FETCH: begin
-          state_q <= COPY_START;
+          state_next = COPY_START;
         end
         COPY_START: begin
-          state_q <= COPY_WAIT;
+          state_next = COPY_WAIT;
         end
         COPY_WAIT: begin
           if (assign_done) begin
-            slot_q  <= slot_q + 6'd1;
-            state_q <= last_slot ? FINISH : COPY_FETCH;
+            slot_next  = slot_q + 6'd1;
+            state_next = last_slot ? FINISH : COPY_FETCH;
           end
         end
         FINISH: begin
-          state_q <= DONE;
+          state_next = DONE;
         end
         DONE: begin
-          state_q <= IDLE;
+          state_next = IDLE;
         end
         default: begin
-          state_q <= IDLE;
+          state_next = IDLE;
         end
       endcase
     end
+  end
+
+  always_ff @(posedge clk_unit) begin
+    kept_count_q <= kept_count_next;
+    issue_q      <= issue_next;
+    result_q     <= result_next;
+    suppressed_q <= suppressed_next;
+    read_q       <= read_next;
+  end
+
+  // State and slot stay on clk, since their input paths are too close to the
+  // setup limit for the unit gate.
+  always_ff @(posedge clk) begin
+    state_q <= state_next;
+    slot_q  <= slot_next;
   end
 
   // popped entry of the copy-out
   logic clk_copy;
 
   roi_clock_gate u_gate_copy (
-    .clk      (clk),
+    .clk      (clk_unit),
     .enable   (state_q == COPY_FETCH),
     .scan_en  (scan_en),
     .gated_clk(clk_copy)
@@ -296,16 +341,14 @@ module roi_nms
   end
 
   logic list_load;
+  logic list_write_next;
   logic clk_list;
 
-  assign list_load = state_q == COPY_WAIT && assign_done;
+  assign list_load       = state_q == COPY_WAIT && assign_done;
+  assign list_write_next = reset_q ? 1'b0 : list_load;
 
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      list_write <= 1'b0;
-    end else begin
-      list_write <= list_load;
-    end
+  always_ff @(posedge clk_unit) begin
+    list_write <= list_write_next;
   end
 
   roi_clock_gate u_gate_list (
@@ -341,5 +384,9 @@ module roi_nms
       assert (sorter_head_valid);
     end
   end
+
+  assert property (@(posedge clk) unit_enable
+    || ({kept_count_next, issue_next, result_next, suppressed_next, read_next, list_write_next}
+        == {kept_count_q, issue_q, result_q, suppressed_q, read_q, list_write}));
 
 endmodule
