@@ -40,6 +40,11 @@ module roi_topk_sorter
   logic [6:0]          count_q;
   logic [TAG_BITS-1:0] new_tag;
   logic                insert_dropped;
+  logic                pop_next;
+  logic                clear_next;
+  logic                done_next;
+  logic                unit_enable;
+  logic                clk_unit;
 
   logic [KEY_BITS-1:0] entry_key     [SORT_ENTRIES];
   logic [TAG_BITS-1:0] entry_tag     [SORT_ENTRIES];
@@ -51,6 +56,25 @@ module roi_topk_sorter
   end
 
   // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  assign unit_enable = reset_q
+                     | pop
+                     | pop_q
+                     | clear
+                     | clear_q
+                     | insert_q
+                     | insert_done;
+
+  roi_clock_gate u_gate_unit (
+    .clk      (clk),
+    .enable   (unit_enable),
+    .scan_en  (scan_en),
+    .gated_clk(clk_unit)
+  );
+
+  // ==========================================================================
   // Insert request
   // ==========================================================================
 
@@ -58,17 +82,23 @@ module roi_topk_sorter
   assign insert_valid = decode_insert_valid | order_insert_valid;
   assign insert_key   = order_insert_valid ? order_insert_key : decode_insert_key;
 
-  // Requests are registered, so the 64-entry fanout starts at a flop.
+  // Requests are registered, so the 64-entry fanout starts at a flop. The
+  // insert request stays on clk, since its input path is too close to the
+  // setup limit for the unit gate.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       insert_q <= 1'b0;
-      pop_q    <= 1'b0;
-      clear_q  <= 1'b0;
     end else begin
       insert_q <= insert_valid;
-      pop_q    <= pop;
-      clear_q  <= clear;
     end
+  end
+
+  assign pop_next   = reset_q ? 1'b0 : pop;
+  assign clear_next = reset_q ? 1'b0 : clear;
+
+  always_ff @(posedge clk_unit) begin
+    pop_q   <= pop_next;
+    clear_q <= clear_next;
   end
 
   assign full           = count_q[6];
@@ -208,7 +238,7 @@ module roi_topk_sorter
   // Count and insert result
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (reset_q || clear_q) begin
       count_q <= '0;
     end else if (pop_q && count_q != 7'd0) begin
@@ -218,12 +248,10 @@ module roi_topk_sorter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      insert_done <= 1'b0;
-    end else begin
-      insert_done <= insert_q;
-    end
+  assign done_next = reset_q ? 1'b0 : insert_q;
+
+  always_ff @(posedge clk_unit) begin
+    insert_done <= done_next;
   end
 
   always_ff @(posedge clk) begin
@@ -253,5 +281,7 @@ module roi_topk_sorter
       assert (entry_valid[LAST] == full);
     end
   end
+
+  assert property (@(posedge clk) unit_enable || ({pop_next, clear_next, done_next} == {pop_q, clear_q, insert_done}));
 
 endmodule
