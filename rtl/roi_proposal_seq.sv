@@ -98,6 +98,28 @@ module roi_proposal_seq
   logic                finished;
 
   // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  logic unit_enable;
+  logic clk_unit;
+
+  assign unit_enable = reset_q
+                     | list_write
+                     | list_done
+                     | pool_busy
+                     | pool_done
+                     | (issue != ISSUE_IDLE)
+                     | proposal_issued;
+
+  roi_clock_gate u_gate_unit (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_unit)
+  );
+
+  // ==========================================================================
   // Order table
   // ==========================================================================
 
@@ -125,14 +147,14 @@ module roi_proposal_seq
     assign fold = state == PASS && pass_index == 5'(i);
 
     roi_clock_gate u_gate_load (
-      .clk       (clk),
+      .clk       (clk_unit),
       .enable    (load),
       .scan_en   (scan_en),
       .gated_clk (load_clk)
     );
 
     roi_clock_gate u_gate_band (
-      .clk       (clk),
+      .clk       (clk_unit),
       .enable    (load | fold),
       .scan_en   (scan_en),
       .gated_clk (band_clk)
@@ -160,7 +182,7 @@ module roi_proposal_seq
   end
 
   // Level ranges: the list arrives sorted by level
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (list_done && list_count == 6'd0) begin
       for (int l = 0; l < LEVELS; l++) begin
         level_end[l] <= '0;
@@ -201,13 +223,20 @@ module roi_proposal_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (state == PASS) begin
-      run_floor  <= pass_floor;
-      run_top    <= pass_top;
       pass_index <= pass_index - 5'd1;
     end else if (list_done) begin
       pass_index <= 5'(list_count - 6'd1);
+    end
+  end
+
+  // The running floor and top stay on clk, since their input paths are too
+  // close to the setup limit for the unit gate.
+  always_ff @(posedge clk) begin
+    if (state == PASS) begin
+      run_floor <= pass_floor;
+      run_top   <= pass_top;
     end
   end
 
@@ -220,90 +249,113 @@ module roi_proposal_seq
   assign can_fetch  = (state == POOL || state == FINISH) && start_index < end_index;
   assign rows_taken = entry_bottom[read_index] < map_rows || map_ended;
 
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      state        <= IDLE;
-      list_number  <= '0;
-      start_index  <= '0;
-      finish_index <= '0;
-      end_index    <= '0;
-      level        <= '0;
-      pool_done    <= 1'b0;
-    end else begin
-      pool_done <= 1'b0;
+  state_t                state_next;
+  logic [FRAME_BITS-1:0] list_number_next;
+  logic [5:0]            start_index_next;
+  logic [5:0]            finish_index_next;
+  logic [5:0]            end_index_next;
+  logic [1:0]            level_next;
+  logic                  pool_done_next;
 
+  always_comb begin
+    state_next        = state;
+    list_number_next  = list_number;
+    start_index_next  = start_index;
+    finish_index_next = finish_index;
+    end_index_next    = end_index;
+    level_next        = level;
+    pool_done_next    = 1'b0;
+
+    if (reset_q) begin
+      state_next        = IDLE;
+      list_number_next  = '0;
+      start_index_next  = '0;
+      finish_index_next = '0;
+      end_index_next    = '0;
+      level_next        = '0;
+    end else begin
       case (state)
         IDLE: begin
           if (list_done) begin
-            list_number <= list_frame_number;
+            list_number_next = list_frame_number;
             if (list_count == 6'd0) begin
-              state <= READY;
+              state_next = READY;
             end else begin
-              state <= PASS;
+              state_next = PASS;
             end
           end
         end
 
         PASS: begin
           if (pass_index == 5'd0) begin
-            state <= READY;
+            state_next = READY;
           end
         end
 
         READY: begin
           if (pair_pool) begin
-            start_index  <= '0;
-            finish_index <= '0;
-            end_index    <= '0;
-            state        <= POOL;
+            start_index_next  = '0;
+            finish_index_next = '0;
+            end_index_next    = '0;
+            state_next        = POOL;
           end else if (pair_abandon) begin
-            pool_done <= 1'b1;
-            state     <= IDLE;
+            pool_done_next = 1'b1;
+            state_next     = IDLE;
           end
         end
 
         POOL: begin
           if (frame_cut) begin
-            state <= CUT;
+            state_next = CUT;
           end else if (frame_end) begin
-            state <= FINISH;
+            state_next = FINISH;
           end
         end
 
         CUT: begin
           if (finish_index == start_index && issue == ISSUE_IDLE) begin
-            pool_done <= 1'b1;
-            state     <= IDLE;
+            pool_done_next = 1'b1;
+            state_next     = IDLE;
           end
         end
 
         FINISH: begin
           if (finished) begin
-            pool_done <= 1'b1;
-            state     <= IDLE;
+            pool_done_next = 1'b1;
+            state_next     = IDLE;
           end
         end
 
         default: begin
-          state <= IDLE;
+          state_next = IDLE;
         end
       endcase
 
       // Index range of the level whose map has just begun
       if (state == POOL && map_begin) begin
-        level        <= map_level;
-        start_index  <= map_level == 2'd0 ? 6'd0 : level_end[map_level - 2'd1];
-        finish_index <= map_level == 2'd0 ? 6'd0 : level_end[map_level - 2'd1];
-        end_index    <= level_end[map_level];
+        level_next        = map_level;
+        start_index_next  = map_level == 2'd0 ? 6'd0 : level_end[map_level - 2'd1];
+        finish_index_next = map_level == 2'd0 ? 6'd0 : level_end[map_level - 2'd1];
+        end_index_next    = level_end[map_level];
       end else begin
         if (accept) begin
-          start_index <= start_index + 6'd1;
+          start_index_next = start_index + 6'd1;
         end
         if (proposal_issued) begin
-          finish_index <= finish_index + 6'd1;
+          finish_index_next = finish_index + 6'd1;
         end
       end
     end
+  end
+
+  always_ff @(posedge clk_unit) begin
+    state        <= state_next;
+    list_number  <= list_number_next;
+    start_index  <= start_index_next;
+    finish_index <= finish_index_next;
+    end_index    <= end_index_next;
+    level        <= level_next;
+    pool_done    <= pool_done_next;
   end
 
   assign pool_busy   = state != IDLE;
@@ -315,13 +367,14 @@ module roi_proposal_seq
   // ==========================================================================
 
   logic       band_clk;
+  logic       band_active_next;
   logic [3:0] window_shift;
 
   assign band_index   = finish_index[4:0];
   assign window_shift = 4'd11 - pitch_log2[level];
 
   roi_clock_gate u_gate_band (
-    .clk       (clk),
+    .clk       (clk_unit),
     .enable    (state == POOL),
     .scan_en   (scan_en),
     .gated_clk (band_clk)
@@ -333,12 +386,10 @@ module roi_proposal_seq
     band_limit <= {1'b0, entry_floor[band_index]} + ((ROW_BITS + 1)'(1) << window_shift);
   end
 
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      band_active <= 1'b0;
-    end else begin
-      band_active <= state == POOL && finish_index < end_index;
-    end
+  assign band_active_next = reset_q ? 1'b0 : state == POOL && finish_index < end_index;
+
+  always_ff @(posedge clk_unit) begin
+    band_active <= band_active_next;
   end
 
   // ==========================================================================
@@ -354,57 +405,76 @@ module roi_proposal_seq
 
   assign lanes_left = channels - {1'b0, map_group, 3'b000};
 
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      issue                 <= ISSUE_IDLE;
-      pool_kept_read_enable <= 1'b0;
-      proposal_valid        <= 1'b0;
-      proposal_group_first  <= 1'b0;
-    end else begin
-      pool_kept_read_enable <= 1'b0;
+  issue_t issue_next;
+  logic   read_enable_next;
+  logic   proposal_valid_next;
+  logic   group_first_next;
 
+  always_comb begin
+    issue_next          = issue;
+    read_enable_next    = 1'b0;
+    proposal_valid_next = proposal_valid;
+    group_first_next    = proposal_group_first;
+
+    if (reset_q) begin
+      issue_next          = ISSUE_IDLE;
+      proposal_valid_next = 1'b0;
+      group_first_next    = 1'b0;
+    end else begin
       case (issue)
         ISSUE_IDLE: begin
           if (can_fetch) begin
-            pool_kept_read_enable <= 1'b1;
-            issue                 <= ISSUE_READ;
+            read_enable_next = 1'b1;
+            issue_next       = ISSUE_READ;
           end
         end
 
         ISSUE_READ: begin
-          issue <= ISSUE_DATA;
+          issue_next = ISSUE_DATA;
         end
 
         ISSUE_DATA: begin
-          issue <= ISSUE_VALID;
+          issue_next = ISSUE_VALID;
         end
 
         default: begin
           if (accept) begin
-            proposal_valid <= 1'b0;
-            issue          <= ISSUE_IDLE;
+            proposal_valid_next = 1'b0;
+            issue_next          = ISSUE_IDLE;
           end else if (rows_taken) begin
-            proposal_valid <= 1'b1;
+            proposal_valid_next = 1'b1;
           end
         end
       endcase
 
       // A cut frame withdraws a proposal that the sample generator has not taken
       if (state == POOL && frame_cut && !accept) begin
-        issue                 <= ISSUE_IDLE;
-        pool_kept_read_enable <= 1'b0;
-        proposal_valid        <= 1'b0;
+        issue_next          = ISSUE_IDLE;
+        read_enable_next    = 1'b0;
+        proposal_valid_next = 1'b0;
       end
 
       if (state == POOL && map_begin && map_level == 2'd0) begin
-        proposal_group_first <= 1'b1;
+        group_first_next = 1'b1;
       end else if (accept) begin
-        proposal_group_first <= 1'b0;
+        group_first_next = 1'b0;
       end
     end
   end
 
+  always_ff @(posedge clk_unit) begin
+    issue                 <= issue_next;
+    pool_kept_read_enable <= read_enable_next;
+    proposal_group_first  <= group_first_next;
+  end
+
+  // The offer stays on clk, since its input path is too close to the setup
+  // limit for the unit gate.
   always_ff @(posedge clk) begin
+    proposal_valid <= proposal_valid_next;
+  end
+
+  always_ff @(posedge clk_unit) begin
     if (issue == ISSUE_IDLE && can_fetch) begin
       pool_kept_read_slot <= entry_slot[read_index];
     end
@@ -414,7 +484,7 @@ module roi_proposal_seq
   end
 
   roi_clock_gate u_gate_box (
-    .clk       (clk),
+    .clk       (clk_unit),
     .enable    (issue == ISSUE_DATA),
     .scan_en   (scan_en),
     .gated_clk (box_clk)
@@ -438,5 +508,14 @@ module roi_proposal_seq
   assert property (@(posedge clk) disable iff (reset_q) !(map_begin && state == POOL) || finished);
 
   assert property (@(posedge clk) disable iff (reset_q) !proposal_valid || (issue == ISSUE_VALID && rows_taken));
+
+  assert property (@(posedge clk) unit_enable
+    || ({state_next, list_number_next, start_index_next, finish_index_next, end_index_next, level_next, pool_done_next}
+        == {state, list_number, start_index, finish_index, end_index, level, pool_done}));
+
+  assert property (@(posedge clk) unit_enable
+    || ({issue_next, read_enable_next, group_first_next} == {issue, pool_kept_read_enable, proposal_group_first}));
+
+  assert property (@(posedge clk) unit_enable || (band_active_next == band_active));
 
 endmodule
