@@ -366,30 +366,47 @@ module roi_proposal_seq
   // Row band
   // ==========================================================================
 
-  logic       band_clk;
-  logic       band_active_next;
-  logic [3:0] window_shift;
+  logic                band_clk;
+  logic                band_current;
+  logic                band_load;
+  logic                band_active_next;
+  logic                band_current_next;
+  logic [3:0]          window_shift;
+  logic [ROW_BITS-1:0] band_floor_next;
+  logic [ROW_BITS-1:0] band_top_next;
+  logic [ROW_BITS:0]   band_limit_next;
 
-  assign band_index   = finish_index[4:0];
-  assign window_shift = 4'd11 - pitch_log2[level];
+  assign band_index      = finish_index[4:0];
+  assign window_shift    = 4'd11 - pitch_log2[level];
+  assign band_floor_next = entry_floor[band_index];
+  assign band_top_next   = entry_top[band_index];
+  assign band_limit_next = {1'b0, entry_floor[band_index]} + ((ROW_BITS + 1)'(1) << window_shift);
+
+  // The band follows finish_index, level and the order table one cycle late,
+  // so it is loaded in the first POOL cycle and in the cycle after any of them
+  // can have changed. pitch_log2 holds during POOL, because the configuration
+  // is copied only while the block is idle.
+  assign band_current_next = !reset_q && state == POOL && !map_begin && !proposal_issued && !list_write;
+  assign band_load         = state == POOL && !band_current;
 
   roi_clock_gate u_gate_band (
     .clk       (clk_unit),
-    .enable    (state == POOL),
+    .enable    (band_load),
     .scan_en   (scan_en),
     .gated_clk (band_clk)
   );
 
   always_ff @(posedge band_clk) begin
-    band_floor <= entry_floor[band_index];
-    band_top   <= entry_top[band_index];
-    band_limit <= {1'b0, entry_floor[band_index]} + ((ROW_BITS + 1)'(1) << window_shift);
+    band_floor <= band_floor_next;
+    band_top   <= band_top_next;
+    band_limit <= band_limit_next;
   end
 
   assign band_active_next = reset_q ? 1'b0 : state == POOL && finish_index < end_index;
 
   always_ff @(posedge clk_unit) begin
-    band_active <= band_active_next;
+    band_active  <= band_active_next;
+    band_current <= band_current_next;
   end
 
   // ==========================================================================
@@ -516,6 +533,9 @@ module roi_proposal_seq
   assert property (@(posedge clk) unit_enable
     || ({issue_next, read_enable_next, group_first_next} == {issue, pool_kept_read_enable, proposal_group_first}));
 
-  assert property (@(posedge clk) unit_enable || (band_active_next == band_active));
+  assert property (@(posedge clk) unit_enable || ({band_active_next, band_current_next} == {band_active, band_current}));
+
+  assert property (@(posedge clk) band_load || state != POOL
+    || ({band_floor_next, band_top_next, band_limit_next} == {band_floor, band_top, band_limit}));
 
 endmodule
