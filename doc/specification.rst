@@ -368,14 +368,104 @@ columns of their level meet bank conflicts and take up to 4 cycles.
 7. Power and test
 ==================
 
+7.1 Clock gates
+---------------
+
 Every pipeline stage, sorter group, lane and register set sits behind
 ``roi_clock_gate``, an ICG whose test enable is ``scan_en``, so at least 90%
-of the flops are gated. A root gate in ``roi_frame_ctrl`` stops every unit's
-clock when no frame is in progress and no beat is pending. Decode runs only
-for anchors that pass the cutoff, and refill rows that no proposal needs are
-drained without bank writes. The multiplier inputs of an idle slot, an idle
-lane and the idle IoU and decode pipelines are held by their registers'
-enables.
+of the flops are gated. The gates stand in three levels:
+
+- The root gate in ``roi_frame_ctrl`` stops every unit's clock (``core_clk``)
+  when no frame is in progress and no beat is pending.
+- A unit gate (``u_gate_unit``) at the top of each unit passes ``core_clk`` to
+  the unit's own gates and to the unit's ungated registers whose changes it
+  covers. Its enable is the OR of those gates' enables and of the conditions
+  under which those registers change, so no register sees another edge than
+  before.
+- The unit's own gates, one for each stage, lane or register set.
+
+An enable that leaves a unit gate's registers unchanged in every cycle in
+which it is low is checked by an assertion in the unit's RTL for every
+register that follows an expression in every cycle (a valid pipeline, a state
+machine or a counter). Each unit's registered reset stays on ``core_clk``,
+since it follows the reset in every cycle. A gate or register whose enable or data path has less
+than 150 ps of setup slack at SS (power-1) stays on ``core_clk``, because the
+unit gate's clock arrives earlier than the unit's own gates' and its OR adds a
+gate delay.
+
+.. table:: Unit gates
+
+   ==================  ============================================  =================================
+   Unit                Unit enable                                   Left on ``core_clk``
+   ==================  ============================================  =================================
+   lerp slot           slot valid, product, horizontal, vertical     none
+                       and sample valids, reset
+   crossbar            either slot's select or output valid, reset   none
+   bank arbiter        pair load, held request, any route valid,     issue time stamp (assertions
+                       reset                                         only)
+   sample generator    accept, setup step, walk, locate, pair and    coordinate and parameter gates,
+                       issue valids, credit return, last issue,      first pair, phase and bin column
+                       reset
+   bin sum             first and second row fire, bin valid, reset   none
+   reorder hold        store, held valid, reset                      none
+   box decode          anchor valid, decode busy                     none
+   IoU                 input valid, any stage valid, reset           none
+   level assignment    start, busy, reset                            level register
+   NMS                 start, busy, reset                            list gate, state and slot
+                                                                     registers
+   top-k sorter        pop, clear, insert and their registered       key and entry gates, insert
+                       copies, insert done, reset                    flag, accepted flag and tag
+   proposal sequencer  list write, list done, pool busy, pool done,  proposal valid, run floor and
+                       issue active, proposal issued, reset          run top
+   feature bank        request, RAM enable, read pending, reset      none
+   ==================  ============================================  =================================
+
+Each SRAM macro has its own gate in ``roi_sram_256x64``, below its bank's unit
+gate, enabled by the macro's chip enable, and each register-file port one in
+``roi_regfile_64x64``, enabled by the port's enable. A macro samples its pins
+only on an enabled edge and holds its read data, so its clock pin toggles
+only with an access. The pool output, fill intake, RPN intake, frame control
+and configuration units have no unit gate: none of their gates has 150 ps of
+enable slack, or they must run whenever a beat may arrive.
+
+In ``roi_proposal_seq`` the band registers load only in a pool cycle that
+follows a change of the finish index, the level or the list, not in every
+pool cycle; the sequencer's unit gate still follows its pool state.
+
+7.2 Clock distribution
+----------------------
+
+Each unit gate is placed at the centre of the clock pins that it drives, at
+the root of its unit's subtree, so that the tree between the root gate and
+the unit gates carries one pin for each unit together with the gates and
+registers left on ``core_clk``. The tree below a unit gate, with its
+balancing, runs only while the unit works.
+
+The tree is built without insertion delay, and the early sinks are delayed by
+buffer chains toward the median register arrival of their clock:
+
+- a chain for the registers of one of a unit's own gates sits behind that
+  gate;
+- a chain for registers straight below a unit gate sits on the unit's clock;
+- registers whose clock runs whenever the root gate or their clock port does
+  are left up to 48 ps early, unless their setup needs the delay or they are
+  on a port path, since sign-off holds port registers within 50 ps of their
+  clock's mean; paths out of them gain the time and hold repair covers the
+  paths that they reach early.
+
+The registers of ``clk`` are balanced against each other and those of
+``ring_clk`` against each other; the two clocks are asynchronous. The macro
+clock pins are not balanced: each sits behind its gate near the registers
+that feed and read it.
+
+7.3 Operand isolation
+---------------------
+
+The multiplier inputs of an idle slot, an idle lane and the idle IoU and
+decode pipelines are held by their registers' enables.
+
+7.4 Power targets
+-----------------
 
 Full load is frames of 32 proposals back to back on a 256 x 256 image with
 eight channel groups. Partial load is frames of 8 proposals (MAX_KEEP = 8) at

@@ -282,6 +282,7 @@ module erigeron_roi
 
   roi_regfile_64x64 u_box_store (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .read_enable   (box_read_enable),
     .read_address  (box_read_address),
     .read_data     (box_read_data),
@@ -349,6 +350,7 @@ module erigeron_roi
 
   roi_regfile_64x64 u_kept_store (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .read_enable   (kept_read_enable),
     .read_address  ({1'b0, kept_read_slot}),
     .read_data     (kept_read_data),
@@ -503,6 +505,7 @@ module erigeron_roi
   logic [BANKS-1:0][ADDR_BITS-1:0]          bank_ram_address;
   logic [BANKS-1:0][WORD_BITS-1:0]          bank_ram_write_data;
   logic [BANKS-1:0][WORD_BITS-1:0]          bank_ram_read_data;
+  logic [BANKS-1:0]                         bank_ram_clock;
   logic [BANKS-1:0][WORD_BITS-1:0]          bank_read_data;
 
   logic [SLOTS-1:0]                         select_valid;
@@ -641,11 +644,13 @@ module erigeron_roi
     .ram_address        (bank_ram_address[0]),
     .ram_write_data     (bank_ram_write_data[0]),
     .ram_read_data      (bank_ram_read_data[0]),
-    .read_data          (bank_read_data[0])
+    .read_data          (bank_read_data[0]),
+    .ram_clock          (bank_ram_clock[0])
   );
 
   roi_sram_256x64 u_bank_0 (
-    .clk        (core_clk),
+    .clk        (bank_ram_clock[0]),
+    .scan_en    (scan_en),
     .enable     (bank_ram_enable[0]),
     .write      (bank_ram_write[0]),
     .address    (bank_ram_address[0]),
@@ -666,11 +671,13 @@ module erigeron_roi
     .ram_address        (bank_ram_address[1]),
     .ram_write_data     (bank_ram_write_data[1]),
     .ram_read_data      (bank_ram_read_data[1]),
-    .read_data          (bank_read_data[1])
+    .read_data          (bank_read_data[1]),
+    .ram_clock          (bank_ram_clock[1])
   );
 
   roi_sram_256x64 u_bank_1 (
-    .clk        (core_clk),
+    .clk        (bank_ram_clock[1]),
+    .scan_en    (scan_en),
     .enable     (bank_ram_enable[1]),
     .write      (bank_ram_write[1]),
     .address    (bank_ram_address[1]),
@@ -691,11 +698,13 @@ module erigeron_roi
     .ram_address        (bank_ram_address[2]),
     .ram_write_data     (bank_ram_write_data[2]),
     .ram_read_data      (bank_ram_read_data[2]),
-    .read_data          (bank_read_data[2])
+    .read_data          (bank_read_data[2]),
+    .ram_clock          (bank_ram_clock[2])
   );
 
   roi_sram_256x64 u_bank_2 (
-    .clk        (core_clk),
+    .clk        (bank_ram_clock[2]),
+    .scan_en    (scan_en),
     .enable     (bank_ram_enable[2]),
     .write      (bank_ram_write[2]),
     .address    (bank_ram_address[2]),
@@ -716,11 +725,13 @@ module erigeron_roi
     .ram_address        (bank_ram_address[3]),
     .ram_write_data     (bank_ram_write_data[3]),
     .ram_read_data      (bank_ram_read_data[3]),
-    .read_data          (bank_read_data[3])
+    .read_data          (bank_read_data[3]),
+    .ram_clock          (bank_ram_clock[3])
   );
 
   roi_sram_256x64 u_bank_3 (
-    .clk        (core_clk),
+    .clk        (bank_ram_clock[3]),
+    .scan_en    (scan_en),
     .enable     (bank_ram_enable[3]),
     .write      (bank_ram_write[3]),
     .address    (bank_ram_address[3]),
@@ -741,11 +752,13 @@ module erigeron_roi
     .ram_address        (bank_ram_address[4]),
     .ram_write_data     (bank_ram_write_data[4]),
     .ram_read_data      (bank_ram_read_data[4]),
-    .read_data          (bank_read_data[4])
+    .read_data          (bank_read_data[4]),
+    .ram_clock          (bank_ram_clock[4])
   );
 
   roi_sram_256x64 u_bank_4 (
-    .clk        (core_clk),
+    .clk        (bank_ram_clock[4]),
+    .scan_en    (scan_en),
     .enable     (bank_ram_enable[4]),
     .write      (bank_ram_write[4]),
     .address    (bank_ram_address[4]),
@@ -766,11 +779,13 @@ module erigeron_roi
     .ram_address        (bank_ram_address[5]),
     .ram_write_data     (bank_ram_write_data[5]),
     .ram_read_data      (bank_ram_read_data[5]),
-    .read_data          (bank_read_data[5])
+    .read_data          (bank_read_data[5]),
+    .ram_clock          (bank_ram_clock[5])
   );
 
   roi_sram_256x64 u_bank_5 (
-    .clk        (core_clk),
+    .clk        (bank_ram_clock[5]),
+    .scan_en    (scan_en),
     .enable     (bank_ram_enable[5]),
     .write      (bank_ram_write[5]),
     .address    (bank_ram_address[5]),
@@ -791,11 +806,13 @@ module erigeron_roi
     .ram_address        (bank_ram_address[6]),
     .ram_write_data     (bank_ram_write_data[6]),
     .ram_read_data      (bank_ram_read_data[6]),
-    .read_data          (bank_read_data[6])
+    .read_data          (bank_read_data[6]),
+    .ram_clock          (bank_ram_clock[6])
   );
 
   roi_sram_256x64 u_bank_6 (
-    .clk        (core_clk),
+    .clk        (bank_ram_clock[6]),
+    .scan_en    (scan_en),
     .enable     (bank_ram_enable[6]),
     .write      (bank_ram_write[6]),
     .address    (bank_ram_address[6]),
@@ -816,11 +833,13 @@ module erigeron_roi
     .ram_address        (bank_ram_address[7]),
     .ram_write_data     (bank_ram_write_data[7]),
     .ram_read_data      (bank_ram_read_data[7]),
-    .read_data          (bank_read_data[7])
+    .read_data          (bank_read_data[7]),
+    .ram_clock          (bank_ram_clock[7])
   );
 
   roi_sram_256x64 u_bank_7 (
-    .clk        (core_clk),
+    .clk        (bank_ram_clock[7]),
+    .scan_en    (scan_en),
     .enable     (bank_ram_enable[7]),
     .write      (bank_ram_write[7]),
     .address    (bank_ram_address[7]),

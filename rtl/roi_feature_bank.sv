@@ -20,7 +20,8 @@ module roi_feature_bank
   output logic [WORD_BITS-1:0] ram_write_data,
   input  logic [WORD_BITS-1:0] ram_read_data,
 
-  output logic [WORD_BITS-1:0] read_data
+  output logic [WORD_BITS-1:0] read_data,
+  output logic                 ram_clock
 );
 
   logic reset_q;
@@ -30,20 +31,34 @@ module roi_feature_bank
   end
 
   // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  // The bank's clock runs only while a request, an access or a read is in flight. The
+  // control registers load on this clock directly, since their enable is the same.
+  logic read_pending;
+  logic unit_enable;
+  logic clk_unit;
+
+  assign unit_enable = request_enable
+                     | ram_enable
+                     | read_pending
+                     | reset_q;
+
+  roi_clock_gate u_gate_unit (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_unit)
+  );
+
+  assign ram_clock = clk_unit;
+
+  // ==========================================================================
   // Enable and write, cycle 0
   // ==========================================================================
 
-  logic read_pending;
-  logic clk_control;
-
-  roi_clock_gate u_gate_control (
-    .clk       (clk),
-    .enable    (request_enable | ram_enable | read_pending | reset_q),
-    .scan_en   (scan_en),
-    .gated_clk (clk_control)
-  );
-
-  always_ff @(posedge clk_control) begin
+  always_ff @(posedge clk_unit) begin
     if (reset_q) begin
       ram_enable   <= 1'b0;
       ram_write    <= 1'b0;
@@ -63,14 +78,14 @@ module roi_feature_bank
   logic clk_write_data;
 
   roi_clock_gate u_gate_address (
-    .clk       (clk),
+    .clk       (clk_unit),
     .enable    (request_enable),
     .scan_en   (scan_en),
     .gated_clk (clk_address)
   );
 
   roi_clock_gate u_gate_write_data (
-    .clk       (clk),
+    .clk       (clk_unit),
     .enable    (request_enable & request_write),
     .scan_en   (scan_en),
     .gated_clk (clk_write_data)
@@ -91,7 +106,7 @@ module roi_feature_bank
   logic clk_read_data;
 
   roi_clock_gate u_gate_read_data (
-    .clk       (clk),
+    .clk       (clk_unit),
     .enable    (read_pending),
     .scan_en   (scan_en),
     .gated_clk (clk_read_data)

@@ -4,6 +4,7 @@
 
 module roi_regfile_64x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
@@ -12,13 +13,33 @@ module roi_regfile_64x64 (
   input  logic [63:0] write_data
 );
 
+  // Port clock gates
+  // Each port samples its pins only on an enabled edge and the read port holds its data, so
+  // each port clock toggles only with its own enable.
+  logic read_clk;
+  logic write_clk;
+
+  roi_clock_gate u_gate_read (
+    .clk       (clk),
+    .enable    (read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  roi_clock_gate u_gate_write (
+    .clk       (clk),
+    .enable    (write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
   // Whole words only: every mask bit set
   fakeregfile_64x64 u_ram (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
