@@ -321,4 +321,33 @@ module roi_box_decode
     end
   end
 
+  // ==========================================================================
+  // Operand isolation
+  // ==========================================================================
+
+  // Last cycle's operands and enables, read by the assertions alone, so synthesis drops them
+
+  logic [2*S+59:0] operands_1;
+  logic [2*S+59:0] operands_1_seen;
+  logic [2*S+31:0] operands_2;
+  logic [2*S+31:0] operands_2_seen;
+  logic            gate_1_seen;
+  logic            gate_2_seen;
+
+  assign operands_1 = {anchor_w_1, anchor_h_1, dx_1, dy_1, step_w_1, fraction_w_1, step_h_1, fraction_h_1};
+  assign operands_2 = {anchor_w_2, anchor_h_2, exp_w_2, exp_h_2};
+
+  always_ff @(posedge clk) begin
+    operands_1_seen <= operands_1;
+    operands_2_seen <= operands_2;
+    gate_1_seen     <= anchor_valid;
+    gate_2_seen     <= valid_q[1];
+  end
+
+  // Offset and exponent step operands, stage 1
+  assert property (@(posedge clk) disable iff (reset_q) gate_1_seen | (operands_1 == operands_1_seen));
+
+  // Half size operands, stage 2
+  assert property (@(posedge clk) disable iff (reset_q) gate_2_seen | (operands_2 == operands_2_seen));
+
 endmodule

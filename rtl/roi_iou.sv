@@ -224,4 +224,38 @@ module roi_iou
 
   assign out_valid = valid_q[7];
 
+  // ==========================================================================
+  // Operand isolation
+  // ==========================================================================
+
+  // Last cycle's operands and enables, read by the assertions alone, so synthesis drops them
+
+  logic [6*C-1:0] sides;
+  logic [6*C-1:0] sides_seen;
+  logic [A-1:0]   area_i_seen;
+  logic [A:0]     area_sum_seen;
+  logic           gate_2_seen;
+  logic           gate_4_seen;
+  logic           gate_5_seen;
+
+  assign sides = {width_a_2, height_a_2, width_b_2, height_b_2, width_i_2, height_i_2};
+
+  always_ff @(posedge clk) begin
+    sides_seen    <= sides;
+    area_i_seen   <= area_i_4;
+    area_sum_seen <= area_sum_5;
+    gate_2_seen   <= valid_q[1];
+    gate_4_seen   <= valid_q[3];
+    gate_5_seen   <= valid_q[4];
+  end
+
+  // Side lengths, stage 2
+  assert property (@(posedge clk) disable iff (reset_q) gate_2_seen | (sides == sides_seen));
+
+  // Intersection area, stage 4
+  assert property (@(posedge clk) disable iff (reset_q) gate_4_seen | (area_i_4 == area_i_seen));
+
+  // Area sum, stage 5
+  assert property (@(posedge clk) disable iff (reset_q) gate_5_seen | (area_sum_5 == area_sum_seen));
+
 endmodule

@@ -318,4 +318,48 @@ module roi_lerp_slot
     ((reset_q ? 4'b0000 : {slot_valid, valid_product, valid_horizontal, valid_vertical})
      == {valid_product, valid_horizontal, valid_vertical, sample_valid}) | unit_enable);
 
+  // ==========================================================================
+  // Operand isolation
+  // ==========================================================================
+
+  // Last cycle's operands and enables, read by the assertions alone, so synthesis drops them
+
+  logic [7:0] fraction_y_seen;
+
+  always_ff @(posedge clk) begin
+    fraction_y_seen <= slot_fraction_y;
+  end
+
+  // Row fraction of an idle slot
+  assert property (@(posedge clk) disable iff (reset_q)
+    slot_valid | (slot_fraction_y == fraction_y_seen));
+
+  for (genvar lane = 0; lane < SLOT_CHANNELS; lane++) begin : g_check_lane
+    logic [39:0] horizontal_operands;
+    logic [39:0] horizontal_operands_seen;
+    logic [27:0] vertical_operands;
+    logic [27:0] vertical_operands_seen;
+    logic        gate_horizontal_seen;
+
+    assign horizontal_operands = {g_lane[lane].top_left, g_lane[lane].top_right,
+                                  g_lane[lane].bottom_left, g_lane[lane].bottom_right,
+                                  slot_fraction_x[lane]};
+    assign vertical_operands   = {g_lane[lane].top_value, g_lane[lane].bottom_value,
+                                  g_lane[lane].fraction_y_horizontal};
+
+    always_ff @(posedge clk) begin
+      horizontal_operands_seen <= horizontal_operands;
+      vertical_operands_seen   <= vertical_operands;
+      gate_horizontal_seen     <= g_lane[lane].active_product;
+    end
+
+    // Horizontal multiplier operands
+    assert property (@(posedge clk) disable iff (reset_q)
+      g_lane[lane].active_input | (horizontal_operands == horizontal_operands_seen));
+
+    // Vertical multiplier operands
+    assert property (@(posedge clk) disable iff (reset_q)
+      gate_horizontal_seen | (vertical_operands == vertical_operands_seen));
+  end
+
 endmodule
