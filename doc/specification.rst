@@ -462,7 +462,34 @@ that feed and read it.
 ---------------------
 
 The multiplier inputs of an idle slot, an idle lane and the idle IoU and
-decode pipelines are held by their registers' enables.
+decode pipelines are held by their registers' enables. Assertions in the RTL
+check the rule in every bench run: each compares the operands with their
+values one cycle earlier, and they may differ only after a cycle in which
+their enable was high. The horizontal multipliers take their operands
+straight from the crossbar's registers, so those checks sit on the lerp
+slot's inputs.
+
+.. table:: Operand-isolation assertions
+
+   ===============  ==========================================  ======================================
+   Module           Operands                                    Enable
+   ===============  ==========================================  ======================================
+   lerp slot        row fraction of the slot                    slot valid
+   lerp slot, lane  the lane's four neighbour bytes and its     the lane's input active
+                    column fraction (horizontal multipliers)
+   lerp slot, lane  top and bottom values and the row fraction  the lane's product active
+                    (vertical multiplier)
+   IoU              side lengths, stage 2                       stage 1 valid
+   IoU              intersection area, stage 4                  stage 3 valid
+   IoU              area sum, stage 5                           stage 4 valid
+   box decode       offsets and exponent steps, stage 1         anchor valid
+   box decode       half-size operands, stage 2                 stage 1 valid
+   ===============  ==========================================  ======================================
+
+Each assertion failed once on a copy of the design whose gate for those
+operands was held open, and the same copies pass the bench without the
+assertions. The IoU threshold operand comes from the configuration and is
+not checked.
 
 7.4 Power targets
 -----------------
