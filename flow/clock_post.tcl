@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
 
 proc flow::is_gate {inst} {
     return [string match ICG* [[$inst getMaster] getName]]
@@ -66,20 +67,25 @@ estimate_parasitics -global_routing
 # ----------------------------------------------------------------------------
 
 # The tree is built without insertion delays, so every sink of one net, clock gate or register,
-# gets the same latency. Registers behind a unit gate then lag the free ones by the gate and its
-# subtree, and those on clk lead the ones behind the root gate by that gate and the whole
-# core_clk tree (about 300 ps at SS). Free registers and unit gates are therefore delayed by
-# buffer chains until their registers reach the median register arrival of their clock.
+# gets the same latency. A register then lags the registers of its clock by every gate and
+# subtree that it has fewer of above it. Chains of buffers delay the early sinks toward the
+# median register arrival of their clock.
 #
-# A unit gate's chain goes behind the gate, on its gated clock, so that it stops with the unit:
+# A leaf gate's chain goes behind the gate, on its gated clock, so that it stops with the gate:
 # ahead of the gates the chains toggled at partial load as at full load (1.19 of 1.22 mW,
-# signoff-1). A free register's chain runs with its clock, as the register does. Chains are of
-# BUFx2, whose input load and internal power are the smallest of the clock buffers, with a
-# BUFx4 last where the chain drives the original loads. A gate whose enable path has under
-# 40 ps of setup slack keeps its chain ahead: behind it, the fill intake's entry gates missed
-# by 27.6 ps at the enable after repair.
+# signoff-1). A register straight below a unit gate gets its chain on the unit's clock, which
+# stops with the unit. A register whose clock runs whenever its port's clock or the root gate
+# runs gets a chain only as long as its own setup or its port-skew group needs (power-1: such
+# chains drew 0.69 of the 7.50 mW at partial load). Chains are of BUFx2, whose input load and
+# internal power are the smallest of the clock buffers, with a BUFx4 last where the chain
+# drives the original loads. A gate whose enable path has under 40 ps of setup slack keeps its
+# chain ahead: behind it, the fill intake's entry gates missed by 27.6 ps at the enable after
+# repair.
 
 set flow::clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set flow::root_gate     u_frame_ctrl.u_gate_root.*
+set flow::setup_margin  60.0
+set flow::early_limit   48.0
 set flow::delay_cell    BUFx2_ASAP7_75t_L
 set flow::drive_cell    BUFx4_ASAP7_75t_L
 set flow::delay_count   0
@@ -211,7 +217,11 @@ proc flow::plan_clock {port step} {
             set arrival [flow::late_arrival $clock_pin]
             lappend arrivals $arrival
             set above [flow::gate_above [$clock_pin getNet]]
-            if {$above eq "" || [info exists parent_gates([$above getName])]} {
+            if {$above eq ""} {
+                lappend sinks [list always $clock_pin $arrival]
+            } elseif {[string match $flow::root_gate [$above getName]]} {
+                lappend sinks [list always $clock_pin $arrival]
+            } elseif {[info exists parent_gates([$above getName])]} {
                 lappend sinks [list free $clock_pin $arrival]
             }
         } elseif {[flow::is_gate $inst] && ![info exists parent_gates([$inst getName])]} {
@@ -234,17 +244,38 @@ proc flow::plan_clock {port step} {
     set arrivals [lsort -real $arrivals]
     set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 
+    # A register whose clock runs whenever its clock port or the root gate does may stay up to
+    # early_limit ahead of the median, unless its own setup needs the delay or it is on a port
+    # path, whose skew sign-off bounds. Paths launched from it then gain time, and hold repair
+    # covers the paths that it reaches early with a few buffers. Left fully unbalanced, such
+    # registers on clk arrived 390 ps early, and hold repair met 3,235 ends at up to -364 ps,
+    # most of them scan inputs.
+    set port_registers [flow::port_registers]
     array set groups {}
     set chains {}
     set stage_count 0
-    array set by_kind {free 0 gate 0}
+    set always_kept 0
+    array set by_kind {free 0 gate 0 always 0}
     foreach sink $sinks {
         lassign $sink kind iterm arrival
         set stages [expr {int(floor(($target - $arrival) / $step))}]
         if {$stages < 1} continue
+        if {$kind eq "always"} {
+            set name [string map {\\ ""} [[$iterm getInst] getName]]
+            set data_pin [get_pins -quiet "[[$iterm getInst] getName]/D"]
+            if {![dict exists $port_registers $name] && [llength $data_pin]} {
+                set slack [get_property $data_pin slack_max]
+                if {![string is double -strict $slack]} { set slack 0.0 }
+                set needed [expr {$slack >= $flow::setup_margin ? 0 : int(ceil(($flow::setup_margin - $slack) / $step))}]
+                set needed [expr {max($needed, $stages - int(floor($flow::early_limit / $step)))}]
+                if {$needed < $stages} { incr always_kept [expr {$stages - $needed}] }
+                set stages [expr {min($stages, $needed)}]
+                if {$stages < 1} continue
+            }
+        }
         incr stage_count $stages
         incr by_kind($kind) $stages
-        if {$kind eq "free"} {
+        if {$kind in {free always}} {
             lappend groups([[$iterm getNet] getName],$stages) $iterm
         } else {
             lappend chains [list [flow::net_loads [$iterm getNet]] $stages]
@@ -256,7 +287,8 @@ proc flow::plan_clock {port step} {
     }
     puts [format "clock: %s median register arrival %.1f ps, %d registers, %d sinks, %d chains (%d behind gates, %d gates kept ahead for their enable), %d delay buffers" \
               $port $target [llength $arrivals] [llength $sinks] [llength $chains] $gate_chains $::flow::gates_ahead $stage_count]
-    puts [format "clock: %s %d buffers ahead of registers and gates, %d behind gates" $port $by_kind(free) $by_kind(gate)]
+    puts [format "clock: %s %d buffers ahead of registers and gates below unit gates, %d behind gates, %d ahead of registers on always-running nets (%d stages left out within the early limit)" \
+              $port $by_kind(free) $by_kind(gate) $by_kind(always) $always_kept]
     set ::flow::gates_ahead 0
     return $chains
 }

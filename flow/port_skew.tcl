@@ -9,7 +9,8 @@
 
 namespace eval flow {}
 
-proc flow::report_port_skew {label} {
+# Registers on port paths, by name
+proc flow::port_registers {} {
     set data_inputs {}
     foreach port [all_inputs] {
         if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|scan_in.*)$} [get_full_name $port]]} continue
@@ -21,8 +22,6 @@ proc flow::report_port_skew {label} {
         lappend data_outputs $port
     }
 
-    # Registers by clock, and the ones on port paths
-    set block [ord::get_db_block]
     set on_ports [dict create]
     foreach pin [get_fanout -from $data_inputs -flat -endpoints_only] {
         dict set on_ports [file dirname [get_full_name $pin]] 1
@@ -33,6 +32,12 @@ proc flow::report_port_skew {label} {
         dict set on_ports [file dirname $name] 1
     }
 
+    return $on_ports
+}
+
+proc flow::report_port_skew {label} {
+    set block [ord::get_db_block]
+    set on_ports [flow::port_registers]
     set arrivals [dict create]
     set port_arrivals [dict create]
     foreach inst [$block getInsts] {
