@@ -341,6 +341,9 @@ estimate_parasitics -global_routing
 # Repair at the slow and fast corners, on the global route's parasitics
 # ----------------------------------------------------------------------------
 
+# The port budgets' reference registers are taken again on the balanced tree: taken before the
+# chains, the reference sat 8.4 ps ahead of the register mean (wire_rc record).
+read_sdc $::env(FLOW_SDC_FILE)
 repair_timing_helper
 global_route -start_incremental
 detailed_placement

@@ -14,3 +14,6 @@ set_global_routing_layer_adjustment M4-M7 0.15
 # The clock tree stage routes with these settings too, and the flow clears the routing-layer
 # variables there, so the layers of config.mk and the platform (M4 up for clocks) are named.
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Layer parasitics of the global-route estimate, fitted to extraction (wire_rc record)
+source [file join [file dirname [info script]] wire_rc.tcl]
