@@ -41,4 +41,6 @@ utilization. A dash marks a figure that the stage does not give.
    eco-3       d69aa66      ECO        +9.9          0          +2.9        -         0      -                ``eco_3.rst``
    signoff-3   e1d27e5      sign-off   +9.9          -          +2.9        -         0      13,082 (57%)     ``signoff_3.rst``
    power-1     e1d27e5      power      -             -          -           -         -      -                ``power_1.rst``
+   cts-6       ef167a8      clock      +0.1          0          +5.0        -         -      -                ``cts_6.rst``
+   grt-6       ef167a8      global     +0.0          0          +5.0        0         -      -                ``cts_6.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================
