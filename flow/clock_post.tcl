@@ -311,14 +311,6 @@ proc flow::report_spread {port label} {
 
 flow::report_spread clk "before balancing, global-route parasitics"
 
-# Scan chains by clock leaf
-# The odb edits leave the timer's parasitics behind (EST-0104 in the repair), so the estimate
-# is taken afresh from the placement before the design is routed globally again.
-source [file join [file dirname [info script]] scan_restitch.tcl]
-estimate_parasitics -placement
-global_route -congestion_iterations 30
-estimate_parasitics -global_routing
-
 # Two passes, the second with a finer step after the first chains are timed. The chains are
 # planned on the global route, drawn, legalized and routed globally again with the design, so
 # that each pass measures them on their own wires.
@@ -330,6 +322,15 @@ foreach step {24 16} {
     global_route -congestion_iterations 30
     estimate_parasitics -global_routing
 }
+# Scan chains by clock arrival on the balanced tree
+# The odb edits leave the timer's parasitics behind (EST-0104 in the repair), so the estimate
+# is taken afresh from the placement before the design is routed globally again.
+set ::flow::restitch_by_arrival 1
+source [file join [file dirname [info script]] scan_restitch.tcl]
+estimate_parasitics -placement
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+
 flow::report_spread clk "balanced, global-route parasitics"
 flow::report_spread ring_clk "balanced, global-route parasitics"
 estimate_parasitics -placement

@@ -5,11 +5,15 @@
 # Chains were stitched by location before the tree existed, so neighbours in a chain often sit
 # on different leaves of the clock, and the 5% derates on their unshared clock paths turn each
 # such hop into a hold repair (6,584 hold buffers at cts-3, most of them on scan inputs). Each
-# chain keeps its flops, but they are now walked leaf by leaf: the leaves from west to east by
-# their centre, and the flops of a leaf from west to east, so that most hops share the clock
-# up to the leaf buffer. A synchronizer's first stage stays right ahead of its second.
+# chain keeps its flops, but they are now walked leaf by leaf, and the flops of a leaf from west
+# to east, so that most hops share the clock up to the leaf buffer. On the balanced tree the
+# leaves go latest first, in bins of 20 ps and west to east within a bin, so that a hop between
+# bins always reaches an earlier clock: with the unit gates the registers spread over 172 ps,
+# and hold repair met 2,813 ends, most of them scan inputs (cts-6). Before balancing, the leaves
+# go west to east. A synchronizer's first stage stays right ahead of its second.
 
 set report_path $::env(REPORTS_DIR)/scan_chains.txt
+set by_arrival  [info exists ::flow::restitch_by_arrival]
 set first_stage $::env(SCAN_SYNC_FIRST_STAGE)
 
 proc flow::centre_x {inst} {
@@ -123,11 +127,17 @@ foreach chain $chains {
     foreach leaf [array names leaf_units] {
         set sum 0.0
         foreach entry $leaf_units($leaf) { set sum [expr {$sum + [lindex $entry 0]}] }
-        lappend leaves [list [expr {$sum / [llength $leaf_units($leaf)]}] $leaf]
+        set bin 0
+        if {$by_arrival} {
+            set member [lindex [lindex $leaf_units($leaf) 0] 1 end]
+            set arrival [get_property [get_pins "[$member getName]/CLK"] arrival_max_rise]
+            set bin [expr {-int(floor($arrival / 20.0))}]
+        }
+        lappend leaves [list $bin [expr {$sum / [llength $leaf_units($leaf)]}] $leaf]
     }
     set order {}
-    foreach leaf [lsort -real -index 0 $leaves] {
-        foreach entry [lsort -real -index 0 $leaf_units([lindex $leaf 1])] {
+    foreach leaf [lsort -integer -index 0 [lsort -real -index 1 $leaves]] {
+        foreach entry [lsort -real -index 0 $leaf_units([lindex $leaf 2])] {
             lappend order {*}[lindex $entry 1]
         }
     }
@@ -158,7 +168,7 @@ foreach chain $rewritten {
     foreach flop $order { puts $report "  [$flop getName]" }
 }
 close $report
-puts "scan: [llength $rewritten] chains walked leaf by leaf, hops between clock leaves $hops_before before, $hops_after after, $swept buffers swept"
+puts "scan: [llength $rewritten] chains walked leaf by leaf[expr {$by_arrival ? ", latest first" : ""}], hops between clock leaves $hops_before before, $hops_after after, $swept buffers swept"
 
 # Each chain traced again must give the new order
 foreach chain $rewritten {
