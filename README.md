@@ -24,6 +24,22 @@ partial-load power target is missed (46.5% against 45%, best 46.3% in
 signoff-2) after three attempts and stands as a listed miss. All figures below
 come from signoff-3 unless another run is named.
 
+**Release 1.1, in progress on `main`** (not released, not signed off). The
+clock distribution now stops with its units: a unit gate at the root of each
+of 21 units, a gate for each macro clock pin, and balancing chains only below
+gates, except where a register on an always-running net needs one for setup
+or port skew (specification, sections 7.1 and 7.2; record power-1 gives the
+measurement that led to it). The unit enables are RTL changes whose
+assertions, with the operand-isolation assertions (section 7.3), run in every
+bench run; bench, coverage and mutants pass on it. The layout of commit
+ef167a8 (cts-6, grt-6) estimates partial-load power at 40.9% and idle at 4.5%
+at the clock and global-route stages, where the same estimate reads 46.1% for
+release 1.0's tree against its measured 46.5% (`make power-estimate`). It has
+not been routed, so no sign-off figure of release 1.1 exists yet. The wire
+estimate of the clock and global-route stages now matches extraction (record
+`wire_rc`), and scan chains are re-stitched latest clock first; cts-7 runs
+with both.
+
 ## Targets
 
 Each figure names the run or check that made it. All runs are of the frozen
@@ -86,8 +102,10 @@ Closed:
 
 Open:
 
-- Partial-load power 46.5% against 45% (best 46.3%, `signoff/pending`), after three
-  attempts: the first clock structure (47.6%, signoff-1), balancing chains of
+- Partial-load power 46.5% against 45% in release 1.0 (best 46.3%,
+  `signoff/pending`). The fourth attempt, the unit-gate clock distribution of
+  release 1.1, estimates 40.9% at global route (grt-6) and waits for its
+  routed and signed-off run. The first three attempts: the first clock structure (47.6%, signoff-1), balancing chains of
   BUFx2 behind the unit gates (46.3%, signoff-2), and BUFx4 sink buffers in
   place of BUFx12, which the estimate at the clock stage put at 45.4% while
   the tree broke the clock slew limit (cts-5 trial, not routed). What limits
@@ -95,9 +113,9 @@ Open:
   open, which at partial load is most of every frame, and carries the SRAM
   clock pins. At partial load the clock tree draws 2.71 mW and the balancing
   chains 0.71 mW of the 7.50 mW (signoff-3).
-- Operand isolation is shown by structure and by toggle counts of the power
-  runs, not by bench assertions, which the design check refuses because they
-  name registers inside the design.
+- Operand isolation: release 1.0 shows it by structure and by toggle counts
+  of the power runs; `main` adds assertions in the RTL (specification,
+  section 7.3), each seen to fail on a copy with its gate held open.
 - The gate-level latency run starts every flop and memory from a known state
   (unknowns that reconverge in the sample generator reach the bank enables in
   simulation otherwise), covers the `latency` and `throughput` bench runs,
@@ -110,7 +128,12 @@ Open:
   um for the frozen core there; they were not derived again from the frozen
   netlist's unit areas, which its flat names do not give.
 - No uninterrupted `make signoff` from a clean checkout was timed: the layout
-  stages of signoff-3 were built by the same make rules one at a time.
+  stages of signoff-3 were built by the same make rules one at a time. The
+  ECO stage routes the whole design again (eco-3, 5,140 s), and the clock
+  stage of the unit-gate tree took 4,361 s (cts-6), most of it hold repair.
+- Unit-enable terms that no bench run catches without the RTL assertions, and
+  two new mutant survivors in the proposal sequencer, are listed in
+  `tb/README.rst`; the bench is locked for release 1.1, so better tests wait.
 
 ## Use
 
