@@ -43,4 +43,6 @@ utilization. A dash marks a figure that the stage does not give.
    power-1     e1d27e5      power      -             -          -           -         -      -                ``power_1.rst``
    cts-6       ef167a8      clock      +0.1          0          +5.0        -         -      -                ``cts_6.rst``
    grt-6       ef167a8      global     +0.0          0          +5.0        0         -      -                ``cts_6.rst``
+   cts-7       278fde0      clock      +0.4          0          -10.5       -         -      -                ``cts_7.rst``
+   grt-7       278fde0      global     +0.1          0          +5.0        0         -      -                ``cts_7.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================

@@ -185,9 +185,9 @@ enable slack in each unit is:
 
 .. table:: Lowest enable setup slack of each unit's clock gates, SS, ps
 
-   ==============  =====  ===========  ==================
+   ==============  =====  ============  ==================
    unit            gates  enable slack  mean clock arrival
-   ==============  =====  ===========  ==================
+   ==============  =====  ============  ==================
    u_topk_sorter       8         29.7               395.1
    u_pool_out          9         33.5               398.4
    u_sample_gen        6         61.9               383.8
@@ -201,7 +201,7 @@ enable slack in each unit is:
    u_lerp_slot_0      36        459.0               381.1
    u_crossbar         18        496.4               377.9
    u_lerp_slot_1      36        547.2               394.9
-   ==============  =====  ===========  ==================
+   ==============  =====  ============  ==================
 
 5. What the new clock structure takes from this
 ===============================================
