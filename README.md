@@ -31,14 +31,15 @@ gates, except where a register on an always-running net needs one for setup
 or port skew (specification, sections 7.1 and 7.2; record power-1 gives the
 measurement that led to it). The unit enables are RTL changes whose
 assertions, with the operand-isolation assertions (section 7.3), run in every
-bench run; bench, coverage and mutants pass on it. The layout of commit
-ef167a8 (cts-6, grt-6) estimates partial-load power at 40.9% and idle at 4.5%
-at the clock and global-route stages, where the same estimate reads 46.1% for
-release 1.0's tree against its measured 46.5% (`make power-estimate`). It has
-not been routed, so no sign-off figure of release 1.1 exists yet. The wire
-estimate of the clock and global-route stages now matches extraction (record
-`wire_rc`), and scan chains are re-stitched latest clock first; cts-7 runs
-with both.
+bench run; bench, coverage and mutants pass on it. The clock and global-route
+stages now estimate wires with layer parasitics fitted to extraction (record
+`wire_rc`: the estimated clock mean of grt-5 moves from 550.8 to 484.6 ps
+against 483.9 extracted), and scan chains are re-stitched latest clock first.
+The layout of commit 278fde0 (cts-7, grt-7) meets setup and hold at the
+global-route margins, with port skew of 10.3 ps, and its power estimate
+(`make power-estimate`) gives 40.3% at partial load and 4.1% idle, where the
+same estimate reads 46.1% for release 1.0's tree against its measured 46.5%.
+It has not been routed, so no sign-off figure of release 1.1 exists yet.
 
 ## Targets
 
@@ -104,7 +105,7 @@ Open:
 
 - Partial-load power 46.5% against 45% in release 1.0 (best 46.3%,
   `signoff/pending`). The fourth attempt, the unit-gate clock distribution of
-  release 1.1, estimates 40.9% at global route (grt-6) and waits for its
+  release 1.1, estimates 40.3% at global route (grt-7) and waits for its
   routed and signed-off run. The first three attempts: the first clock structure (47.6%, signoff-1), balancing chains of
   BUFx2 behind the unit gates (46.3%, signoff-2), and BUFx4 sink buffers in
   place of BUFx12, which the estimate at the clock stage put at 45.4% while
@@ -130,7 +131,7 @@ Open:
 - No uninterrupted `make signoff` from a clean checkout was timed: the layout
   stages of signoff-3 were built by the same make rules one at a time. The
   ECO stage routes the whole design again (eco-3, 5,140 s), and the clock
-  stage of the unit-gate tree took 4,361 s (cts-6), most of it hold repair.
+  stage of the unit-gate tree took 3,482 s (cts-7), most of it hold repair.
 - Unit-enable terms that no bench run catches without the RTL assertions, and
   two new mutant survivors in the proposal sequencer, are listed in
   `tb/README.rst`; the bench is locked for release 1.1, so better tests wait.
@@ -158,6 +159,8 @@ Other targets:
 | `make scan-shift`, `make power-ratios`, `make power-report` | own checks and the hand-off power report of the layout, which signoff does not make |
 | `make latency-gate`, `make latency-gate-bad` | bank-pin to east-port latency on the routed netlist, and its bad case (about 40 minutes each on three cores) |
 | `make flow-worst-by-unit` | worst setup and hold slack of each unit (`scripts/worst_by_unit.tcl`) |
+| `make power-tables` | power of the sign-off runs by place in the clock network, unit and clock gate, with each gate's enable duty (record power-1) |
+| `make power-estimate ESTIMATE_STAGE=4_cts` | power estimate of a layout stage before routing: the bench runs simulated on its netlist, the timer's power on its global route (about 15 minutes) |
 
 ## Tools
 
