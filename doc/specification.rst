@@ -524,7 +524,9 @@ of the layout record) gave 88,849 cells and 12,212 um2 of cell area at scan
 size; with 6,086 um2 of macros, 54% utilization and the 2:1 outline give a
 core of 260.496 x 130.140 um (33,901 um2) and, with the 2.16 um margin, a die
 of 264.816 x 134.460 um (35,607 um2). Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test. Release 1.1 changes it for the unit clock
+gates, the macro clock gates and the band enable of section 7.1, on the power
+report of record power-1, and adds assertions; the outline stays.
 
 .. table:: Regions, west to east
 
