@@ -100,6 +100,10 @@ proc flow::report_clocks {label} {
 
 define_process_corner -ext_model_index 0 X
 flow::extract $::env(RESULTS_DIR)/5_4_eco_before.spef $::env(RESULTS_DIR)/5_3_fillcell.odb
+# The SDC picks the port budgets' reference registers by their clock arrival when it is read,
+# so it is read again on the extracted parasitics: read before them, it took the arrivals of a
+# database without parasitics, which put hold about 7 ps from sign-off's on route-3.
+read_sdc $::env(FLOW_SDC_FILE)
 flow::report_clocks "routed, extracted"
 set port_skew [flow::report_port_skew "routed, extracted"]
 if {[flow::report_slack "routed"] && $port_skew <= 40.0} {
