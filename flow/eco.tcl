@@ -266,25 +266,6 @@ foreach inst [[flow::block] getInsts] {
 
 global_route -end_incremental
 
-# Every signal net is routed again
-# Routing only the nets of the new, resized and moved cells, among the fixed wires of all the
-# others, did not converge on route-2's database: 3,004 markers at the router's first
-# iteration (eco-1), and with the 2,050 nets whose guides ran over the changed cells routed
-# again as well, 10,063 after its first pass and 6,568 at 60% of the next (eco-2). The route
-# stage starts the whole design at about 21,000 and clears them in 7 iterations. So every
-# signal wire goes, and every net is routed again on the guides of this stage's global route,
-# which has the layer settings of the route stage.
-set destroyed 0
-foreach net [[flow::block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-puts "eco: [llength $changed] new or resized cells, the wires of all $destroyed routed nets taken out"
-
 # As the route stage routes: the same arguments and the same antenna repair
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -294,9 +275,38 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-detailed_route {*}$route_args
+
+# Only the changed nets, when FLOW_ECO_ROUTE is incremental (flow/eco_incremental.tcl)
+set reason "the whole design is the stage's default"
+if {[info exists ::env(FLOW_ECO_ROUTE)] && $::env(FLOW_ECO_ROUTE) eq "incremental"} {
+    source [file join [file dirname [info script]] eco_incremental.tcl]
+    set reason [flow::route_incremental $placed $trimmed_nets $route_args]
+    if {$reason ne ""} { puts "eco: incremental route failed ($reason), the whole design is routed again" }
+}
+
+# Every signal net is routed again
+# Routing only the nets of the new, resized and moved cells, among the fixed wires of all the
+# others, did not converge on route-2's database: 3,004 markers at the router's first
+# iteration (eco-1), and with the 2,050 nets whose guides ran over the changed cells routed
+# again as well, 10,063 after its first pass and 6,568 at 60% of the next (eco-2). The route
+# stage starts the whole design at about 21,000 and clears them in 7 iterations. So by default
+# every signal wire goes, and every net is routed again on the guides of this stage's global
+# route, which has the layer settings of the route stage.
+if {$reason ne ""} {
+    set destroyed 0
+    foreach net [[flow::block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "eco: [llength $changed] new or resized cells, the wires of all $destroyed routed nets taken out"
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    detailed_route {*}$route_args
+}
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     set antenna_rounds 1
     if {[repair_antennas]} { detailed_route {*}$route_args }

@@ -61,7 +61,8 @@ CTS_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/clock_pre.tcl $(FLOW_DIR)/clock_
 GRT_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/grt_layers.tcl $(FLOW_DIR)/grt_post.tcl $(FLOW_DIR)/port_skew.tcl \
                    $(RESULTS)/4_cts.odb
 ROUTE_INPUTS     = $(SHARED_INPUTS) $(RESULTS)/5_1_grt.odb
-ECO_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_skew.tcl $(RESULTS)/5_3_fillcell.odb
+ECO_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_incremental.tcl $(FLOW_DIR)/port_skew.tcl \
+                   $(RESULTS)/5_3_fillcell.odb
 FINAL_INPUTS     = $(SHARED_INPUTS) $(FLOW_DIR)/final_pre.tcl $(RESULTS)/5_route.odb
 VIEWS_INPUTS     = $(SHARED_INPUTS) $(PROJECT_ROOT)/constraints/shift.sdc $(FLOW_DIR)/views.tcl \
                    $(PROJECT_ROOT)/scripts/views_abstract.tcl $(PROJECT_ROOT)/scripts/pin_order.py \
@@ -159,12 +160,15 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 
 # The ECO stage writes 5_route.odb, which the final stage reads. With no violation left after
 # extraction it passes the routed database on unchanged.
+# FLOW_ECO_ROUTE = incremental routes only the changed nets, and the whole design if that does not
+# end clean (flow/eco_incremental.tcl); the default, full, routes the whole design.
+FLOW_ECO_ROUTE ?= full
 $(STAMPS)/eco.key: $(STAMPS)/route.done FORCE
-	$(call write_key,$(ECO_INPUTS),END,$(ROUTE_CORES))
+	$(call write_key,$(ECO_INPUTS),END,$(ROUTE_CORES) | eco route $(FLOW_ECO_ROUTE))
 $(STAMPS)/eco.done: $(STAMPS)/eco.key
 	@echo "flow: running eco"
 	@rm -f $(RESULTS)/5_route.odb
-	@$(MEASURE) $(STAMPS)/eco env $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl \
+	@$(MEASURE) $(STAMPS)/eco env FLOW_ECO_ROUTE=$(FLOW_ECO_ROUTE) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl \
 	   RUN_LOG_NAME_STEM=5_4_eco > /dev/null || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
 	@test -s $(RESULTS)/5_route.odb || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
 	@$(ORFS) do-5_route.sdc
