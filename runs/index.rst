@@ -45,4 +45,5 @@ utilization. A dash marks a figure that the stage does not give.
    grt-6       ef167a8      global     +0.0          0          +5.0        0         -      -                ``cts_6.rst``
    cts-7       278fde0      clock      +0.4          0          -10.5       -         -      -                ``cts_7.rst``
    grt-7       278fde0      global     +0.1          0          +5.0        0         -      -                ``cts_7.rst``
+   eco-4       ec1b1d9      ECO trial  -             -          -           -         212    -                ``eco_4.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================
