@@ -117,7 +117,6 @@ if {[flow::report_slack "routed"] && $port_skew <= 40.0} {
 # ----------------------------------------------------------------------------
 
 remove_fillers
-source [file join [file dirname [info script]] grt_layers.tcl]
 
 # Parasitics of the nets that the repair changes
 # With the incremental global route started here, as eco-3 did, the setup repair of eco-5 (its
@@ -125,11 +124,15 @@ source [file join [file dirname [info script]] grt_layers.tcl]
 # that it was buffering reaching 1 of its 3 pins. So unless only the changed nets are to be
 # routed, the repair estimates the nets it changes from placement, with the fitted layer values
 # of wire_rc.tcl, every other net keeps its extracted parasitics, and the whole design is routed
-# globally once the repair is placed.
+# globally once the repair is placed. The global router's settings (grt_layers.tcl) come only
+# then: set before the repair without a global route, they left the router watching the
+# database, and the first resized cell crashed it (GlobalRouter::addDirtyNet).
 set incremental [expr {[info exists ::env(FLOW_ECO_ROUTE)] && $::env(FLOW_ECO_ROUTE) eq "incremental"}]
 if {$incremental} {
+    source [file join [file dirname [info script]] grt_layers.tcl]
     global_route -start_incremental
 } else {
+    source [file join [file dirname [info script]] wire_rc.tcl]
     estimate_parasitics -placement
     foreach corner {slow fast} { read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef }
 }
@@ -290,6 +293,7 @@ if {$incremental} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr wires_out }
     }
     puts "eco: the wires of all $wires_out routed nets taken out ahead of the global route"
+    source [file join [file dirname [info script]] grt_layers.tcl]
     set access_args {}
     append_env_var access_args dbProcessNode -db_process_node 1
     append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
