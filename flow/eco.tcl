@@ -118,24 +118,19 @@ if {[flow::report_slack "routed"] && $port_skew <= 40.0} {
 
 remove_fillers
 
+source [file join [file dirname [info script]] grt_layers.tcl]
+global_route -start_incremental
+
 # Parasitics of the nets that the repair changes
-# With the incremental global route started here, as eco-3 did, the setup repair of eco-5 (its
-# first on a routed database) stopped with RSZ-0074: the resizer found the global route of a net
-# that it was buffering reaching 1 of its 3 pins. So unless only the changed nets are to be
-# routed, the repair estimates the nets it changes from placement, with the fitted layer values
-# of wire_rc.tcl, every other net keeps its extracted parasitics, and the whole design is routed
-# globally once the repair is placed. The global router's settings (grt_layers.tcl) come only
-# then: set before the repair without a global route, they left the router watching the
-# database, and the first resized cell crashed it (GlobalRouter::addDirtyNet).
-set incremental [expr {[info exists ::env(FLOW_ECO_ROUTE)] && $::env(FLOW_ECO_ROUTE) eq "incremental"}]
-if {$incremental} {
-    source [file join [file dirname [info script]] grt_layers.tcl]
-    global_route -start_incremental
-} else {
-    source [file join [file dirname [info script]] wire_rc.tcl]
-    estimate_parasitics -placement
-    foreach corner {slow fast} { read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef }
-}
+# With the incremental global route started, the resizer builds a net that it buffers from the
+# net's global route, and eco-5's setup repair (its first on a routed database) stopped there
+# with RSZ-0074: the global route of a net reached 1 of its 3 pins. So the repair estimates the
+# nets it changes from placement, with the fitted layer values of wire_rc.tcl, and every other
+# net keeps its extracted parasitics. The incremental global route stays started: the resizer's
+# changes reach the global router through it, which crashed in GlobalRouter::addDirtyNet
+# without it.
+estimate_parasitics -placement
+foreach corner {slow fast} { read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef }
 
 set placed {}
 foreach inst [[flow::block] getInsts] {
@@ -283,26 +278,7 @@ foreach inst [[flow::block] getInsts] {
     }
 }
 
-if {$incremental} {
-    global_route -end_incremental
-} else {
-    # Every signal wire goes first, so that the global route sees none of them.
-    set wires_out 0
-    foreach net [[flow::block] getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr wires_out }
-    }
-    puts "eco: the wires of all $wires_out routed nets taken out ahead of the global route"
-    source [file join [file dirname [info script]] grt_layers.tcl]
-    set access_args {}
-    append_env_var access_args dbProcessNode -db_process_node 1
-    append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    pin_access {*}$access_args
-    set grt_args "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"
-    if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} { set grt_args $::env(GLOBAL_ROUTE_ARGS) }
-    global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$grt_args
-}
+global_route -end_incremental
 
 # As the route stage routes: the same arguments and the same antenna repair
 set route_args {}
@@ -341,7 +317,7 @@ if {$reason ne ""} {
             incr destroyed
         }
     }
-    puts "eco: [llength $changed] new or resized cells, the wires of $destroyed more nets taken out, every net routed again"
+    puts "eco: [llength $changed] new or resized cells, the wires of all $destroyed routed nets taken out"
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     detailed_route {*}$route_args
 }
