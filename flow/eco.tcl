@@ -117,20 +117,8 @@ if {[flow::report_slack "routed"] && $port_skew <= 40.0} {
 # ----------------------------------------------------------------------------
 
 remove_fillers
-
 source [file join [file dirname [info script]] grt_layers.tcl]
 global_route -start_incremental
-
-# Parasitics of the nets that the repair changes
-# With the incremental global route started, the resizer builds a net that it buffers from the
-# net's global route, and eco-5's setup repair (its first on a routed database) stopped there
-# with RSZ-0074: the global route of a net reached 1 of its 3 pins. So the repair estimates the
-# nets it changes from placement, with the fitted layer values of wire_rc.tcl, and every other
-# net keeps its extracted parasitics. The incremental global route stays started: the resizer's
-# changes reach the global router through it, which crashed in GlobalRouter::addDirtyNet
-# without it.
-estimate_parasitics -placement
-foreach corner {slow fast} { read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef }
 
 set placed {}
 foreach inst [[flow::block] getInsts] {
@@ -259,7 +247,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 # before): eco-5's routed database read -17.4 ps of setup where global route had read +0.06.
 set ::env(HOLD_SLACK_MARGIN) 10
 set ::env(SETUP_SLACK_MARGIN) 5
-repair_timing_helper
+
+# Setup is repaired without buffering or cloning. With the incremental global route started,
+# the resizer builds a net that it buffers from the net's global route, and eco-5's setup repair
+# (the first that the stage met) stopped there with RSZ-0074: the global route of
+# u_proposal_seq.state[1]'s net reached 1 of its 3 pins. Started without the incremental global
+# route, the first resized cell crashed the router (GlobalRouter::addDirtyNet). Hold repair
+# inserts its buffers at the load pins and met neither in eco-3.
+repair_timing_helper -setup -skip_buffering -skip_gate_cloning
+repair_timing_helper -hold
 
 # Only new and resized cells move in legalization.
 set changed {}
