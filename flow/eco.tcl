@@ -334,7 +334,22 @@ check_placement
 if {![design_is_routed]} { error "eco: unrouted nets after the repair" }
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
-flow::extract $::env(RESULTS_DIR)/5_4_eco_after.spef
+# The written database is extracted in a session of its own, so that this session's wires stay
+# as routed and the database can be written again below. The SDC is read again on the new
+# parasitics, for the port budgets' reference registers.
+flow::extract $::env(RESULTS_DIR)/5_4_eco_after.spef $::env(RESULTS_DIR)/5_route.odb
+read_sdc $::env(FLOW_SDC_FILE)
 flow::report_slack "repaired"
 flow::report_clocks "repaired, extracted"
 flow::report_port_skew "repaired, extracted"
+
+# Setup that the route left is repaired by threshold-voltage swaps on the routed wires
+# (flow/eco_vt.tcl): eco-5's route took setup from +5.6 ps on the repair's estimates to -3.9 ps
+# on 2 ends, and 5 swaps on the same database and parasitics gave +2.3 ps with hold unchanged.
+if {[sta::worst_slack -max] < 0.0} {
+    source [file join [file dirname [info script]] eco_vt.tcl]
+    set swapped [flow::vt_swap_setup 3.0 [expr {min(2.0, [sta::worst_slack -min])}]]
+    puts "eco: $swapped data-path cells swapped to their SLVT twins on the routed wires"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    flow::report_slack "swapped"
+}
