@@ -46,4 +46,6 @@ utilization. A dash marks a figure that the stage does not give.
    cts-7       278fde0      clock      +0.4          0          -10.5       -         -      -                ``cts_7.rst``
    grt-7       278fde0      global     +0.1          0          +5.0        0         -      -                ``cts_7.rst``
    eco-4       ec1b1d9      ECO trial  -             -          -           -         212    -                ``eco_4.rst``
+   route-4     5426545      route      -17.4         -          -5.1        -         0      -                ``route_4.rst``
+   eco-5       196c888      ECO        -3.9          -          +4.9        -         0      -                ``route_4.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================
