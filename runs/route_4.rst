@@ -151,3 +151,20 @@ registers from the clock arrivals present when the SDC is read.
    Wire length after the ECO             455,572 um            484,109 um
    Route / ECO stage time                5,072 / 5,140 s       6,142 / 5,853 s
    ====================================  ====================  ====================
+
+5. Slew after the ECO
+=====================
+
+Sign-off (signoff-4) found max-slew misses on eco-5's database at every
+corner, which the ECO stage does not look for: the worst is 447 ps against
+the 320 ps limit at SS, at the scan input
+``u_lerp_slot_1.g_lane[0].vertical_product[17]$_DFF_P_/SI``, and several
+are at the QN outputs of scan flops (``u_proposal_seq.run_floor[9]``,
+``u_bin_accum.partial_sum[5]``, 394 to 408 ps). On a copy of the database with
+eco-5's parasitics, ``repair_design`` inside the incremental global route ran
+without error, inserted 10 buffers in 5 nets and left 11 of 50 violating pins,
+all on those nets: the drivers are SDFHx1 flops, which the flow's
+``DONT_USE_CELLS`` (``SDF*``) keeps the resizer from sizing up. Why release
+1.1 meets this where release 1.0 did not was not found; the scan chains walked
+latest clock first (cts-7) give longer scan hops, which would fit the scan
+input, but that was not measured.
