@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. release.rst    release 1.0 of erigeron_roi
+.. release.rst    releases of erigeron_roi
 .. ----------------------------------------------------------------------------
 
 ==============================
@@ -75,3 +75,73 @@ item is a row of ``signoff/pending``.
 
 The other open items of the block are listed in the readme, section "Closed
 and open".
+
+==============================
+Erigeron-ROI release 1.1
+==============================
+
+Release 1.1 is not declared yet. This section gives what changed from 1.0
+and why, the figures of its first full build (signoff-4), and what stands
+between that build and the release.
+
+5. What changed from 1.0, and why
+=================================
+
+Release 1.0 missed one target: partial-load standard-cell power was 46.5% of
+full load against 45% (signoff-3). Record power-1 split that power by place
+in the clock network: 3.04 of the 7.50 mW at partial load ran above the unit
+gates, in a tree that ran whenever the root gate was open (96.3% of the
+cycles at partial load). Release 1.1 changes that structure:
+
+- A unit gate at the root of each of 21 units, and a gate for each SRAM and
+  register-file clock pin on the macro's own enable (specification, sections
+  7.1 and 7.2). The RTL changes only clock-gate enables; every cycle of every
+  port is as in 1.0, and the locked bench, its coverage and its mutants pass.
+- Balancing delay only below the gates, except where a register on an
+  always-running net needs it for setup or port skew; scan chains walked again
+  latest clock first.
+- Operand-isolation assertions in the RTL (specification, section 7.3).
+- Clock and global-route stages on layer parasitics fitted to extraction
+  (record ``wire_rc``), so that the clock and hold estimates that their
+  repairs work against match the routed database.
+- The ECO stage re-reads the SDC on the extracted parasitics, repairs setup
+  without buffering or cloning and with a 5 ps margin, and can route only the
+  changed nets (``FLOW_ECO_ROUTE=incremental``, not yet the default: record
+  eco-4).
+
+6. First full build: signoff-4
+==============================
+
+``make signoff`` was run in a clean clone of commit 5426545 (run signoff-4,
+records ``route_4.rst`` and ``signoff_4.rst``). It stopped in the ECO stage,
+whose first setup repair on a routed database met RSZ-0074, and was resumed
+in the same build folder at commit 196c888 once the stage was mended. On its
+final database:
+
+- Partial-load standard-cell power is 40.6% of full load (6.317 of
+  15.578 mW) and idle 4.1%, both within their limits. The tree between the
+  root gate and the unit gates draws 0.34 mW at partial load, against
+  1.73 mW in release 1.0.
+- Hold passes at every corner in both modes (+4.1 ps at SS), and DRC, LVS,
+  IR drop (0.83%), equivalence, gate-level simulation, bench, coverage and
+  mutants pass: 24 checks in all.
+- The gate-level latency run on its netlist gives 10 cycles for all 9,390
+  bins, with every bank-pin and east-port event equal to the RTL.
+- Sign-off fails on four checks: setup -3.9 ps on 2 ends at SS; port-register
+  skew 67.7 ps at SS on 9 port registers and clock slew 69.1 ps on 9 clock
+  pins; data slew up to 447 ps on 50 pins; and the committed views, which
+  are still release 1.0's.
+
+7. What stands open
+===================
+
+- The four sign-off failures above. The ECO stage now repairs the setup that
+  its route leaves by SLVT swaps on the routed wires (on signoff-4's database:
+  +2.3 ps), which no ``make signoff`` has run yet. Data slew needs the ECO
+  to repair it, with scan-flop sizes that the flow's list of barred cells
+  now keeps out. The port skew needs the flow to measure port registers as
+  sign-off does: its own measure read 14.3 ps on the same database.
+- The release run: one uninterrupted ``make signoff`` from a clean checkout
+  of a commit whose committed views equal the ones it builds, within 5 hours.
+  signoff-4's layout steps alone took 5 h 3 min.
+- The ECO route of the changed nets only, not yet clean (record eco-4).

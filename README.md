@@ -32,35 +32,53 @@ or port skew (specification, sections 7.1 and 7.2; record power-1 gives the
 measurement that led to it). The unit enables are RTL changes whose
 assertions, with the operand-isolation assertions (section 7.3), run in every
 bench run; bench, coverage and mutants pass on it. The clock and global-route
-stages now estimate wires with layer parasitics fitted to extraction (record
-`wire_rc`: the estimated clock mean of grt-5 moves from 550.8 to 484.6 ps
-against 483.9 extracted), and scan chains are re-stitched latest clock first.
-The layout of commit 278fde0 (cts-7, grt-7) meets setup and hold at the
-global-route margins, with port skew of 10.3 ps, and its power estimate
-(`make power-estimate`) gives 40.3% at partial load and 4.1% idle, where the
-same estimate reads 46.1% for release 1.0's tree against its measured 46.5%.
-It has not been routed, so no sign-off figure of release 1.1 exists yet.
+stages estimate wires with layer parasitics fitted to extraction (record
+`wire_rc`), and scan chains are re-stitched latest clock first.
+
+This layout was built whole for the first time by `make signoff` from a clean
+clone of commit 5426545 (run signoff-4, records `route_4.rst` and
+`signoff_4.rst`). It stopped in the ECO stage after 3 h 16 min, and was
+resumed in the same build folder at commit 196c888 once the stage was
+mended, so it is not an uninterrupted run. On its final database partial-load
+power is 40.6% and idle 4.1% of full load (limits 45% and 15%), and
+24 sign-off checks pass, among them hold, DRC, LVS, IR drop, equivalence and
+gate-level simulation. Its verdict is **SIGNOFF FAIL**, on four checks:
+
+- `slack`: setup -3.9 ps at SS on 2 ends in the proposal sequencer, left by
+  the ECO's second route. The ECO stage now swaps data-path cells to their
+  SLVT twins on the routed wires; on signoff-4's database that gives
+  +2.3 ps, but no `make signoff` has run with it yet.
+- `clocks`: port-register skew 67.7 ps at SS (limit 50 ps) on 9 of 605 port
+  registers, the worst `u_proposal_seq.proposal_box[39]`, where the flow's
+  own measure gave 14.3 ps over the registers it counts as port registers;
+  and clock slew 69.1 ps at TT (limit 60 ps) on 9 clock pins.
+- `electrical`: max slew up to 447 ps against 320 ps on 50 data pins, at scan
+  inputs and at the outputs of SDFHx1 scan flops, which the ECO stage does not
+  repair.
+- `rebuilt`: the committed views are still release 1.0's.
 
 ## Targets
 
-Each figure names the run or check that made it. All runs are of the frozen
-RTL (5471e3c); their records are in `runs/`.
+Each figure names the run or check that made it. The release 1.0 columns are
+of the frozen RTL (5471e3c); the last column is the layout of release 1.1's
+RTL on `main`, run signoff-4 (built from commits 5426545 and 196c888), which
+is not signed off. Records are in `runs/`.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +9.9 ps (TT +149, FF +217) | signoff-3 `slack` |
-| Hold at SS and FF, both modes | slack >= 0 | +16.5 ps SS, +8.4 TT, +2.9 FF, both modes | signoff-3 `slack` |
-| Port-register clock skew | 5% of the period (50 ps) | 31.0 ps (SS; TT 22.5, FF 25.0); `ring_clk` 24.1 ps | signoff-3 `clocks` |
-| Clock slew at TT | 60 ps | 39.8 ps | signoff-3 `clocks` |
-| Bin rate | 2 cycles per bin at 8 channels a slot | 2.000 (goal `bin_rate_product` 16, at most 16) | signoff-3 `bench`, `goals` |
-| Latency, bank address register to east port | <= 12 cycles | 10 cycles: every bin by an RTL assertion, and on the routed netlist 9,390 bins at 10 cycles with the bank-pin and east-port events equal to the RTL in every cycle | bench `latency`; `make latency-gate` on the signoff-2 netlist |
-| Flops behind clock gates | >= 90% | 99.51% of 11,723 | `scripts/cell_mix.py`, signoff-3 |
-| SLVT cells | <= 35% | 10.14% | `scripts/cell_mix.py`, signoff-3 |
-| Idle standard-cell power | <= 15% of full load | 3.6% (0.582 of 16.143 mW) | `make power-ratios`, signoff-3 |
-| Partial-load standard-cell power | <= 45% of full load | 46.5% (7.503 of 16.143 mW): **missed** (47.6% signoff-1, 46.3% signoff-2) | `make power-ratios`, signoff-3 |
-| Static IR drop per rail | <= 3% | 2.88% VDD (20.2 mV), 2.35% VSS | signoff-3 `ir` |
-| Standard cells | about 50,000 (limit 100,000) | 88,849 after synthesis; 83,890 by signoff's count (buffers and ties aside); 95,922 placed | signoff-3 `size`, `placement` |
-| Die | at most 35,608 um2 (locked) | 264.816 x 134.460 um (35,607 um2), 57.0% utilization | signoff-3 |
+| Target | Limit | Measured (release 1.0) | Source | `main`, signoff-4 (not released) |
+|---|---|---|---|---|
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +9.9 ps (TT +149, FF +217) | signoff-3 `slack` | -3.9 ps on 2 ends (TT +138, FF +206): **fails** |
+| Hold at SS and FF, both modes | slack >= 0 | +16.5 ps SS, +8.4 TT, +2.9 FF, both modes | signoff-3 `slack` | +4.1 ps SS, +7.3 TT, +4.9 FF, both modes |
+| Port-register clock skew | 5% of the period (50 ps) | 31.0 ps (SS; TT 22.5, FF 25.0); `ring_clk` 24.1 ps | signoff-3 `clocks` | 67.7 ps at SS, 52.7 TT, 44.8 FF: **fails**; `ring_clk` 28.7 ps |
+| Clock slew at TT | 60 ps | 39.8 ps | signoff-3 `clocks` | 69.1 ps on 9 pins: **fails** |
+| Bin rate | 2 cycles per bin at 8 channels a slot | 2.000 (goal `bin_rate_product` 16, at most 16) | signoff-3 `bench`, `goals` | 2.000 |
+| Latency, bank address register to east port | <= 12 cycles | 10 cycles: every bin by an RTL assertion, and on the routed netlist 9,390 bins at 10 cycles with the bank-pin and east-port events equal to the RTL in every cycle | bench `latency`; `make latency-gate` on the signoff-2 netlist | 10 cycles; on the signoff-4 netlist 9,390 bins at 10 cycles, events equal to the RTL (`make latency-gate`) |
+| Flops behind clock gates | >= 90% | 99.51% of 11,723 | `scripts/cell_mix.py`, signoff-3 | 99.51% of 11,720 |
+| SLVT cells | <= 35% | 10.14% | `scripts/cell_mix.py`, signoff-3 | 11.97% |
+| Idle standard-cell power | <= 15% of full load | 3.6% (0.582 of 16.143 mW) | `make power-ratios`, signoff-3 | 4.1% (0.643 of 15.578 mW) |
+| Partial-load standard-cell power | <= 45% of full load | 46.5% (7.503 of 16.143 mW): **missed** (47.6% signoff-1, 46.3% signoff-2) | `make power-ratios`, signoff-3 | 40.6% (6.317 of 15.578 mW): met |
+| Static IR drop per rail | <= 3% | 2.88% VDD (20.2 mV), 2.35% VSS | signoff-3 `ir` | 0.83% VDD, 0.75% VSS |
+| Standard cells | about 50,000 (limit 100,000) | 88,849 after synthesis; 83,890 by signoff's count (buffers and ties aside); 95,922 placed | signoff-3 `size`, `placement` | 88,950 after synthesis; 84,021 by signoff's count; 97,567 placed |
+| Die | at most 35,608 um2 (locked) | 264.816 x 134.460 um (35,607 um2), 57.0% utilization | signoff-3 | same die, 57.4% utilization |
 
 The SRAM timing and power rest on the kit's typical-only fake models and on
 the per-macro power estimates of the specification, so any figure that
@@ -105,22 +123,31 @@ Open:
 
 - Partial-load power 46.5% against 45% in release 1.0 (best 46.3%,
   `signoff/pending`). The fourth attempt, the unit-gate clock distribution of
-  release 1.1, estimates 40.3% at global route (grt-7) and waits for its
-  routed and signed-off run. The first three attempts: the first clock structure (47.6%, signoff-1), balancing chains of
-  BUFx2 behind the unit gates (46.3%, signoff-2), and BUFx4 sink buffers in
-  place of BUFx12, which the estimate at the clock stage put at 45.4% while
-  the tree broke the clock slew limit (cts-5 trial, not routed). What limits
-  it: the clock tree above the unit gates runs whenever the root gate is
-  open, which at partial load is most of every frame, and carries the SRAM
-  clock pins. At partial load the clock tree draws 2.71 mW and the balancing
-  chains 0.71 mW of the 7.50 mW (signoff-3).
+  release 1.1, measures 40.6% at partial load and 4.1% idle on its routed
+  layout (signoff-4, `make power-ratios`; the estimate at grt-7 was 40.3%),
+  which meets the limit; the item closes when release 1.1 is signed off. What
+  still runs whenever the root gate is open is 1.15 mW of the 6.32 mW at
+  partial load (record `signoff_4.rst`). The first three attempts: the first
+  clock structure (47.6%, signoff-1), balancing chains of BUFx2 behind the
+  unit gates (46.3%, signoff-2), and BUFx4 sink buffers (cts-5 trial, not
+  routed).
+- Release 1.1 is not signed off: signoff-4 fails `slack` (setup -3.9 ps on 2
+  ends), `clocks` (port skew 67.7 ps on 9 port registers, clock slew 69.1 ps
+  on 9 clock pins), `electrical` (data slew up to 447 ps on 50 pins) and
+  `rebuilt` (views of release 1.0). The flow's port-skew measure reads 14.3
+  ps on the same database: it counts other port registers and measures
+  against the mean of all registers, where sign-off's mean is 38 ps earlier.
+  The ECO stage repairs setup left by its route with SLVT swaps (tested on a
+  copy, -3.9 to +2.3 ps), but neither data slew nor the clock items; the
+  views are rebuilt and committed only from a layout that passes.
 - Operand isolation: release 1.0 shows it by structure and by toggle counts
   of the power runs; `main` adds assertions in the RTL (specification,
   section 7.3), each seen to fail on a copy with its gate held open.
 - The gate-level latency run starts every flop and memory from a known state
   (unknowns that reconverge in the sample generator reach the bank enables in
-  simulation otherwise), covers the `latency` and `throughput` bench runs,
-  and was run on the signoff-2 netlist, not on the release netlist.
+  simulation otherwise) and covers the `latency` and `throughput` bench runs.
+  It ran on the signoff-2 netlist for release 1.0, and on signoff-4's final
+  netlist for release 1.1 (10 cycles, 9,390 bins, events equal to the RTL).
 - The hand-off SDC holds one reference register per mode, while sign-off picks
   one per corner; the read-back compares them on the writing session only
   (`views/README.rst`).
@@ -128,10 +155,15 @@ Open:
   core width) come from the specification's floorplan table and are given in
   um for the frozen core there; they were not derived again from the frozen
   netlist's unit areas, which its flat names do not give.
-- No uninterrupted `make signoff` from a clean checkout was timed: the layout
-  stages of signoff-3 were built by the same make rules one at a time. The
-  ECO stage routes the whole design again (eco-3, 5,140 s), and the clock
-  stage of the unit-gate tree took 3,482 s (cts-7), most of it hold repair.
+- No uninterrupted `make signoff` from a clean checkout has ended. signoff-4
+  started from a clean clone and stopped in the ECO after 3 h 16 min; its
+  layout steps alone took 18,164 s (5 h 3 min) against the 5 hours that the
+  run must fit in: clock stage 3,611 s (mostly hold repair), detailed route
+  6,142 s and the ECO's whole-design route 5,853 s.
+- The ECO can route only the nets it changed (`make flow-eco
+  FLOW_ECO_ROUTE=incremental`), but that route has not yet ended clean
+  (record eco-4: restarts on DRT-1231, 212 markers left when stopped), so the
+  stage's default still routes the whole design.
 - Unit-enable terms that no bench run catches without the RTL assertions, and
   two new mutant survivors in the proposal sequencer, are listed in
   `tb/README.rst`; the bench is locked for release 1.1, so better tests wait.
@@ -152,7 +184,7 @@ Other targets:
 |---|---|
 | `make bench` | the twelve bench runs on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | layout stages, each rerun when its inputs' content changes |
+| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | layout stages, each rerun when its inputs' content changes; `flow-eco FLOW_ECO_ROUTE=incremental` routes only the changed nets (not yet clean, record eco-4) |
 | `make flow-views` | hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, resolved SDC per mode, pin order; each read back (`views/README.rst`) |
 | `make own-checks` | gated-flop and SLVT shares, and the four-state run after reset, on the synthesized netlist |
 | `make signoff` | from a clean checkout through GDS and views: the whole sign-off run (recorded in `runs/signoff.csv`), the own checks, power ratios, power report and scan shift on the final layout; its steps took about 5 hours on 15 cores and 48 GB (signoff-3) |
