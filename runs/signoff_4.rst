@@ -71,8 +71,18 @@ lock check passes in the project's own checkout. The four failures:
   of 514.1 ps. The flow's own measure (``flow/port_skew.tcl``) read 14.3 ps
   on the same database, over the 582 registers that it takes as port
   registers and against the mean of all 10,918 ``clk`` registers
-  (552.3 ps): the two differ in the registers counted and in the mean, and
-  the flow balanced against the wrong one. Clock slew at TT is 69.1 ps
+  (552.3 ps): the two differ in the registers counted and in the mean. Read
+  in a flow session on eco-5's database with its extracted parasitics,
+  sign-off's own helper (``mean_clock_arrival clk slow``) gives 514.1 ps,
+  and the late arrival at ``u_proposal_seq.proposal_box[39]``'s clock pin
+  there is 625.6 ps against sign-off's 581.9 ps: the flow's measure, which
+  takes each register's late arrival under the SDC's derates, runs about
+  40 ps later than sign-off's for the same pins. Release 1.0 had the same
+  offset (sign-off's clock latency 451 ps against the flow's extracted mean
+  of 484 ps in eco-3) but its port registers sat close to the mean either
+  way. Why ``proposal_box[39]``, whose outputs reach only the sample
+  generator and its scan neighbour, counts as a port register for sign-off
+  was not found. Clock slew at TT is 69.1 ps
   (limit 60 ps) at 9 clock pins, the worst ``u_bank_regs_0.read_data[61]``.
 - ``electrical``: max slew over 320 ps at 50 data pins at SS (36 at TT and
   FF), the worst 447 ps at a scan input, others at SDFHx1 outputs (record
