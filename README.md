@@ -12,7 +12,9 @@ one bin every 2 cycles per channel group. It is one flat block,
 The picture is the final GDS of release 1.0 (eco-3, signoff-3), M2 to M7 (M2
 blue, M3 green, M4 yellow, M5 orange, M6 red, M7 violet): the eight banks in
 the middle with the read data crossing them on M5 and M6, proposal logic west,
-lerp slots east. `doc/layout.png` shows the placement of run place-4 by unit,
+lerp slots east. `doc/layout_routed_signoff4.png` is the same view of
+signoff-4's final GDS (release 1.1's layout, not signed off).
+`doc/layout.png` shows the placement of run place-4 by unit,
 and `doc/ir_map.png` the static drop of run signoff-1.
 
 **Release 1.0** (`doc/release.rst`, tag `v1.0`, commit e1d27e5). The RTL is
