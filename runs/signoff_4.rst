@@ -39,7 +39,10 @@ from a clean checkout.
    Views and read-back         801 s       3.5 GB       656 s
    ==========================  ==========  ===========  ==========
 
-The first ``make signoff`` ran 11,754 s to its stop in the ECO; the layout
+The first ``make signoff`` ran 11,754 s to its stop in the ECO, and the
+resumed one 10,078 s from the ECO to its end (two resumes between them
+stopped in the ECO's repair within 5 minutes each), 21,832 s or 6 h 4 min in
+all; the layout
 steps alone add up to 18,164 s (5 h 3 min) before the sign-off run and the
 own checks, against the 5 hours that the whole run must fit in. The clock
 stage (hold repair) and the two detailed routes are three quarters of it.
@@ -183,4 +186,10 @@ intake units and configuration registers, which have no unit gate:
    u_sample_gen                 0.393          0.120            30.4
    u_rpn_intake                 0.087          0.095           109.2
 
-The latency run on this netlist is in the README (``make latency-gate``).
+Own checks of the same ``make signoff``: the cell mix (gated flops 99.51%,
+SLVT cells 11.97%) and the four-state run pass, and the scan shift through
+the routed netlist passes (``SCAN SHIFT PASS: 16 chains, 11720 of 11720 scan
+flops shifted``). ``make signoff`` ended with status 1 from the sign-off
+verdict. ``make latency-gate`` on the final database, run after it, passes:
+10 cycles for all 9,390 bins, with the bank, east-port and status events equal
+to the RTL's.
