@@ -189,7 +189,7 @@ intake units and configuration registers, which have no unit gate:
 Own checks of the same ``make signoff``: the cell mix (gated flops 99.51%,
 SLVT cells 11.97%) and the four-state run pass, and the scan shift through
 the routed netlist passes (``SCAN SHIFT PASS: 16 chains, 11720 of 11720 scan
-flops shifted``). ``make signoff`` ended with status 1 from the sign-off
-verdict. ``make latency-gate`` on the final database, run after it, passes:
+flops shifted``). ``make signoff`` ended in failure from the sign-off
+verdict (make exited 2). ``make latency-gate`` on the final database, run after it, passes:
 10 cycles for all 9,390 bins, with the bank, east-port and status events equal
 to the RTL's.
