@@ -218,17 +218,17 @@ sequence of each reset.
    |      | ``fill_tready`` and ``pool_tvalid`` are       |                                               |
    |      | still low, so a beat offered then is held.    |                                               |
    +------+-----------------------------------------------+-----------------------------------------------+
-   | 5    | The core asks for a copy of the committed     | The working and committed sets hold their     |
-   |      | register set and starts no frame until it     | reset values. The core keeps running on its   |
-   |      | arrives. The intakes drop beats until a frame | shadow set until the next commit.             |
-   |      | start on each stream.                         |                                               |
+   | 5    | The core asks for a copy of the committed     | The working set holds its reset values, and   |
+   |      | register set and starts no frame until it     | the committed set keeps its contents. The     |
+   |      | arrives. The intakes drop beats until a frame | core keeps running on its shadow set until    |
+   |      | start on each stream.                         | the next commit.                              |
    +------+-----------------------------------------------+-----------------------------------------------+
 
 A core reset alone needs no action on the ring once a commit has been taken
 since the last ring reset, because the block then copies the committed set
-again by itself (section 9). A ring reset returns the working and committed
-sets to their reset values, and a core reset that follows it before a new
-commit leaves the core without frames. The block is therefore configured
+again by itself (section 9). A ring reset returns the working set to its
+reset values, and a core reset that follows it before a new commit leaves the
+core without frames. The block is therefore configured
 again after every ring reset.
 
 4.3 First cycle after a reset

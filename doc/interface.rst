@@ -96,7 +96,7 @@ ignored.
 -------------
 
 Registers are 16 bits wide. Unused bits read zero. The values below are reset
-values of the working and committed sets, and of the shadow set.
+values of the working set and of the shadow set.
 
 .. table:: Register map
 
