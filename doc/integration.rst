@@ -210,8 +210,10 @@ sequence of each reset.
    |      | ``fill_tready`` and ``pool_tvalid`` are low   |                                               |
    |      | and no stream transfer takes place.           |                                               |
    +------+-----------------------------------------------+-----------------------------------------------+
-   | 3    | Release ``rst_n`` at any time.                | Release ``ring_rst_n`` at any time. The ring  |
-   |      |                                               | stays idle for 4 more ``ring_clk`` cycles.    |
+   | 3    | Release ``rst_n`` at any time, but at         | Release ``ring_rst_n`` at any time. The ring  |
+   |      | power-up only once ``ring_rst_n`` has been    | stays idle for 4 more ``ring_clk`` cycles.    |
+   |      | low for 5 ``ring_clk`` cycles with            |                                               |
+   |      | ``ring_clk`` running.                         |                                               |
    +------+-----------------------------------------------+-----------------------------------------------+
    | 4    | At the first rising edge of ``clk`` with      | The first byte may arrive at the fifth rising |
    |      | ``rst_n`` high, ``rpn_tready``,               | edge of ``ring_clk`` after the release.       |
