@@ -508,8 +508,9 @@ Every stream may see ``tready`` low in any cycle, and its source must hold
 the beat until it is taken. ``rpn_tready`` is low between frames until a frame
 may start. ``fill_tready`` is low while the first beat of a map or a frame is
 held and while a row is held by the window floor. Rows that no proposal needs
-are taken at one beat per cycle without bank writes. ``pool_tvalid`` stays
-high until its beat is taken, and the beat does not change meanwhile.
+are taken at one beat per cycle without bank writes, apart from three cycles
+at the start of each map. ``pool_tvalid`` stays high until its beat is taken,
+and the beat does not change meanwhile.
 
 After a core reset ends, the block takes the copy of the committed register
 set, then accepts RPN beats and drops them until one with ``rpn_tuser``, and
