@@ -132,8 +132,9 @@ The STATUS register is read-only but for bit 1.
    ======  ==================  ===================================================================
    Bit     Name                Set when
    ======  ==================  ===================================================================
-   0       COMMIT_PENDING      a commit has been taken, or a core reset has asked for a copy, and
-                               the acknowledge of that copy has not yet fallen
+   0       COMMIT_PENDING      a commit has been taken, or the ring node has answered a core
+                               reset's request for a copy, and the acknowledge of that copy has
+                               not yet fallen
    1       WRITE_REFUSED       a write arrived while COMMIT_PENDING was set (write 1 to clear)
    2       CONFIG_ERROR        the shadow set holds an illegal value (section 3.4)
    3       RPN_COUNT_ERROR     an RPN frame's tlast disagreed with its anchor count
