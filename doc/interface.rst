@@ -142,7 +142,8 @@ The STATUS register is read-only but for bit 1.
                                outside a frame
    5       FRAME_ABANDONED     a frame lost proposals to a cut-short or newer refill frame
    6       FRAME_SKIPPED       a refill frame older than the proposal list was drained
-   15:8    FRAME_COUNT         frames whose list was pooled whole, modulo 256 (a frame that sets
+   15:8    FRAME_COUNT         frames whose list was pooled whole, modulo 256 (an empty list
+                               counts once its refill frame has ended, and a frame that sets
                                FRAME_ABANDONED is not counted)
    ======  ==================  ===================================================================
 
