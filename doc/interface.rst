@@ -140,7 +140,8 @@ The STATUS register is read-only but for bit 1.
    3       RPN_COUNT_ERROR     an RPN frame's tlast disagreed with its anchor count
    4       FILL_COUNT_ERROR    a map's tlast disagreed with its beat count, or a beat arrived
                                outside a frame
-   5       FRAME_ABANDONED     a frame lost proposals to a cut-short or newer refill frame
+   5       FRAME_ABANDONED     a list was abandoned to a newer refill frame, or the refill frame
+                               pooling it was cut short
    6       FRAME_SKIPPED       a refill frame older than the proposal list was drained
    15:8    FRAME_COUNT         frames whose list was pooled whole, modulo 256 (an empty list
                                counts once its refill frame has ended, and a frame that sets
