@@ -228,8 +228,8 @@ number F_p:
 - if F_p - F_r modulo 16 is 1 to 8, the refill frame is older, and it is
   drained whole without bank writes and sets FRAME_SKIPPED;
 - otherwise the refill frame is newer, and the list is abandoned without
-  output and sets FRAME_ABANDONED. The refill frame then waits for a list of
-  its own number.
+  output and sets FRAME_ABANDONED. The refill frame is then paired with the
+  next list by the same rules.
 
 The first beat of a refill frame is held until the next ordered list is
 loaded. When ``fill_tuser[1]`` arrives before the current refill frame's last
