@@ -463,10 +463,12 @@ one domain while the other runs.
    |                            | reset values, and the committed set is not copied to   |                    |
    |                            | the core again until a new commit.                     |                    |
    +----------------------------+--------------------------------------------------------+--------------------+
-   | First ring byte after a    | A packet whose first byte arrives in the fifth         | resets             |
-   | ring reset                 | ``ring_clk`` cycle after ``ring_rst_n`` rises, the     |                    |
+   | First ring byte after a    | A packet whose first byte arrives in the fifth         | resets (none for   |
+   | ring reset                 | ``ring_clk`` cycle after ``ring_rst_n`` rises, the     | STATUS bits 15:2)  |
    |                            | first one allowed, is handled normally, and a read     |                    |
-   |                            | returns the reset value.                               |                    |
+   |                            | returns the reset value. STATUS bits 15:2 read zero    |                    |
+   |                            | until the core status next reaches the node, within    |                    |
+   |                            | 16 ``ring_clk`` cycles of the release.                 |                    |
    +----------------------------+--------------------------------------------------------+--------------------+
    | Core reset after a ring    | The core starts no frame until a commit has been       | none               |
    | reset and before a commit  | taken.                                                 |                    |
