@@ -96,7 +96,7 @@ ignored.
 -------------
 
 Registers are 16 bits wide. Unused bits read zero. The values below are reset
-values of the working and committed sets, and of the shadow set.
+values of the working set and of the shadow set.
 
 .. table:: Register map
 
@@ -132,16 +132,19 @@ The STATUS register is read-only but for bit 1.
    ======  ==================  ===================================================================
    Bit     Name                Set when
    ======  ==================  ===================================================================
-   0       COMMIT_PENDING      a commit has been taken, or a core reset has asked for a copy, and
-                               the acknowledge of that copy has not yet fallen
+   0       COMMIT_PENDING      a commit has been taken, or the ring node has answered a core
+                               reset's request for a copy, and the acknowledge of that copy has
+                               not yet fallen
    1       WRITE_REFUSED       a write arrived while COMMIT_PENDING was set (write 1 to clear)
    2       CONFIG_ERROR        the shadow set holds an illegal value (section 3.4)
    3       RPN_COUNT_ERROR     an RPN frame's tlast disagreed with its anchor count
    4       FILL_COUNT_ERROR    a map's tlast disagreed with its beat count, or a beat arrived
                                outside a frame
-   5       FRAME_ABANDONED     a frame lost proposals to a cut-short or newer refill frame
+   5       FRAME_ABANDONED     a list was abandoned to a newer refill frame, or the refill frame
+                               pooling it was cut short
    6       FRAME_SKIPPED       a refill frame older than the proposal list was drained
-   15:8    FRAME_COUNT         frames whose list was pooled whole, modulo 256 (a frame that sets
+   15:8    FRAME_COUNT         frames whose list was pooled whole, modulo 256 (an empty list
+                               counts once its refill frame has ended, and a frame that sets
                                FRAME_ABANDONED is not counted)
    ======  ==================  ===================================================================
 
@@ -460,10 +463,12 @@ one domain while the other runs.
    |                            | reset values, and the committed set is not copied to   |                    |
    |                            | the core again until a new commit.                     |                    |
    +----------------------------+--------------------------------------------------------+--------------------+
-   | First ring byte after a    | A packet whose first byte arrives in the fifth         | resets             |
-   | ring reset                 | ``ring_clk`` cycle after ``ring_rst_n`` rises, the     |                    |
+   | First ring byte after a    | A packet whose first byte arrives in the fifth         | resets (none for   |
+   | ring reset                 | ``ring_clk`` cycle after ``ring_rst_n`` rises, the     | STATUS bits 15:2)  |
    |                            | first one allowed, is handled normally, and a read     |                    |
-   |                            | returns the reset value.                               |                    |
+   |                            | returns the reset value. STATUS bits 15:2 read zero    |                    |
+   |                            | until the core status next reaches the node, within    |                    |
+   |                            | 16 ``ring_clk`` cycles of the release.                 |                    |
    +----------------------------+--------------------------------------------------------+--------------------+
    | Core reset after a ring    | The core starts no frame until a commit has been       | none               |
    | reset and before a commit  | taken.                                                 |                    |
@@ -508,8 +513,9 @@ Every stream may see ``tready`` low in any cycle, and its source must hold
 the beat until it is taken. ``rpn_tready`` is low between frames until a frame
 may start. ``fill_tready`` is low while the first beat of a map or a frame is
 held and while a row is held by the window floor. Rows that no proposal needs
-are taken at one beat per cycle without bank writes. ``pool_tvalid`` stays
-high until its beat is taken, and the beat does not change meanwhile.
+are taken at one beat per cycle without bank writes, apart from three cycles
+at the start of each map. ``pool_tvalid`` stays high until its beat is taken,
+and the beat does not change meanwhile.
 
 After a core reset ends, the block takes the copy of the committed register
 set, then accepts RPN beats and drops them until one with ``rpn_tuser``, and
