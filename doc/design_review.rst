@@ -13,7 +13,9 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it: normal operation (O), limits,
 errors and mode changes (L), and budgets (B). A second round (R) worked cases
 through the frame overlap, the resets and the pooling pipeline, and later
-changes to the architecture were added to it. Each row gives
+changes to the architecture were added to it. The clock distribution of
+release 1.1 (C) was reviewed from the requirements and the specification's
+clock sections alone. Each row gives
 the failing case, its severity, the fix now in the specification, and the
 bench run or flow run that covers it. Bench runs are named by their
 ``+test=`` argument.
@@ -74,4 +76,22 @@ The table below lists every finding and its fix.
                     is never written, and slot 0 holds at most one sample: seven     check that the hold never overflows and that slot 1 is taken on  ``latency``, assertions
                     of the eight queue entries are dead storage (found by the        arrival.
                     mutant analysis of the first pass).
+   C1     serious   Registers below a gate left on ``core_clk`` are delayed to the   A gate whose enable has under 40 ps of setup slack keeps its     ``slack`` (setup and clock
+                    median arrival, which now sits a unit gate and its subtree       chain ahead of it, so the gate moves with its registers. The     gating at SS)
+                    (about 106 ps at SS, taking 50 ps for an ICG and 28 ps for a     rest is repaired with margin before routing and by threshold-
+                    buffer level) below the root gate, so the gate's own enable      voltage swaps on the routed wires.
+                    loses that time: an enable with 80 ps at power-1 ends near
+                    -31 ps. Extracted, signoff-4 missed setup by 17.4 ps, most of
+                    it at unit-gate enables.
+   C2     minor     The clock sections never say that reset opens the root gate.     The root gate's enable includes the core reset and its           RTL (``roi_frame_ctrl``);
+                    Read literally, a flag that powers up at 0 leaves ``core_clk``   registered copy (section 7.1).                                   no run tells the two
+                    stopped through the reset, and no unit loads its synchronous                                                                      readings apart
+                    reset.
+   C3     minor     The box decode's unit enable has no reset term, so a stage       None needed: decode busy is the OR of the stage valids, so a     RTL (``roi_box_decode``)
+                    valid that powers up at 1 would pass a phantom anchor into the   stage valid that powers up at 1 opens the gate itself and the
+                    sorter.                                                          reset clears it on that edge.
+   C4     serious   Walked latest clock first, each chain starts on its latest       Each chain starts on its flop nearest its clock's mean arrival   ``clocks`` (port skew at
+                    register, which is the ``scan_in`` port's register. The flow's   and keeps its last flop (section 4), and the flow's port-skew    every corner, scan ports
+                    port-skew measure left the scan ports out and read 14.3 ps,      measure counts the scan ports.                                   included)
+                    while sign-off read 67.7 ps on 9 chain heads (signoff-4).
    =====  ========  ===============================================================  ===============================================================  ==========================

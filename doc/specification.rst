@@ -143,7 +143,13 @@ back-pressure, so it must carry no byte during a ring reset and for four
 
 Scan uses 16 chains. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
 ``ring_clk``. The scan ports are declared in the RTL with ``scan_out`` tied
-low, and the flow stitches the chains after placement.
+low, and the flow stitches the chains by location after placement. Once the
+tree is balanced, each chain keeps its flops but is walked again leaf by
+leaf, latest clock first in bins of 20 ps and west to east within a bin, so
+that a hop between leaves reaches an earlier clock. A chain starts at its flop
+nearest its clock's mean arrival and keeps its last flop, because the first
+and last flops are on the scan ports' paths, which sign-off holds within
+50 ps of the mean.
 
 5. Function
 ===========
@@ -376,7 +382,9 @@ Every pipeline stage, sorter group, lane and register set sits behind
 of the flops are gated. The gates stand in three levels:
 
 - The root gate in ``roi_frame_ctrl`` stops every unit's clock (``core_clk``)
-  when no frame is in progress and no beat is pending.
+  when no frame is in progress, no beat is pending, no copy of the committed
+  set is under way and the core is not in reset. The reset term gives every
+  unit its reset cycles whatever the enable flags power up to.
 - A unit gate (``u_gate_unit``) at the top of each unit passes ``core_clk`` to
   the unit's own gates and to the unit's ungated registers whose changes it
   covers. Its enable is the OR of those gates' enables and of the conditions
@@ -445,7 +453,9 @@ The tree is built without insertion delay, and the early sinks are delayed by
 buffer chains toward the median register arrival of their clock:
 
 - a chain for the registers of one of a unit's own gates sits behind that
-  gate;
+  gate, unless the gate's enable has less than 40 ps of setup slack, in
+  which case it sits ahead of the gate, so that the gate's clock moves with
+  its registers' and the enable keeps its time;
 - a chain for registers straight below a unit gate sits on the unit's clock;
 - registers whose clock runs whenever the root gate or their clock port does
   are left up to 48 ps early, unless their setup needs the delay or they are
