@@ -76,8 +76,10 @@ own-checks-bad: power-ratios-bad power-report-bad power-tables-bad
 	@$(MAKE) --no-print-directory flow-check-bad
 	@echo "own checks: each failed on its bad input"
 
-own-checks: $(SIGNOFF_FILES)/synth.v
-	python3 scripts/cell_mix.py $(SIGNOFF_FILES)/synth.v
+# The cell mix is judged on the routed netlist of the hand-off views, which carries the clock
+# tree, the repair cells and the ECO's threshold-voltage swaps; the X check on the synthesized one.
+own-checks: $(SIGNOFF_FILES)/synth.v $(STAMPS)/views.done
+	python3 scripts/cell_mix.py $(FINAL_NETLIST)
 	bash scripts/xcheck.sh $(SIGNOFF_FILES)/synth.v build/xcheck
 
 # ----------------------------------------------------------------------------

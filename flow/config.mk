@@ -101,11 +101,16 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 # them, the tree builder spread the unit gates' clock pins over 390 to 555 ps at SS.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                                 -buf_list {$(CTS_BUF_LIST)}
-# Hold repair leaves 5 ps: the routed database gets an extracted ECO that repairs what is left.
-# At 20 ps the repair after the tree met 11,777 hold ends, most of them scan inputs, against
-# about 2,400 at 0 ps.
-export HOLD_SLACK_MARGIN      = 5
-export SETUP_SLACK_MARGIN     = 0
+# Repair margins on global-route parasitics, from signoff-4's extraction of the routed design:
+# hold came out -5.1 ps where the repair had left +5, setup -17.4 ps where it had left +0.06,
+# and data slew up to 447 ps against 320. A hold, slew or port-skew miss after the route costs
+# an ECO that routes the whole design again (5,853 s), while a setup miss alone is mended by
+# threshold-voltage swaps on the routed wires. At 20 ps of hold margin the repair after the tree
+# met 11,777 hold ends, most of them scan inputs, against about 2,400 at 0 ps.
+export HOLD_SLACK_MARGIN      = 12
+export SETUP_SLACK_MARGIN     = 10
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 
 # ----------------------------------------------------------------------------
 # Routing and reports

@@ -106,10 +106,25 @@ flow::extract $::env(RESULTS_DIR)/5_4_eco_before.spef $::env(RESULTS_DIR)/5_3_fi
 read_sdc $::env(FLOW_SDC_FILE)
 flow::report_clocks "routed, extracted"
 set port_skew [flow::report_port_skew "routed, extracted"]
-if {[flow::report_slack "routed"] && $port_skew <= 40.0} {
-    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-    puts "eco: nothing to repair"
-    exit
+set slew_misses [sta::max_slew_violation_count]
+puts "eco: $slew_misses max slew violations"
+flow::report_slack "routed"
+
+# Setup alone is repaired on the routed wires
+# Threshold-voltage swaps keep every wire (flow/eco_vt.tcl), so a database whose hold, slew and
+# port skew pass needs no new route. The whole-design route that any other repair brings took
+# 5,853 s in signoff-4.
+if {[sta::worst_slack -min] >= 0.0 && $port_skew <= 40.0 && $slew_misses == 0} {
+    if {[sta::worst_slack -max] < 0.0} {
+        source [file join [file dirname [info script]] eco_vt.tcl]
+        set swapped [flow::vt_swap_setup 3.0 [expr {min(2.0, [sta::worst_slack -min])}]]
+        puts "eco: $swapped data-path cells swapped to their SLVT twins on the routed wires"
+    }
+    if {[flow::report_slack "routed, swapped"]} {
+        orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+        puts "eco: no new route needed"
+        exit
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -193,26 +208,7 @@ puts "eco: $trimmed delay-chain stages taken out"
 # Port registers that arrive early
 # A port register more than 40 ps before its clock's mean gets BUFx2 stages of its own ahead of
 # its clock pin, one for every 15 ps or so, at most four. A late one is left to the chain trim.
-proc flow::port_register_names {} {
-    set inputs {}
-    foreach port [all_inputs] {
-        if {![regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|scan_in.*)$} [get_full_name $port]]} { lappend inputs $port }
-    }
-    set outputs {}
-    foreach port [all_outputs] {
-        if {![string match scan_out* [get_full_name $port]]} { lappend outputs $port }
-    }
-    set names [dict create]
-    foreach pin [get_fanout -from $inputs -flat -endpoints_only] { dict set names [file dirname [get_full_name $pin]] 1 }
-    foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
-        if {[string first / [get_full_name $pin]] >= 0} { dict set names [file dirname [get_full_name $pin]] 1 }
-    }
-    return $names
-}
-
-# A port register more than 40 ps before the mean gets BUFx2 stages of its own ahead of its
-# clock pin, one for every 15 ps or so, at most four.
-set port_names [expr {$port_skew > 40.0 ? [flow::port_register_names] : {}}]
+set port_names [expr {$port_skew > 40.0 ? [flow::port_registers] : {}}]
 set delayed 0
 dict for {port registers} [expr {$port_skew > 40.0 ? [flow::clock_arrivals] : {}}] {
     set sum 0.0
@@ -256,6 +252,14 @@ set ::env(SETUP_SLACK_MARGIN) 5
 # inserts its buffers at the load pins and met neither in eco-3.
 repair_timing_helper -setup -skip_buffering -skip_gate_cloning
 repair_timing_helper -hold
+
+# Slew and capacitance on the extracted wires
+# signoff-4 read up to 447 ps against 320 on 50 data pins, scan inputs and the QN outputs of
+# SDFHx1 flops, whose nets grew when the chains were walked again after the tree. Repair may
+# size a scan flop up within its own family here, since synthesis and scan insertion are done.
+unset_dont_use [get_lib_cells SDFH*]
+repair_design -slew_margin 10 -cap_margin 10
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Only new and resized cells move in legalization.
 set changed {}

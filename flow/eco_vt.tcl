@@ -23,7 +23,7 @@ proc flow::vt_twin {master} {
 proc flow::vt_swap_setup {margin hold_floor} {
     set swapped 0
     set tried [dict create]
-    for {set round 0} {$round < 200} {incr round} {
+    for {set round 0} {$round < 1000} {incr round} {
         set worst [sta::worst_slack -max]
         if {$worst >= $margin} break
         # The worst path's data cells, from its end back to its start

@@ -189,6 +189,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.key
 # then read back. VIEWS_DATABASE and VIEWS_GDS can name a copy of an earlier stage for a test,
 # and VIEWS_PARASITICS = placement then gives estimated parasitics to a database without wires.
 VIEWS            := $(FLOW_WORK)/views
+FINAL_NETLIST    := $(VIEWS)/erigeron_roi.v
 VIEWS_DATABASE   ?= $(RESULTS)/6_final.odb
 VIEWS_GDS        ?= $(RESULTS)/6_final.gds
 VIEWS_PARASITICS ?= extracted

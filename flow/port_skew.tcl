@@ -4,7 +4,9 @@
 
 # Sign-off holds every register on a port path within 50 ps of its clock's mean arrival at the
 # registers. This gives the same figure on the stage's own parasitics, at the slow corner, so
-# that a tree can be judged before routing. Scan ports, resets and clocks are left out.
+# that a tree can be judged before routing. Clocks, resets and scan_en are left out. The scan
+# ports count, as they do at sign-off: the first and last flop of each chain are port
+# registers (signoff-4 read 67.7 ps on chain heads that this measure, without them, put at 14.3).
 
 
 namespace eval flow {}
@@ -13,14 +15,10 @@ namespace eval flow {}
 proc flow::port_registers {} {
     set data_inputs {}
     foreach port [all_inputs] {
-        if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|scan_in.*)$} [get_full_name $port]]} continue
+        if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en)$} [get_full_name $port]]} continue
         lappend data_inputs $port
     }
-    set data_outputs {}
-    foreach port [all_outputs] {
-        if {[string match scan_out* [get_full_name $port]]} continue
-        lappend data_outputs $port
-    }
+    set data_outputs [all_outputs]
 
     set on_ports [dict create]
     foreach pin [get_fanout -from $data_inputs -flat -endpoints_only] {

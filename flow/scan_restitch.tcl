@@ -90,8 +90,34 @@ proc flow::sweep_buffers {net} {
     return [expr {1 + [flow::sweep_buffers $input]}]
 }
 
+# Mean clock arrival of each clock's registers, for the chain heads
+# The first flop of a chain is on the scan_in port's path, so sign-off holds it within 50 ps
+# of its clock's mean. Walked latest first, the heads were the latest registers of their
+# chains, up to 67.7 ps after the mean (signoff-4). Each head is therefore the single flop of
+# the chain nearest the mean, and the walk goes on latest first behind it.
+array set clock_sum {}
+array set clock_count {}
+if {$by_arrival} {
+    foreach inst [[flow::block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
+        if {[llength $clocks] != 1} continue
+        set clock [get_full_name [lindex $clocks 0]]
+        if {![info exists clock_sum($clock)]} {
+            set clock_sum($clock) 0.0
+            set clock_count($clock) 0
+        }
+        set clock_sum($clock) [expr {$clock_sum($clock) + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+        incr clock_count($clock)
+    }
+}
+
 set hops_before 0
 set hops_after  0
+array set head_offsets {}
 set swept       0
 set rewritten {}
 foreach chain $chains {
@@ -141,6 +167,25 @@ foreach chain $chains {
             lappend order {*}[lindex $entry 1]
         }
     }
+    if {$by_arrival && [info exists clock_count($clock)]} {
+        set mean [expr {$clock_sum($clock) / $clock_count($clock)}]
+        set head ""
+        set head_offset 1e30
+        foreach unit [lrange $units 0 end-1] {
+            if {[llength $unit] != 1} continue
+            set arrival [get_property [get_pins "[[lindex $unit 0] getName]/CLK"] arrival_max_rise]
+            set offset [expr {abs($arrival - $mean)}]
+            if {$offset < $head_offset} {
+                set head_offset $offset
+                set head [lindex $unit 0]
+            }
+        }
+        if {$head ne ""} {
+            set position [lsearch -exact $order $head]
+            set order [linsert [lreplace $order $position $position] 0 $head]
+            set head_offsets($index) $head_offset
+        }
+    }
     lappend order {*}$last_unit
     set hops_after [expr {$hops_after + [llength $leaves] - 1}]
 
@@ -169,6 +214,9 @@ foreach chain $rewritten {
 }
 close $report
 puts "scan: [llength $rewritten] chains walked leaf by leaf[expr {$by_arrival ? ", latest first" : ""}], hops between clock leaves $hops_before before, $hops_after after, $swept buffers swept"
+foreach index [lsort -integer [array names head_offsets]] {
+    puts [format "scan: chain %d head %.1f ps from its clock's mean" $index $head_offsets($index)]
+}
 
 # Each chain traced again must give the new order
 foreach chain $rewritten {

@@ -124,14 +124,14 @@ POWER_REPORT_BAD      = tests/cases/power_report_bad
 
 .PHONY: power-report power-report-write power-report-bad
 
-power-report: $(SIGNOFF_FILES)/synth.v
+power-report: $(STAMPS)/views.done
 	-@$(MAKE) --no-print-directory power-ratios
 	@$(MAKE) --no-print-directory power-report-write
 
 # The report alone, on the runs that power-ratios left
-power-report-write: $(SIGNOFF_FILES)/synth.v
+power-report-write: $(STAMPS)/views.done
 	python3 scripts/power_report.py --workload $(POWER_WORKLOAD) --partial $(POWER_WORK)/partial \
-	  --idle $(POWER_WORK)/idle --netlist $(SIGNOFF_FILES)/synth.v --out $(POWER_REPORT) \
+	  --idle $(POWER_WORK)/idle --netlist $(FINAL_NETLIST) --out $(POWER_REPORT) \
 	  $$(test -f $(POWER_REPORT_SIGNOFF) && echo --signoff-report $(POWER_REPORT_SIGNOFF))
 
 # Hand-written runs: the idle run lacks its instance table, then the partial run its activity. Each

@@ -218,7 +218,7 @@ def read_activity(path):
 def read_cell_mix(netlist):
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cell_mix.py")
     if not os.path.isfile(netlist):
-        raise Missing(f"{netlist} (synthesized netlist) not found")
+        raise Missing(f"{netlist} (routed netlist) not found")
     result = subprocess.run([sys.executable, script, netlist], capture_output=True, text=True)
     values, limits, verdict = {}, {}, None
     for line in result.stdout.splitlines():
@@ -337,7 +337,7 @@ def cell_mix_section(report, netlist):
     except Missing as error:
         report.unavailable(error)
         return
-    report.add(f"From scripts/cell_mix.py on the synthesized netlist ({netlist}):", "")
+    report.add(f"From scripts/cell_mix.py on the routed netlist of the hand-off views ({netlist}):", "")
     rows = []
     for name, label, count, total in (("gated_flops_pct", "gated flops", "gated_flops", "flops"),
                                       ("slvt_cells_pct", "SLVT cells", "slvt_cells", "cells")):
@@ -487,7 +487,7 @@ def main():
     parser.add_argument("--partial", required=True)
     parser.add_argument("--idle", required=True)
     parser.add_argument("--config", default="signoff/erigeron_roi.toml")
-    parser.add_argument("--netlist", required=True, help="synthesized netlist, for cell_mix.py")
+    parser.add_argument("--netlist", required=True, help="routed netlist of the hand-off views, for cell_mix.py")
     parser.add_argument("--signoff-report", help="report.json of the whole sign-off run")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
