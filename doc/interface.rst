@@ -414,13 +414,24 @@ the specification, section 5.5.
    | its last map has ended     | by the sample generator is pooled to its last bin, and |                    |
    |                            | the frame is not counted in FRAME_COUNT. If it was     |                    |
    |                            | being drained as older, no bit is set. The beat is     |                    |
-   |                            | then paired as a new frame start.                      |                    |
+   |                            | then paired as a new frame start. A start that follows |                    |
+   |                            | the last beat of a map, or that waits on the port      |                    |
+   |                            | while the intake is full, is held there                |                    |
+   |                            | (``fill_tready`` low) until its list is loaded         |                    |
+   |                            | (section 6). A start inside a map that is offered      |                    |
+   |                            | while the intake has room is taken at once and waits   |                    |
+   |                            | in the intake for its list, so a core reset in that    |                    |
+   |                            | wait loses the new refill frame.                       |                    |
    +----------------------------+--------------------------------------------------------+--------------------+
-   | Refill frame start before  | The beat is held (``fill_tready`` low) until the list  | workload, ordering |
-   | the next list is loaded    | is loaded.                                             |                    |
+   | Refill frame start before  | The beat stays on the port (``fill_tready`` low) until | workload, ordering |
+   | the next list is loaded    | the list is loaded and the beats before it have left   |                    |
+   |                            | the intake. A start inside a map is the exception      |                    |
+   |                            | given above.                                           |                    |
    +----------------------------+--------------------------------------------------------+--------------------+
    | Refill frame newer than    | The list is abandoned without output, FRAME_ABANDONED  | frames             |
    | the list                   | is set, and the frame is not counted in FRAME_COUNT.   |                    |
+   |                            | The start beat stays on the port (``fill_tready`` low) |                    |
+   |                            | and is paired again with the next list.                |                    |
    +----------------------------+--------------------------------------------------------+--------------------+
    | Refill frame older than    | The refill frame is drained without bank writes and    | frames             |
    | the list                   | FRAME_SKIPPED is set. The list waits for the next      |                    |
@@ -446,9 +457,11 @@ one domain while the other runs.
    | Core reset while frames    | Every frame is cleared and a partly sent proposal is   | resets, frames     |
    | run                        | dropped, so the beats before the reset are a prefix of |                    |
    |                            | the expected stream. Every frame whose RPN start beat  |                    |
-   |                            | is taken after the reset is pooled exactly. The rest   |                    |
-   |                            | of an RPN or refill frame cut by the reset is dropped  |                    |
-   |                            | without an error bit.                                  |                    |
+   |                            | is taken after the reset is pooled exactly, unless its |                    |
+   |                            | refill frame start arrived inside a map and was taken  |                    |
+   |                            | before the reset (section 5.3). The rest of an RPN or  |                    |
+   |                            | refill frame cut by the reset is dropped without an    |                    |
+   |                            | error bit.                                             |                    |
    +----------------------------+--------------------------------------------------------+--------------------+
    | Stream transfers in the    | At the first rising edge of ``clk`` at which ``rst_n`` | resets, frames     |
    | first cycle after a core   | is high, ``rpn_tready``, ``fill_tready`` and           |                    |
@@ -506,10 +519,22 @@ keys and boxes resolve as given.
 
 Every stream may see ``tready`` low in any cycle, and its source must hold
 the beat until it is taken. ``rpn_tready`` is low between frames until a frame
-may start. ``fill_tready`` is low while the first beat of a map or a frame is
-held and while a row is held by the window floor. Rows that no proposal needs
-are taken at one beat per cycle without bank writes. ``pool_tvalid`` stays
-high until its beat is taken, and the beat does not change meanwhile.
+may start. ``pool_tvalid`` stays high until its beat is taken, and the beat
+does not change meanwhile.
+
+``fill_tready`` is a register and cannot see the beat that it takes. Within a
+map the refill intake takes one beat per cycle into a buffer of three beats,
+and rows that no proposal needs are taken at that rate without bank writes. A
+map start that waits for the proposals of the previous map and a row held by
+the window floor wait in this buffer, so up to three beats are taken there
+before ``fill_tready`` falls. After the last beat of a map (``fill_tlast``)
+and after a core reset, each beat is held on the port with ``fill_tready`` low
+for one cycle and read there before it is taken, until a beat with
+``fill_tuser[0]`` or ``fill_tuser[1]`` has been taken. A frame start that has
+waited on the port for a cycle, whether read there or held by a full buffer,
+is taken only once the buffer is empty, the next list is loaded and the frame
+is that list's or older (section 5.3). Until then it stays on the port with
+``fill_tready`` low.
 
 After a core reset ends, the block takes the copy of the committed register
 set, then accepts RPN beats and drops them until one with ``rpn_tuser``, and

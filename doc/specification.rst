@@ -231,13 +231,15 @@ number F_p:
   output and sets FRAME_ABANDONED. The refill frame then waits for a list of
   its own number.
 
-The first beat of a refill frame is held until the next ordered list is
-loaded. When ``fill_tuser[1]`` arrives before the current refill frame's last
-map has ended, the current frame issues no further proposal, a proposal
-already started finishes, and the new frame start is then handled as above.
-FRAME_ABANDONED is set when the frame that is cut was pooling a list; a frame
-that was being drained as older has already set FRAME_SKIPPED and sets
-nothing more.
+The first beat of a refill frame is held on the port until the next ordered
+list is loaded. A frame start that arrives inside a map of the current refill
+frame is taken with the beats of the map instead and waits in the intake (the
+interface description, sections 5.3 and 6). When ``fill_tuser[1]`` arrives
+before the current refill frame's last map has ended, the current frame issues
+no further proposal, a proposal already started finishes, and the new frame
+start is then handled as above. FRAME_ABANDONED is set when the frame that is
+cut was pooling a list; a frame that was being drained as older has already
+set FRAME_SKIPPED and sets nothing more.
 
 5.6 Sample positions
 --------------------
@@ -303,9 +305,10 @@ sample. Within a map, with the proposals of that level not yet finished, the
 floor is the smallest t among them and the top is the largest b among them.
 Row r is written when it lies between the floor and the top, is drained
 without a bank write when it lies outside them or when no proposal of the
-level is left, and is held (``fill_tready`` low) while r - floor >= H_w. The
-floor only rises. A proposal starts when its row b has been taken or its map
-has ended.
+level is left, and is held in the intake while r - floor >= H_w, where up to
+three beats are taken before ``fill_tready`` falls (the interface description,
+section 6). The floor only rises. A proposal starts when its row b has been
+taken or its map has ended.
 
 6.2 Sample issue and conflicts
 ------------------------------

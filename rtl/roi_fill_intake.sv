@@ -74,12 +74,22 @@ module roi_fill_intake
   logic                 head_map_start;
   logic                 head_frame_start;
   logic [3:0]           head_frame;
+  logic                 held;
+  logic                 boundary;
+  logic                 boundary_next;
+  logic                 seen;
+  logic [5:0]           seen_user;
+  logic [3:0]           seen_distance;
+  logic                 start_allow;
+  logic                 take_allow;
+  logic                 ready_next;
 
   always_ff @(posedge clk) begin
     reset_q <= reset;
   end
 
   assign push = fill_tvalid & fill_tready;
+  assign held = fill_tvalid & ~fill_tready;
 
   always_comb begin
     if (write_wrap == read_wrap) begin
@@ -89,12 +99,57 @@ module roi_fill_intake
     end
   end
 
+  // Seen beat
+  // A frame start taken before its list is loaded would be lost to a core
+  // reset, and fill_tready cannot see the beat that it takes. So after the
+  // last beat of a map, and after a reset, each beat is held on the port for a
+  // cycle and read there, until a map or frame start has been taken.
+  logic seen_clk;
+
+  roi_clock_gate u_gate_seen (
+    .clk       (clk),
+    .enable    (held),
+    .scan_en   (scan_en),
+    .gated_clk (seen_clk)
+  );
+
+  always_ff @(posedge seen_clk) begin
+    seen_user <= fill_tuser;
+  end
+
+  // A seen frame start waits on the port for its list. It is taken only into
+  // an empty buffer, so the pairing state judges the same beat against the
+  // same list in that cycle.
+  assign seen_distance = list_number - seen_user[5:2];
+  assign start_allow   = seen && list_ready && seen_distance <= 4'd8 && !head_valid;
+
+  // Map boundary and ready
+  always_comb begin
+    if (push) begin
+      boundary_next = fill_tlast | (boundary & ~fill_tuser[0] & ~fill_tuser[1]);
+    end else begin
+      boundary_next = boundary;
+    end
+  end
+
+  always_comb begin
+    if (held) begin
+      take_allow = !fill_tuser[1] || start_allow;
+    end else begin
+      take_allow = !boundary_next;
+    end
+  end
+
+  assign ready_next = take_allow && ({1'b0, occupancy} + {2'b0, push}) < 3'd3;
+
   // Port side on the free clock
   always_ff @(posedge clk) begin
     if (reset_q) begin
       write_pointer <= '0;
       write_wrap    <= 1'b0;
       fill_tready   <= 1'b0;
+      boundary      <= 1'b1;
+      seen          <= 1'b0;
     end else begin
       if (push) begin
         if (write_pointer == 2'd2) begin
@@ -104,7 +159,9 @@ module roi_fill_intake
           write_pointer <= write_pointer + 2'd1;
         end
       end
-      fill_tready <= ({1'b0, occupancy} + {2'b0, push}) < 3'd3;
+      fill_tready <= ready_next;
+      boundary    <= boundary_next;
+      seen        <= held;
     end
   end
 
@@ -190,11 +247,22 @@ module roi_fill_intake
   logic                between_error;
   logic                pair_skip;
   logic                cut;
+  logic                next_valid;
+  logic                next_start;
+  logic                next_map_start;
+  logic [3:0]          next_frame;
 
   assign last_group     = 3'((channels - 7'd1) >> 3);
   assign last_map       = group == last_group && level == 2'd3;
   assign last_beat      = row == last_row && column == last_column;
-  assign frame_distance = list_number - head_frame;
+  assign frame_distance = list_number - next_frame;
+
+  // Next beat of the stream, in the buffer or seen on the port. A seen beat is
+  // only judged here, never popped: the port side takes it.
+  assign next_valid     = head_valid | seen;
+  assign next_start     = head_valid ? head_frame_start : seen_user[1];
+  assign next_map_start = head_valid ? head_map_start : seen_user[0];
+  assign next_frame     = head_valid ? head_frame : seen_user[5:2];
 
   // Row band of the current level
   assign in_band = pooling && band_active && row >= band_floor && row <= band_top;
@@ -215,28 +283,24 @@ module roi_fill_intake
 
     case (state)
       DISCARD: begin
-        if (head_valid) begin
-          if (head_frame_start) begin
-            next_state = PAIR;
-          end else begin
-            pop = 1'b1;
-          end
+        if (next_valid && next_start) begin
+          next_state = PAIR;
+        end else if (head_valid) begin
+          pop = 1'b1;
         end
       end
 
       BETWEEN: begin
-        if (head_valid) begin
-          if (head_frame_start) begin
-            next_state = PAIR;
-          end else begin
-            pop           = 1'b1;
-            between_error = 1'b1;
-          end
+        if (next_valid && next_start) begin
+          next_state = PAIR;
+        end else if (head_valid) begin
+          pop           = 1'b1;
+          between_error = 1'b1;
         end
       end
 
       PAIR: begin
-        if (head_valid && list_ready) begin
+        if (next_valid && list_ready) begin
           if (frame_distance == 4'd0) begin
             pair_pool  = 1'b1;
             next_state = MAP_WAIT;
@@ -250,8 +314,8 @@ module roi_fill_intake
       end
 
       MAP_WAIT: begin
-        if (head_valid) begin
-          if (head_frame_start && !first_map) begin
+        if (next_valid) begin
+          if (next_start && !first_map) begin
             cut        = 1'b1;
             next_state = PAIR;
           end else if (!pooling || map_clear) begin
@@ -272,36 +336,34 @@ module roi_fill_intake
       end
 
       MAP: begin
-        if (head_valid) begin
-          if (head_frame_start && !first_map) begin
-            cut        = 1'b1;
-            next_state = PAIR;
-          end else if (!hold) begin
-            pop   = 1'b1;
-            write = in_band;
-            if (last_beat || head_last) begin
-              map_done    = 1'b1;
-              count_error = last_beat != head_last;
-              if (last_map) begin
-                next_state = BETWEEN;
-              end else if (last_beat && !head_last) begin
-                next_state = OVERRUN;
-              end else begin
-                next_state = MAP_WAIT;
-              end
+        if (next_valid && next_start && !first_map) begin
+          cut        = 1'b1;
+          next_state = PAIR;
+        end else if (head_valid && !hold) begin
+          pop   = 1'b1;
+          write = in_band;
+          if (last_beat || head_last) begin
+            map_done    = 1'b1;
+            count_error = last_beat != head_last;
+            if (last_map) begin
+              next_state = BETWEEN;
+            end else if (last_beat && !head_last) begin
+              next_state = OVERRUN;
+            end else begin
+              next_state = MAP_WAIT;
             end
           end
         end
       end
 
       OVERRUN: begin
-        if (head_valid) begin
-          if (head_frame_start) begin
+        if (next_valid) begin
+          if (next_start) begin
             cut        = 1'b1;
             next_state = PAIR;
-          end else if (head_map_start) begin
+          end else if (next_map_start) begin
             next_state = MAP_WAIT;
-          end else begin
+          end else if (head_valid) begin
             pop = 1'b1;
           end
         end
@@ -441,6 +503,28 @@ module roi_fill_intake
   // ==========================================================================
 
   assert property (@(posedge clk) disable iff (reset_q) !push || (occupancy != 2'd3));
+
+  // Last cycle's list and port, read by the assertions alone, so synthesis drops them
+  logic list_fits_seen;
+  logic map_end_seen;
+
+  always_ff @(posedge clk) begin
+    list_fits_seen <= list_ready && 4'(list_number - fill_tuser[5:2]) <= 4'd8;
+    if (reset_q || (push && fill_tlast)) begin
+      map_end_seen <= 1'b1;
+    end else if (push) begin
+      map_end_seen <= 1'b0;
+    end
+  end
+
+  // A frame start is taken without a list that it fits only at its first
+  // offer, right after a beat inside a map.
+  assert property (@(posedge clk) disable iff (reset_q)
+    !(push && fill_tuser[1]) || list_fits_seen || (!seen && !map_end_seen));
+
+  // A start paired from the port is taken now or next cycle
+  assert property (@(posedge clk) disable iff (reset_q)
+    !((pair_pool || pair_skip) && !head_valid) || fill_tready || ready_next);
 
   assert property (@(posedge core_clk) disable iff (reset_q) !write || pop);
 
