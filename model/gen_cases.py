@@ -28,6 +28,10 @@ MODE_NONE = 2
 MODE_EITHER = 3
 MODE_EXACT_B = 4
 
+# Frames of the resets run after its first seven, one for each core reset
+# during a commit at two phases of ring_clk (tb/erigeron_roi_tb.sv, run_resets)
+COMMIT_RESET_FRAMES = 232
+
 
 # ============================================================================
 # Procedural stimulus shared with the bench
@@ -128,7 +132,7 @@ def random_deltas(generator, shift, scale):
 class Frame:
     def __init__(self, rpn_number, rpn_set, mode=MODE_EXACT, fill_number=None, send_rpn=True,
                  send_fill=True, fill_cut=0, rpn_length=0, extra_map=0, extra_beats=0, rpn_stray=0,
-                 fill_stray=0):
+                 fill_stray=0, phases=(0, 1)):
         self.rpn_number = rpn_number & 0xF
         self.fill_number = (rpn_number if fill_number is None else fill_number) & 0xF
         self.rpn_set = rpn_set
@@ -141,6 +145,7 @@ class Frame:
         self.extra_beats = extra_beats
         self.rpn_stray = rpn_stray
         self.fill_stray = fill_stray
+        self.phases = phases
 
 
 class Case:
@@ -520,6 +525,23 @@ def case_resets():
     for frame in range(7):
         case.add_set(random_set(config, generator, 100))
         case.frames.append(Frame(frame, frame, mode=MODE_EXACT if frame == 0 else MODE_EITHER))
+
+    # One short frame for each core reset during a commit's copy handshake.
+    # Each commit changes the width of the level-2 aspect-1 anchor, so a frame
+    # on the set from before the commit gives other beats.
+    case.phase(base_writes(64, 32, 8, 1) + anchor_writes(1, 1))
+    case.phase([(model.REG_ANCHOR_WIDTH + 1, 40)])
+    case.phase([(model.REG_ANCHOR_WIDTH + 1, 32)])
+    small = case.config(2)
+    listed = {}
+    for index in range(6):
+        number = model.anchor_number(small, 2, generator.randrange(small.map_height(2)),
+                                     generator.randrange(small.map_width(2)), 1)
+        listed[number] = model.make_beat(2000 - 100 * index, *random_deltas(generator, 200, 200))
+    case.add_set(listed)
+    for frame in range(7, 7 + COMMIT_RESET_FRAMES):
+        phase = 3 if frame % 2 else 4
+        case.frames.append(Frame(frame, len(case.sets) - 1, mode=MODE_EXACT_B, phases=(phase, phase)))
     return case
 
 
@@ -601,8 +623,21 @@ def case_frames():
     case.add_set(dense)
     case.frames.append(Frame((13 + 12) & 0xF, 12))
 
-    # beats without a frame start after a frame that ended cleanly
+    # beats without a frame start after a frame that ended cleanly, and a
+    # frame whose list lets the refill strays be taken
     case.frames.append(Frame((13 + 13) & 0xF, 0, rpn_stray=3, fill_stray=2))
+    case.frames.append(Frame((13 + 14) & 0xF, 1))
+
+    # refill frame starts offered before their lists, 8 channels and MAX_KEEP 4:
+    # between frames (15 to 17), with the RPN frame in flight (18, 19) and
+    # cutting a refill frame short (20, 21)
+    case.phase([(model.REG_CHANNELS, 8), (model.REG_NMS, 8 | (4 << 8))])
+    small = case.config(1)
+    for frame in range(15, 22):
+        case.add_set(random_set(small, generator, 60))
+        cut = frame == 20
+        case.frames.append(Frame((13 + frame) & 0xF, len(case.sets) - 1, phases=(1, 1),
+                                 mode=MODE_PREFIX if cut else MODE_EXACT, fill_cut=70 if cut else 0))
     return case
 
 
@@ -688,11 +723,19 @@ def check_case(case, results):
         cut = case.frames[10]
         whole = model.run_frame(config, case.beats(config, cut.rpn_set), feature_function(cut.fill_number))
         assert whole.beats != results[10][0].beats
+        for frame in results[15:]:
+            assert len(frame[0].proposals) == 4
+        assert case.frames[20].fill_cut < case.config(1).fill_beats()
     if case.name in ("commits", "resets"):
         for index, frame in enumerate(results):
             if case.frames[index].mode == MODE_EITHER:
                 assert frame[0].beats[:50] != frame[1].beats[:50], index
                 assert frame[0].beats[:1] != frame[1].beats[:1], index
+    if case.name == "resets":
+        assert case.registers(4) == case.registers(2)
+        sweep = [frame[1].beats for frame in results[7:]]
+        assert all(len(beats) == 50 for beats in sweep)
+        assert all(sweep[index][:1] != sweep[index + 1][:1] for index in range(len(sweep) - 1))
 
 
 def edge_overshoot(case, rpn_set):
@@ -736,7 +779,9 @@ def edge_ties(case):
 #   frames.hex    rpn number[3:0], refill number[7:4], anchor set[15:8], send
 #                 rpn[16], send refill[17], refill cut[39:20], mode[42:40], extra
 #                 beats[46:43], extra map[51:47], rpn length[71:52], stray rpn
-#                 beats[75:72], stray refill beats[79:76]
+#                 beats[75:72], stray refill beats[79:76], and where a frame's
+#                 set differs from phase 0 in size, image width / 64[84:80],
+#                 image height / 32[90:85], channel groups[94:91]
 #   segments.hex  two a frame (old set, new set): first beat[31:0],
 #                 50-beat blocks[47:32]
 #   rpn.hex       beat[63:0], anchor number[87:64], anchor set[95:88]
@@ -750,16 +795,32 @@ def write_hex(path, words, digits):
             stream.write("%0*x\n" % (digits, word))
 
 
+def frame_geometry(case, frame):
+    """Image size and channel groups of the sets a frame may run on, zero for the run's own."""
+    sizes = set()
+    for variant in case.variants:
+        needed = (frame.mode in (MODE_EXACT, MODE_PREFIX, MODE_EITHER) if variant == 0
+                  else frame.mode in (MODE_EITHER, MODE_EXACT_B))
+        if needed or frame.mode == MODE_NONE:
+            config = case.config(frame.phases[variant])
+            sizes.add((config.image_width, config.image_height, config.groups()))
+    assert len(sizes) == 1, (case.name, sizes)
+    width, height, groups = sizes.pop()
+    config = case.config()
+    if (width, height, groups) == (config.image_width, config.image_height, config.groups()):
+        return 0
+    return (width // 64) << 80 | (height // 32) << 85 | groups << 91
+
+
 def build(case):
     phase_count = len(case.phases)
-    variant_phases = (0, 1)
     results = []
     for frame in case.frames:
         per_variant = []
         for variant in case.variants:
             needed = (frame.mode in (MODE_EXACT, MODE_PREFIX, MODE_EITHER) if variant == 0
                       else frame.mode in (MODE_EITHER, MODE_EXACT_B))
-            per_variant.append(case.result(frame, variant_phases[variant]) if needed else None)
+            per_variant.append(case.result(frame, frame.phases[variant]) if needed else None)
         results.append(per_variant)
     check_case(case, results)
 
@@ -794,7 +855,7 @@ def build(case):
                       | (int(frame.send_rpn) << 16) | (int(frame.send_fill) << 17)
                       | (frame.fill_cut << 20) | (frame.mode << 40) | (frame.extra_beats << 43)
                       | (frame.extra_map << 47) | (frame.rpn_length << 52) | (frame.rpn_stray << 72)
-                      | (frame.fill_stray << 76))
+                      | (frame.fill_stray << 76) | frame_geometry(case, frame))
 
     entries = []
     for phase, writes in enumerate(case.phases):

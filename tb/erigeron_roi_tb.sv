@@ -12,7 +12,7 @@ module erigeron_roi_tb;
   // Constants
   // ==========================================================================
 
-  localparam int FRAMES_MAX      = 16;
+  localparam int FRAMES_MAX      = 256;
   localparam int CONFIG_MAX      = 128;
   localparam int RPN_MAX         = 4096;
   localparam int EXPECT_MAX      = 65536;
@@ -25,7 +25,9 @@ module erigeron_roi_tb;
 
   localparam int IDLE_CYCLES     = 20000;
   localparam int RESET_CYCLES    = 8;
+  localparam int SHORT_RESET     = 6;
   localparam int STATUS_SETTLE   = 40;
+  localparam int STATUS_SHOWN    = 20;
 
   localparam int MODE_EXACT      = 0;
   localparam int MODE_PREFIX     = 1;
@@ -34,6 +36,22 @@ module erigeron_roi_tb;
   localparam int MODE_EXACT_B    = 4;
 
   localparam logic [6:0] REG_UNUSED = 7'h0C;
+
+  // Core resets during a commit in the resets run, at two phases of ring_clk,
+  // each with a frame of its own after the run's first seven (the generator's
+  // COMMIT_RESET_FRAMES is twice COMMIT_DELAYS + SECOND_GAPS)
+  localparam int RESET_RUN_FRAMES   = 7;
+  localparam int COMMIT_FIRST_DELAY = 5;
+  localparam int COMMIT_DELAYS      = 76;
+  localparam int SECOND_RESET_DELAY = 9;
+  localparam int SECOND_FIRST_GAP   = 2;
+  localparam int SECOND_GAPS        = 40;
+  localparam int COPY_RING_CYCLES   = 40;
+
+  // Core resets against the status handshake in the commits run
+  localparam int STATUS_PHASES      = 40;
+  localparam int STATUS_DELAYS      = 15;
+  localparam int STATUS_GAP_NS      = 60;
 
   // ==========================================================================
   // Clocks and resets
@@ -54,9 +72,21 @@ module erigeron_roi_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A run moves the ring clock against clk by setting ring_shift_ns, which
+  // stretches one low phase once.
+  real         ring_shift_ns;
+
   initial begin
     ring_clk = 1'b0;
-    forever #2.5 ring_clk = ~ring_clk;
+    ring_shift_ns = 0.0;
+    forever begin
+      #2.5 ring_clk = 1'b1;
+      #2.5 ring_clk = 1'b0;
+      if (ring_shift_ns > 0.0) begin
+        #(ring_shift_ns);
+        ring_shift_ns = 0.0;
+      end
+    end
   end
 
   initial begin
@@ -155,7 +185,7 @@ module erigeron_roi_tb;
 
   logic [31:0] header_words  [HEADER_WORDS];
   logic [31:0] config_words  [CONFIG_MAX];
-  logic [79:0] frame_words   [FRAMES_MAX];
+  logic [95:0] frame_words   [FRAMES_MAX];
   logic [47:0] segment_words [2 * FRAMES_MAX];
   logic [95:0] rpn_words     [RPN_MAX];
   logic [63:0] expect_words  [EXPECT_MAX];
@@ -203,8 +233,40 @@ module erigeron_roi_tb;
     return int'(frame_words[frame][51:47]);
   endfunction
 
+  // Image and channel groups of a frame's set, zero in the file for the run's own
+  function automatic int frame_width(int frame);
+    if (frame >= frame_count || frame_words[frame][84:80] == '0)
+      return image_width;
+    return 64 * int'(frame_words[frame][84:80]);
+  endfunction
+
+  function automatic int frame_height(int frame);
+    if (frame >= frame_count || frame_words[frame][90:85] == '0)
+      return image_height;
+    return 32 * int'(frame_words[frame][90:85]);
+  endfunction
+
+  function automatic int frame_groups(int frame);
+    if (frame >= frame_count || frame_words[frame][94:91] == '0)
+      return group_count;
+    return int'(frame_words[frame][94:91]);
+  endfunction
+
+  function automatic int frame_anchors(int frame);
+    int count;
+    count = 0;
+    for (int level = 2; level <= 5; level++)
+      count += 3 * (frame_width(frame) >> level) * (frame_height(frame) >> level);
+    return count;
+  endfunction
+
   function automatic int frame_rpn_length(int frame);
-    return (frame_words[frame][71:52] == '0) ? anchor_count : int'(frame_words[frame][71:52]);
+    return (frame_words[frame][71:52] == '0) ? frame_anchors(frame) : int'(frame_words[frame][71:52]);
+  endfunction
+
+  // beat index at which an RPN frame ends, the earlier of tlast and beat N
+  function automatic int frame_rpn_end(int frame);
+    return (frame_rpn_length(frame) < frame_anchors(frame)) ? frame_rpn_length(frame) - 1 : frame_anchors(frame) - 1;
   endfunction
 
   function automatic int frame_rpn_stray(int frame);
@@ -306,6 +368,81 @@ module erigeron_roi_tb;
     $finish;
   endtask
 
+  // ==========================================================================
+  // Refill frame starts against loaded lists
+  // ==========================================================================
+
+  // A list can be loaded only once its RPN frame has ended at the port, so the
+  // bench keeps the RPN frames that ended after the last core reset and pairs
+  // them with refill frame starts by frame number as the block does. A refill
+  // frame start must stay on the port until such a list exists. One that cuts
+  // a refill frame short cannot be told from a beat of that frame before it is
+  // taken, so it may be taken early, but no beat after it until then. A miss
+  // is printed where it happens and fails the run at its end, so that what
+  // follows from it is still checked.
+  int          list_numbers [$];
+  longint      list_cycles  [$];
+  bit          fill_waiting;
+  int          fill_waiting_number;
+  int          fill_waiting_frame;
+  bit          fill_cut_open;
+  bit          rpn_whole;         // RPN start taken since the core reset
+  bit          fill_missed;
+  int          list_misses;
+
+  function automatic void clear_lists();
+    list_numbers.delete();
+    list_cycles.delete();
+    fill_waiting  = 1'b0;
+    fill_cut_open = 1'b0;
+    rpn_whole     = 1'b0;
+  endfunction
+
+  // printed once for each refill frame start
+  function automatic void list_miss(input string text);
+    list_misses = list_misses + 1;
+    if (!fill_missed)
+      $display("BENCH FAIL %s (cycle %0d, %0t)", text, cycle, $time);
+    fill_missed = 1'b1;
+  endfunction
+
+  // Equal numbers pair, an older refill frame is drained and leaves the list,
+  // and a newer one abandons the list and waits for the next.
+  function automatic void pair_lists();
+    int distance;
+    while (fill_waiting && list_numbers.size() > 0 && list_cycles[0] < cycle) begin
+      distance = (list_numbers[0] - fill_waiting_number) & 15;
+      if (distance == 0) begin
+        void'(list_numbers.pop_front());
+        void'(list_cycles.pop_front());
+        fill_waiting = 1'b0;
+      end else if (distance <= 8) begin
+        fill_waiting = 1'b0;
+      end else begin
+        void'(list_numbers.pop_front());
+        void'(list_cycles.pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void list_fill_beat(input bit start, input int number, input int frame);
+    pair_lists();
+    if (fill_waiting)
+      list_miss($sformatf("a refill beat was taken while the start of refill frame %0d (number %0d) before it waited for a list",
+                          fill_waiting_frame, fill_waiting_number));
+    if (start) begin
+      fill_missed = 1'b0;
+      if (!fill_cut_open && !(list_numbers.size() > 0 && list_cycles[0] < cycle))
+        list_miss($sformatf("the start of refill frame %0d (number %0d) was taken between frames before any RPN frame that it could pair with had ended",
+                            frame, number));
+      fill_waiting        = 1'b1;
+      fill_waiting_number = number;
+      fill_waiting_frame  = frame;
+      fill_cut_open       = 1'b0;
+      pair_lists();
+    end
+  endfunction
+
   always @(posedge clk) begin
     if (watchdog_cycles > 0 && cycle > watchdog_cycles)
       fail($sformatf("watchdog: run %s stuck, %0d pooled beats, rpn frame %0d beat %0d, fill frame %0d beat %0d, expecting frame %0d beat %0d",
@@ -346,8 +483,13 @@ module erigeron_roi_tb;
     if (rpn_tvalid && rpn_tready) begin
       if (rpn_index == 0) begin
         rpn_start_cycle[rpn_next] = cycle;
+        rpn_whole = 1'b1;
         if (rpn_first_cycle < 0)
           rpn_first_cycle = cycle;
+      end
+      if (rpn_whole && rpn_index == frame_rpn_end(rpn_next)) begin
+        list_numbers.push_back(frame_rpn_number(rpn_next));
+        list_cycles.push_back(cycle);
       end
       if (rpn_pointer < rpn_count && int'(rpn_words[rpn_pointer][95:88]) == frame_set(rpn_next)
           && int'(rpn_words[rpn_pointer][87:64]) == rpn_index)
@@ -372,7 +514,7 @@ module erigeron_roi_tb;
         rpn_tdata  <= rpn_beat(rpn_next, rpn_index, rpn_pointer);
         rpn_tuser  <= (rpn_index == 0);
         rpn_tlast  <= (rpn_index == frame_rpn_length(rpn_next) - 1);
-        if (rpn_index >= anchor_count || rpn_index >= frame_rpn_length(rpn_next))
+        if (rpn_index >= frame_anchors(rpn_next) || rpn_index >= frame_rpn_length(rpn_next))
           rpn_tdata[11:0] <= 12'h7FF;
       end else begin
         rpn_tvalid <= 1'b0;
@@ -399,7 +541,8 @@ module erigeron_roi_tb;
   longint      fill_start_cycle [FRAMES_MAX];
 
   function automatic bit fill_map_last();
-    return fill_row == (image_height >> fill_level) - 1 && fill_pair == (image_width >> fill_level) / 2 - 1;
+    return fill_row == (frame_height(fill_next) >> fill_level) - 1
+        && fill_pair == (frame_width(fill_next) >> fill_level) / 2 - 1;
   endfunction
 
   function automatic bit fill_map_extended();
@@ -410,6 +553,7 @@ module erigeron_roi_tb;
   // tlast moves to the last extra beat, so the map ends late.
   always @(posedge clk) begin
     if (fill_tvalid && fill_tready) begin
+      list_fill_beat(fill_tuser[1], int'(fill_tuser[5:2]), fill_next);
       if (fill_sent == 0)
         fill_start_cycle[fill_next] = cycle;
       fill_sent = fill_sent + 1;
@@ -419,10 +563,10 @@ module erigeron_roi_tb;
         if (fill_map_last() && fill_map_extended())
           fill_extra = frame_extra_beats(fill_next);
         fill_pair = fill_pair + 1;
-        if (fill_pair == (image_width >> fill_level) / 2) begin
+        if (fill_pair == (frame_width(fill_next) >> fill_level) / 2) begin
           fill_pair = 0;
           fill_row  = fill_row + 1;
-          if (fill_row == (image_height >> fill_level)) begin
+          if (fill_row == (frame_height(fill_next) >> fill_level)) begin
             fill_row   = 0;
             fill_level = fill_level + 1;
             if (fill_level == 6) begin
@@ -432,15 +576,17 @@ module erigeron_roi_tb;
           end
         end
       end
-      if (fill_group == group_count && fill_extra == 0) begin
+      if (fill_group == frame_groups(fill_next) && fill_extra == 0) begin
         if (fill_stray < 0)
           fill_stray = frame_fill_stray(fill_next);
         else
           fill_stray = fill_stray - 1;
       end
-      if ((fill_group == group_count && fill_extra == 0 && fill_stray == 0) || fill_sent == frame_fill_cut(fill_next)) begin
-        fill_active = 1'b0;
-        fill_next   = fill_next + 1;
+      if ((fill_group == frame_groups(fill_next) && fill_extra == 0 && fill_stray == 0)
+          || fill_sent == frame_fill_cut(fill_next)) begin
+        fill_cut_open = fill_sent == frame_fill_cut(fill_next);
+        fill_active   = 1'b0;
+        fill_next     = fill_next + 1;
       end
     end
 
@@ -507,6 +653,10 @@ module erigeron_roi_tb;
   bit          held_valid;
   logic [65:0] held_beat;
   bit          in_core_reset;
+  int          frames_at_reset;
+  real         core_fall_ns;
+  real         core_release_ns;
+  longint      core_release_ring;
   bit          rpn_remainder;
   bit          fill_remainder;
 
@@ -693,6 +843,9 @@ module erigeron_roi_tb;
   logic [15:0] register_model [128];
   bit          commit_pending_model;
   logic [15:0] ring_read_values [$];
+  longint      ring_read_cycles [$];
+  int          commit_writes;
+  real         commit_byte3_ns;
   int          ring_reads_issued;
   int          ring_reads_done;
 
@@ -791,6 +944,11 @@ module erigeron_roi_tb;
         if (in_count == 1 && in_packet[0] == RING_NODE && !ring_in_data[7]) begin
           read_expected = register_model[ring_in_data[6:0]];
           read_checked  = ring_in_data[6:0] != REG_COMMIT && ring_in_data[6:0] != REG_STATUS;
+          ring_read_cycles.push_back(ring_cycle);
+        end
+        if (in_count == 3 && in_packet[0] == RING_NODE && in_packet[1] == {1'b1, REG_COMMIT}) begin
+          commit_writes   = commit_writes + 1;
+          commit_byte3_ns = $realtime;
         end
         if (in_count == 3 && in_packet[0] == RING_NODE && in_packet[1][7]) begin
           if (in_packet[1][6:0] == REG_COMMIT && !commit_pending_model)
@@ -816,13 +974,20 @@ module erigeron_roi_tb;
   endtask
 
   task automatic ring_read(input logic [6:0] address, output logic [15:0] value);
+    longint sampled;
+    ring_read_sampled(address, value, sampled);
+  endtask
+
+  // Also gives the ring cycle in which the node sampled the register (byte 1)
+  task automatic ring_read_sampled(input logic [6:0] address, output logic [15:0] value, output longint sampled);
     int ticket;
     ticket = ring_reads_issued;
     ring_reads_issued = ring_reads_issued + 1;
     ring_packet(RING_NODE, {1'b0, address}, 8'h00, 8'h00);
     while (ring_reads_done <= ticket)
       @(posedge ring_clk);
-    value = ring_read_values[ticket];
+    value   = ring_read_values[ticket];
+    sampled = ring_read_cycles[ticket];
   endtask
 
   task automatic ring_idle(input int cycles);
@@ -881,49 +1046,67 @@ module erigeron_roi_tb;
                      when, rpn_tready, fill_tready, pool_tvalid));
   endtask
 
-  // Core reset alone. Frames whose RPN start beat had not yet been taken are
-  // pooled exactly afterwards. Output before the reset has been checked as a
-  // prefix of the expected stream, and a partly sent proposal is dropped.
-  task automatic core_reset(input bit new_set_only, output int first_frame, output longint release_cycle);
+  // Core reset alone, rst_n low for low_cycles rising edges of clk from the
+  // first one at or after fall_ns. Frames whose RPN start beat had not yet
+  // been taken are pooled exactly afterwards. Output before the reset has been
+  // checked as a prefix of the expected stream, and a partly sent proposal is
+  // dropped. A run that sets frames_at_reset offers those frames during the
+  // reset. A quiet reset prints nothing and does not require the ports to be
+  // offered a transfer in its first cycle.
+  task automatic core_reset(input bit new_set_only, input int low_cycles, input real fall_ns, input bit quiet,
+                            output int first_frame, output longint release_cycle);
     logic [15:0] status;
     @(negedge clk);
+    while ($realtime + period_ns / 2.0 < fall_ns)
+      @(negedge clk);
     in_core_reset      = 1'b1;
     core_reset_request = 1'b1;
+    core_fall_ns       = $realtime + period_ns / 2.0;
     if (fault_name == "sink_idle")
       pool_ready_percent = 0;
 
     // Ports are judged from the fifth cycle of reset on, once the two-stage
     // synchronizer, the unit register and the port register have acted.
     repeat (5) @(posedge clk);
-    repeat (RESET_CYCLES) begin
+    if (frames_at_reset > 0) begin
+      release_frames(frames_at_reset);
+      frames_at_reset = 0;
+    end
+    repeat (low_cycles - 5) begin
       @(posedge clk);
       check_quiet_ports("during a core reset");
     end
+    clear_lists();
     @(negedge clk);
     core_reset_request = 1'b0;
     @(posedge clk);
-    release_cycle = cycle;
-    first_frame   = rpn_first_unstarted();
-    rpn_remainder  = rpn_active && rpn_index > 0;
-    fill_remainder = fill_active && fill_sent > 0;
+    release_cycle     = cycle;
+    core_release_ns   = $realtime;
+    core_release_ring = ring_cycle;
+    first_frame       = rpn_first_unstarted();
+    rpn_remainder     = rpn_active && rpn_index > 0;
+    fill_remainder    = fill_active && fill_sent > 0;
     restart_tracks(first_frame, new_set_only);
 
     // Ports are sampled on the falling edge, so the values are those of the
     // first rising edge at which the block sees rst_n high.
     @(negedge clk);
-    $display("core reset ends at cycle %0d after %0d pooled beats: rpn_tvalid %b, fill_tvalid %b, pool_tready %b in its first cycle, frames from %0d pooled, rest of a frame dropped: rpn %b, refill %b",
-             release_cycle, pool_beats, rpn_tvalid, fill_tvalid, pool_tready, first_frame, rpn_remainder, fill_remainder);
-    if ({rpn_tvalid, fill_tvalid, pool_tready} !== 3'b111)
-      fail("a stream port is offered no transfer in the first cycle after a core reset");
+    if (!quiet) begin
+      $display("core reset ends at cycle %0d after %0d pooled beats: rpn_tvalid %b, fill_tvalid %b, pool_tready %b in its first cycle, frames from %0d pooled, rest of a frame dropped: rpn %b, refill %b",
+               release_cycle, pool_beats, rpn_tvalid, fill_tvalid, pool_tready, first_frame, rpn_remainder, fill_remainder);
+      if ({rpn_tvalid, fill_tvalid, pool_tready} !== 3'b111)
+        fail("a stream port is offered no transfer in the first cycle after a core reset");
+    end
     check_quiet_ports("in the first cycle after a core reset");
     @(posedge clk);
     in_core_reset = 1'b0;
-    fork
-      begin
-        @(posedge ring_clk);
-        ring_read(REG_STATUS, status);
-      end
-    join_none
+    if (!quiet)
+      fork
+        begin
+          @(posedge ring_clk);
+          ring_read(REG_STATUS, status);
+        end
+      join_none
   endtask
 
   // Ring reset alone. The ring carries no byte during it, and the next byte
@@ -1040,27 +1223,31 @@ module erigeron_roi_tb;
   // A commit is written while frames run, and the core is reset in the middle
   // of an RPN frame, most likely before the core has taken the copy. Every
   // frame after the reset must run on the committed set, and the dropped rest
-  // of the cut frame must set no error bit.
+  // of the cut frame must set no error bit. Then each commit of the sweep is
+  // met by core resets in every phase of its copy handshake.
   task automatic run_resets();
     logic [15:0] status;
     int          first_frame;
     int          pooled;
+    int          frame;
     longint      release_cycle;
-    release_frames(frame_count);
+    longint      pending;
+    longint      pending_high;
+    release_frames(RESET_RUN_FRAMES);
     while (!reached(1))
       @(posedge clk);
     write_phase(1);
     ring_write(REG_COMMIT, 16'h0001);
     ring_read(REG_STATUS, status);
-    while (!(rpn_active && rpn_index >= 200 && rpn_index < anchor_count - 200))
+    while (!(rpn_active && rpn_index >= 200 && rpn_index < frame_anchors(rpn_next) - 200))
       @(posedge clk);
-    core_reset(1'b1, first_frame, release_cycle);
+    core_reset(1'b1, RESET_CYCLES + 5, 0.0, 1'b0, first_frame, release_cycle);
     $display("COMMIT_PENDING %b shortly before the core reset, RPN beat %0d of frame %0d",
              status[0], rpn_index, rpn_next);
     if (!rpn_remainder)
       fail("the core reset did not cut an RPN frame");
     wait_commit();
-    if (first_frame >= frame_count - 2)
+    if (first_frame >= RESET_RUN_FRAMES - 2)
       fail("core reset came too late to leave frames after it");
     while (!reached(first_frame + 1))
       @(posedge clk);
@@ -1068,12 +1255,125 @@ module erigeron_roi_tb;
     while (pool_beats < pooled + 200)
       @(posedge clk);
     ring_reset();
-    wait_frames(frame_count);
+    wait_frames(RESET_RUN_FRAMES);
 
     read_status(status);
     $display("STATUS %04h after the frames that follow the core reset", status);
     if (status[5:3] !== 3'b000)
       fail($sformatf("beats dropped after a core reset set an error bit (%04h)", status));
+
+    // Core resets during the copy handshake of a commit, first with the edges
+    // of ring_clk on edges of clk, then halfway between two.
+    if (frame_count != RESET_RUN_FRAMES + 2 * (COMMIT_DELAYS + SECOND_GAPS))
+      fail($sformatf("the resets case holds %0d frames, the run needs %0d",
+                     frame_count, RESET_RUN_FRAMES + 2 * (COMMIT_DELAYS + SECOND_GAPS)));
+    write_phase(2);
+    commit(1'b1, 2);
+    frame = RESET_RUN_FRAMES;
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1) begin
+        ring_shift_ns = 0.5;
+        @(posedge ring_clk);
+      end
+      pending_high = 0;
+      for (int delay = 0; delay < COMMIT_DELAYS + SECOND_GAPS; delay++) begin
+        if (delay < COMMIT_DELAYS)
+          commit_reset(frame, COMMIT_FIRST_DELAY + delay, -1, pending);
+        else
+          commit_reset(frame, SECOND_RESET_DELAY, SECOND_FIRST_GAP + delay - COMMIT_DELAYS, pending);
+        if (pending > pending_high)
+          pending_high = pending;
+        frame = frame + 1;
+      end
+      $display("core resets during a commit, ring_clk %0.1f ns after clk: %0d at %0d to %0d ns after byte 3 of COMMIT, %0d more %0d to %0d ns after the release of one at %0d ns; COMMIT_PENDING read set up to %0d ring cycles after the last release",
+               0.5 * phase, COMMIT_DELAYS, COMMIT_FIRST_DELAY, COMMIT_FIRST_DELAY + COMMIT_DELAYS - 1, SECOND_GAPS,
+               SECOND_FIRST_GAP, SECOND_FIRST_GAP + SECOND_GAPS - 1, SECOND_RESET_DELAY, pending_high);
+    end
+  endtask
+
+  // A commit changes one anchor width, and rst_n falls delay_ns after the
+  // node has taken byte 3 of the COMMIT packet, for SHORT_RESET cycles. A
+  // second reset follows the release of the first by gap_ns unless gap_ns is
+  // negative. The frame is offered during the last reset and must run on the
+  // committed set. STATUS is read back to back until the frame has been
+  // pooled. COMMIT_PENDING may be set again by the copy that the reset asks
+  // for, but from COPY_RING_CYCLES after the release on it must read clear,
+  // and a write sent then must not be refused. STATUS then holds FRAME_COUNT
+  // 1 alone. pending gives the last ring cycle, from the release, in which a
+  // read found COMMIT_PENDING set.
+  task automatic commit_reset(input int frame, input int delay_ns, input int gap_ns, output longint pending);
+    logic [15:0] status;
+    int          first_frame;
+    int          commits;
+    bit          written;
+    longint      release_cycle;
+    longint      sampled;
+    real         first_release_ns;
+    string       timing;
+    write_phase((frame % 2) ? 3 : 4);
+    commits = commit_writes;
+    ring_write(REG_COMMIT, 16'h0001);
+    wait (commit_writes != commits);
+    if (gap_ns < 0)
+      frames_at_reset = frame + 1;
+    core_reset(1'b1, SHORT_RESET, commit_byte3_ns + delay_ns, 1'b1, first_frame, release_cycle);
+    timing = $sformatf("core reset %0.2f ns after byte 3 of COMMIT", core_fall_ns - commit_byte3_ns);
+    if (gap_ns >= 0) begin
+      first_release_ns = core_release_ns;
+      frames_at_reset  = frame + 1;
+      core_reset(1'b1, SHORT_RESET, first_release_ns + gap_ns, 1'b1, first_frame, release_cycle);
+      timing = $sformatf("%s and another %0.2f ns after its release", timing, core_fall_ns - first_release_ns);
+    end
+    if (first_frame != frame)
+      fail($sformatf("frame %0d started before the %s", frame, timing));
+
+    pending = 0;
+    written = 1'b0;
+    while (!reached(frame + 1)) begin
+      ring_read_sampled(REG_STATUS, status, sampled);
+      if (status[1] !== 1'b0)
+        fail($sformatf("STATUS %04h: a write was refused after the %s", status, timing));
+      if (status[0] !== 1'b0) begin
+        pending = sampled - core_release_ring;
+        if (pending >= COPY_RING_CYCLES)
+          fail($sformatf("COMMIT_PENDING still set %0d ring cycles after the release of the %s", pending, timing));
+      end else if (sampled - core_release_ring >= COPY_RING_CYCLES && !written) begin
+        commit_pending_model = 1'b0;
+        ring_write(REG_CONTROL, 16'h0001);
+        written = 1'b1;
+      end
+    end
+    if (!written)
+      fail($sformatf("the frame after the %s was pooled within %0d ring cycles of the release", timing, COPY_RING_CYCLES));
+    while (fill_next <= frame || rpn_next <= frame)
+      @(posedge clk);
+    ring_idle(STATUS_SHOWN);
+    ring_read(REG_STATUS, status);
+    if (status !== 16'h0100)
+      fail($sformatf("STATUS %04h after the frame that follows the %s, expected 0100", status, timing));
+  endtask
+
+  // Core resets at STATUS_DELAYS delays, 1 ns apart, from STATUS_GAP_NS after
+  // the release of the previous one, and at STATUS_PHASES phases of ring_clk
+  // against clk, while the core status holds CONFIG_ERROR from the copy of an
+  // illegal set. The status toggle handshake repeats without a pause, so the
+  // resets land at every point of a transfer and reload the word with zero.
+  task automatic status_resets();
+    logic [15:0] status;
+    int          first_frame;
+    longint      release_cycle;
+    for (int phase = 0; phase < STATUS_PHASES; phase++) begin
+      core_reset(1'b0, SHORT_RESET, 0.0, 1'b1, first_frame, release_cycle);
+      for (int delay = 0; delay < STATUS_DELAYS; delay++)
+        core_reset(1'b0, SHORT_RESET, core_release_ns + STATUS_GAP_NS + delay, 1'b1, first_frame, release_cycle);
+      read_status(status);
+      if (status !== 16'h0004)
+        fail($sformatf("STATUS %04h after core resets with an illegal set committed, expected 0004", status));
+      ring_shift_ns = 5.0 / STATUS_PHASES;
+      @(posedge ring_clk);
+    end
+    $display("status word reloaded by %0d core resets, %0d to %0d ns after the previous release at %0d phases of ring_clk",
+             STATUS_PHASES * (STATUS_DELAYS + 1), STATUS_GAP_NS, STATUS_GAP_NS + STATUS_DELAYS - 1, STATUS_PHASES);
   endtask
 
   // A frame whose RPN start is taken after the copy has been seen must run on
@@ -1121,6 +1421,8 @@ module erigeron_roi_tb;
     for (int phase = 2; phase + 1 < int'(header_words[9]); phase += 2) begin
       write_phase(phase);
       commit(1'b0, phase);
+      if (phase == 2)
+        status_resets();
       write_phase(phase + 1);
       commit(1'b1, phase + 1);
     end
@@ -1139,7 +1441,7 @@ module erigeron_roi_tb;
     release_frames(6);
     while (pool_beats < PROPOSAL_BEATS * segment_proposals(0, 0) + 100)
       @(posedge clk);
-    core_reset(1'b0, first_frame, release_cycle);
+    core_reset(1'b0, RESET_CYCLES + 5, 0.0, 1'b0, first_frame, release_cycle);
     wait_frames(6);
     skip_expected = 1'b0;
     for (int frame = 0; frame < first_frame && frame < 6; frame++)
@@ -1182,20 +1484,75 @@ module erigeron_roi_tb;
     wait_commit();
 
     // early and late tlast on both input streams, and a frame in which every anchor passes
-    release_frames(frame_count - 1);
-    wait_frames(frame_count - 1);
+    release_frames(13);
+    wait_frames(13);
     read_status(status);
     if (status[4:3] !== 2'b11 || status[6:5] !== 2'b00 || status[15:8] !== 8'd3)
       fail($sformatf("STATUS %04h after three frames with early and late tlast", status));
     ring_write(REG_COMMIT, 16'h0001);
     wait_commit();
 
-    // beats without a frame start between frames on both input streams
-    release_frames(frame_count);
-    wait_frames(frame_count);
+    // beats without a frame start between frames on both input streams, then
+    // a frame, whose list the refill strays may wait for
+    release_frames(15);
+    wait_frames(15);
     read_status(status);
-    if (status[4:3] !== 2'b11 || status[6:5] !== 2'b00 || status[15:8] !== 8'd1)
-      fail($sformatf("STATUS %04h after a frame with beats between frames", status));
+    if (status[4:3] !== 2'b11 || status[6:5] !== 2'b00 || status[15:8] !== 8'd2)
+      fail($sformatf("STATUS %04h after a frame with beats between frames and one more frame", status));
+
+    // A refill frame start offered between frames 3,000 cycles before its RPN
+    // frame, and a core reset meanwhile. Its RPN start beat comes after the
+    // reset, so the frame must be pooled whole, then the next one.
+    write_phase(1);
+    commit(1'b1, 1);
+    release_frames(16);
+    wait_frames(16);
+    fill_released = 17;
+    repeat (3000) @(posedge clk);
+    $display("refill frame 16 offered before its RPN frame: %0d beats taken in 3000 cycles", fill_sent);
+    frames_at_reset = 18;
+    core_reset(1'b0, SHORT_RESET, 0.0, 1'b0, first_frame, release_cycle);
+    if (first_frame != 16)
+      fail($sformatf("RPN frame 16 started before the core reset (frames from %0d pooled)", first_frame));
+    wait_frames(18);
+    read_status(status);
+    if (status[6:2] !== 5'b0 || status[15:8] !== 8'd2)
+      fail($sformatf("STATUS %04h after a core reset while a refill frame start waited for its list, expected 0200", status));
+
+    // a refill frame start offered while its RPN frame is in flight, and a core
+    // reset before that RPN frame ends
+    rpn_released = 19;
+    while (!(rpn_active && rpn_index >= 100))
+      @(posedge clk);
+    fill_released = 19;
+    repeat (200) @(posedge clk);
+    $display("refill frame 18 offered with its RPN frame at beat %0d: %0d beats taken", rpn_index, fill_sent);
+    if (!rpn_active || rpn_next != 18)
+      fail("RPN frame 18 ended before the core reset");
+    frames_at_reset = 20;
+    core_reset(1'b0, SHORT_RESET, 0.0, 1'b0, first_frame, release_cycle);
+    wait_frames(20);
+    read_status(status);
+    skip_expected = fill_start_cycle[18] > release_cycle;
+    $display("after the core reset: refill frame 18 sent whole after it %b, STATUS %04h", skip_expected, status);
+    if (status[6] !== skip_expected || status[5:2] !== 4'b0 || status[15:8] !== 8'd1)
+      fail($sformatf("STATUS %04h after a core reset during an RPN frame whose refill frame start was offered", status));
+    ring_write(REG_COMMIT, 16'h0001);
+    wait_commit();
+
+    // a refill frame start that cuts the refill frame before it short, 3,000
+    // cycles before its RPN frame
+    rpn_released  = 21;
+    fill_released = 22;
+    while (!(fill_next == 21 && fill_active))
+      @(posedge clk);
+    repeat (3000) @(posedge clk);
+    $display("refill frame 21 offered inside refill frame 20 before its RPN frame: %0d beats taken in 3000 cycles", fill_sent);
+    release_frames(22);
+    wait_frames(22);
+    read_status(status);
+    if (status[5] !== 1'b1 || status[4:2] !== 3'b0 || status[15:8] !== 8'd1)
+      fail($sformatf("STATUS %04h after a cut-short refill frame and a whole one, expected 0120", status));
   endtask
 
   // ==========================================================================
@@ -1225,6 +1582,14 @@ module erigeron_roi_tb;
     checking           = 1'b0;
     ring_checking      = 1'b0;
     in_core_reset      = 1'b0;
+    frames_at_reset    = 0;
+    core_fall_ns       = 0.0;
+    core_release_ns    = 0.0;
+    core_release_ring  = 0;
+    commit_writes      = 0;
+    commit_byte3_ns    = 0.0;
+    list_misses        = 0;
+    clear_lists();
     rpn_remainder      = 1'b0;
     fill_remainder     = 1'b0;
     rpn_released       = 0;
@@ -1298,6 +1663,9 @@ module erigeron_roi_tb;
       "partial":    watchdog_cycles = 4 * WORKLOAD_FRAME_PERIOD + 100000;
       "idle":       watchdog_cycles = IDLE_CYCLES + 20000;
       "ordering":   watchdog_cycles = 200000;
+      "resets":     watchdog_cycles = 400000;
+      "commits":    watchdog_cycles = 300000;
+      "frames":     watchdog_cycles = 200000;
       "tall_maps":  watchdog_cycles = 200000;
       default:      watchdog_cycles = 120000;
     endcase
@@ -1332,6 +1700,8 @@ module erigeron_roi_tb;
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
+    if (!failed && list_misses > 0)
+      fail($sformatf("%0d refill beats were taken before a list for their frame could be loaded", list_misses));
     if (!failed) begin
       print_figures();
       $display("run %s: %0d pooled beats checked, %0d ring reads", test_name, pool_beats, ring_reads_done);
