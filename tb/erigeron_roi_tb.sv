@@ -377,7 +377,9 @@ module erigeron_roi_tb;
   // them with refill frame starts by frame number as the block does. A refill
   // frame start must stay on the port until such a list exists. One that cuts
   // a refill frame short cannot be told from a beat of that frame before it is
-  // taken, so it may be taken early, but no beat after it until then. A miss
+  // taken, so it may be taken early, and so may the two beats behind it that
+  // the intake's buffer of three takes before fill_tready falls, but no more
+  // until then. A miss
   // is printed where it happens and fails the run at its end, so that what
   // follows from it is still checked.
   int          list_numbers [$];
@@ -386,6 +388,8 @@ module erigeron_roi_tb;
   int          fill_waiting_number;
   int          fill_waiting_frame;
   bit          fill_cut_open;
+  bit          fill_waiting_cut;
+  int          fill_behind_cut;
   bit          rpn_whole;         // RPN start taken since the core reset
   bit          fill_missed;
   int          list_misses;
@@ -427,7 +431,9 @@ module erigeron_roi_tb;
 
   function automatic void list_fill_beat(input bit start, input int number, input int frame);
     pair_lists();
-    if (fill_waiting)
+    if (fill_waiting && fill_waiting_cut && fill_behind_cut < 2 && !start)
+      fill_behind_cut = fill_behind_cut + 1;
+    else if (fill_waiting)
       list_miss($sformatf("a refill beat was taken while the start of refill frame %0d (number %0d) before it waited for a list",
                           fill_waiting_frame, fill_waiting_number));
     if (start) begin
@@ -438,6 +444,8 @@ module erigeron_roi_tb;
       fill_waiting        = 1'b1;
       fill_waiting_number = number;
       fill_waiting_frame  = frame;
+      fill_waiting_cut    = fill_cut_open;
+      fill_behind_cut     = 0;
       fill_cut_open       = 1'b0;
       pair_lists();
     end
