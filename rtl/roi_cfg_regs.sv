@@ -120,6 +120,7 @@ module roi_cfg_regs
   logic        status_request;
   logic        status_acknowledge_core;
   logic        status_send;
+  logic        status_load;
   logic        clk_status_hold;
   logic [12:0] status_hold;
 
@@ -634,9 +635,11 @@ module roi_cfg_regs
       status_request <= ~status_request;
   end
 
+  assign status_load = status_send & ~reset_q;
+
   roi_clock_gate u_gate_status_hold (
     .clk       (clk),
-    .enable    (status_send & ~reset_q),
+    .enable    (status_load),
     .scan_en   (scan_en),
     .gated_clk (clk_status_hold)
   );
@@ -644,5 +647,83 @@ module roi_cfg_regs
   always_ff @(posedge clk_status_hold) begin
     status_hold <= {frame_count, core_errors};
   end
+
+  // ##########################################################################
+  // Assertions
+  // ##########################################################################
+
+  // Bookkeeping read by the assertions alone, so synthesis drops it. The status loop is
+  // modelled by samplers like its synchronizers, those on clk never reset, and no core reset
+  // clears a request or toggle in flight, because both handshakes must hold across one.
+
+  logic status_ring_0;
+  logic status_ring_1;
+  logic status_core_0;
+  logic status_core_1;
+  logic status_idle;
+  logic request_previous;
+  logic request_parity;
+  logic request_number;
+  logic request_copied;
+  logic commit_parity;
+  logic commit_copied;
+  logic reset_unanswered;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset_q) begin
+      status_ring_0 <= 1'b0;
+      status_ring_1 <= 1'b0;
+    end else begin
+      status_ring_0 <= status_request;
+      status_ring_1 <= status_ring_0;
+    end
+    request_previous <= ring_copy_request;
+    if (ring_copy_request & ~request_previous)
+      request_parity <= ~request_parity;
+    if (commit)
+      commit_parity <= ~commit_parity;
+  end
+
+  always_ff @(posedge clk) begin
+    status_core_0 <= status_acknowledge;
+    status_core_1 <= status_core_0;
+    if (copy_load) begin
+      request_copied <= request_number;
+      commit_copied  <= commit_parity;
+    end
+    if (reset_q)
+      reset_unanswered <= 1'b1;
+    else if (copy_load)
+      reset_unanswered <= 1'b0;
+  end
+
+  // Parity of the requests raised, counting one that rose at the last ring edge
+  assign request_number = request_parity ^ (ring_copy_request & ~request_previous);
+
+  // No toggle between the core and the ring node and back
+  assign status_idle = (status_ring_0 == status_request) & (status_ring_1 == status_ring_0)
+                     & (status_acknowledge == status_ring_1) & (status_core_0 == status_acknowledge)
+                     & (status_core_1 == status_core_0);
+
+  // ==========================================================================
+  // Status word
+  // ==========================================================================
+
+  // Reloaded only once every toggle sent has been captured and its acknowledge seen
+  status_stable: assert property (@(posedge clk) ~status_load | status_idle);
+
+  // ==========================================================================
+  // Copy handshake
+  // ==========================================================================
+
+  // Each request of the ring node is copied once
+  copy_once: assert property (@(posedge clk) ~copy_load | (request_copied != request_number));
+
+  // A copy answers a commit not yet copied or a core reset not yet answered
+  copy_answers: assert property (@(posedge clk)
+    ~copy_load | reset_unanswered | (commit_copied != commit_parity));
+
+  // No shadow set is checked before the first copy after a core reset
+  copy_first: assert property (@(posedge clk) ~(config_valid | config_error) | ~reset_unanswered);
 
 endmodule
