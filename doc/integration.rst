@@ -435,8 +435,9 @@ crossing lies at the block boundary. Inside, the ``ring_clk`` domain holds the
 ring node and the working and committed register sets, and the core reads them
 through a four-phase copy handshake and a toggle handshake for the status
 (interface description, section 3.3). The crossings are declared to sign-off
-in ``signoff/erigeron_roi.toml`` as listed below, and sign-off's
-``crossings`` check passed on signoff-1.
+in ``signoff/erigeron_roi.toml`` as listed below. Sign-off's ``crossings``
+check passed on signoff-1 and has not yet run on RTL in which the two ``clk``
+synchronizers below take no reset.
 
 .. table:: Crossings
 
@@ -452,12 +453,19 @@ in ``signoff/erigeron_roi.toml`` as listed below, and sign-off's
    ``status_request``               ``clk``       ``ring_clk``  ``u_cfg_regs.u_sync_status_request``        synchronizer
    ``committed`` (register set)     ``ring_clk``  ``clk``       none, stable while the copy handshake is    qualified
                                                                 open
-   ``status_hold`` (status word)    ``clk``       ``ring_clk``  none, stable while the status handshake     qualified
-                                                                is open
+   ``status_hold`` (status word)    ``clk``       ``ring_clk``  none, reloaded only once the acknowledge    qualified
+                                                                of the previous toggle is seen, also
+                                                                across a core reset
    ===============================  ============  ============  ==========================================  ============
 
-Each two-flop synchronizer (``roi_sync``) is reset by the registered reset of
-its own domain. Both SDC files bound every path between the two clocks at
+Each synchronizer is a two-flop ``roi_sync``. Those on ``ring_clk`` are reset
+by the registered ring reset. The two on ``clk`` (``u_sync_copy_request`` and
+``u_sync_status_acknowledge``) take no reset, and neither do the status toggle
+and the copy acknowledge, so that a core reset leaves both handshakes in flight
+to complete. They settle to the values that the ring reset gives the ring
+node, which is why ``rst_n`` may rise only once ``ring_rst_n`` has acted
+(section 4.2). The ring reset also restarts the status toggle with one transfer whose
+word is not captured. Both SDC files bound every path between the two clocks at
 1000 ps, without clock latency, and check no hold on them.
 
 8. Scan

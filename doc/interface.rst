@@ -170,8 +170,21 @@ no commit is pending and once a commit has been taken since the last ring
 reset. Until that copy arrives the core starts no frame. After a ring reset
 alone the core keeps its shadow set.
 
+A core reset does not reset the core's acknowledge or its synchronized view
+of the request, so a handshake in progress completes and no request is copied
+twice. If the core had copied a commit's set before the reset, the ring node
+raises one more request once that handshake has closed, and COMMIT_PENDING
+stays set until its acknowledge has fallen. Every core reset is therefore
+answered by exactly one copy before the first frame after it, and no copy
+follows the start of that frame unless a new commit is taken.
+
 Core status reaches the STATUS register as held data with a toggle request and
-a toggle acknowledge, so STATUS may show a change some ring cycles late.
+a toggle acknowledge, so STATUS may show a change some ring cycles late. The
+core reloads the held word only once it has seen the acknowledge of the
+previous toggle, and a core reset resets neither the toggle nor its
+synchronized acknowledge, so a transfer in flight completes across it. A ring
+reset restarts the transfer. The first word sent after it is acknowledged but
+not captured, so STATUS bits 15:2 read 0 until the next word arrives.
 
 A ring reset while COMMIT_PENDING is set leaves the copy in progress
 undefined, so software must not reset the ring during a commit.
@@ -366,6 +379,12 @@ gives the outcome of a packet against a commit, a copy or a reset.
    +----------------------------+--------------------------------------------------------+--------------------+
    | Core reset while           | The handshake completes with the reset core, and the   | resets             |
    | COMMIT_PENDING is set      | first frame after the reset runs on that commit's set. |                    |
+   |                            | If the core copied the set before the reset, the ring  |                    |
+   |                            | node raises one more request after the acknowledge has |                    |
+   |                            | fallen, and COMMIT_PENDING clears when that second     |                    |
+   |                            | handshake ends. The reset core takes exactly one copy  |                    |
+   |                            | before its first frame and none once that frame has    |                    |
+   |                            | started, so no late copy clears STATUS.                |                    |
    +----------------------------+--------------------------------------------------------+--------------------+
    | Core reset with no commit  | Once a commit has been taken since the last ring       | none               |
    | pending                    | reset, the ring node raises the copy request for the   |                    |
@@ -376,8 +395,10 @@ gives the outcome of a packet against a commit, a copy or a reset.
    | Ring reset while           | The copy in progress is undefined, so software must    | none               |
    | COMMIT_PENDING is set      | not reset the ring during a commit.                    |                    |
    +----------------------------+--------------------------------------------------------+--------------------+
-   | STATUS read while the core | Either the old or the new value is returned. The new   | none               |
-   | status changes             | value is shown within 16 ``ring_clk`` cycles.          |                    |
+   | STATUS read while the core | Either the old or the new value is returned, also      | none               |
+   | status changes             | across a core reset, since the held word is never      |                    |
+   |                            | reloaded while the ring node may capture it. The new   |                    |
+   |                            | value is shown within 16 ``ring_clk`` cycles.          |                    |
    +----------------------------+--------------------------------------------------------+--------------------+
 
 5.3 Frame starts

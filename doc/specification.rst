@@ -125,13 +125,15 @@ in reset, the port accepts no transfer (``rpn_tready``, ``fill_tready`` low,
 ``pool_tvalid`` low, ``ring_out_valid`` low).
 
 A core reset alone (``rst_n``) clears every frame, drops any partly sent
-proposal and clears the shadow register set. After it ends, the core requests
-a fresh copy of the committed register set (the interface description, section 3.3) and starts no frame
-until that copy has arrived. The RPN intake then discards beats until one with
-``rpn_tuser`` set, and the refill intake discards beats until one with
-``fill_tuser[1]`` set. Frames are paired by frame number (section 5.5), so a
-core reset in the middle of overlapping frames cannot pair one frame's
-proposals with another frame's features.
+proposal and clears the shadow register set. After it ends, the core requests a
+fresh copy of the committed register set (the interface description, section
+3.3) and starts no frame until that copy has arrived. It takes exactly one copy
+before that frame, also when the reset meets a commit's handshake, because the
+copy and status handshakes in flight complete across the reset. The RPN intake
+then discards beats until one with ``rpn_tuser`` set, and the refill intake
+discards beats until one with ``fill_tuser[1]`` set. Frames are paired by frame
+number (section 5.5), so a core reset in the middle of overlapping frames
+cannot pair one frame's proposals with another frame's features.
 
 A ring reset alone (``ring_rst_n``) clears the ring node and the working
 register set. The committed register set keeps its contents, but nothing reads

@@ -102,6 +102,7 @@ module roi_cfg_regs
   logic        status_request_ring;
   logic        status_acknowledge;
   logic        status_capture;
+  logic        status_settled;
   logic        clk_status;
   logic [12:0] status_core_ring;
 
@@ -120,7 +121,6 @@ module roi_cfg_regs
   logic        status_request;
   logic        status_acknowledge_core;
   logic        status_send;
-  logic        status_load;
   logic        clk_status_hold;
   logic [12:0] status_hold;
 
@@ -381,8 +381,8 @@ module roi_cfg_regs
   // Copy handshake, ring side
   // ==========================================================================
 
-  // A request is raised only once the acknowledge is seen low, because a core reset can
-  // leave one stray acknowledge of a request that had already been released.
+  // A request is raised only once the acknowledge is seen low, so that an acknowledge left
+  // high by a ring reset during a copy is not taken for the new request.
   always_ff @(posedge ring_clk) begin
     if (ring_reset_q) begin
       copy_state        <= COPY_IDLE;
@@ -432,18 +432,24 @@ module roi_cfg_regs
   // Status, ring side
   // ==========================================================================
 
+  // The ring reset starts the toggle loop with one toggle waiting at the core side. Its word
+  // may predate the core reset, or never have been loaded at power-up, so it is acknowledged
+  // but not captured.
   assign status_capture = status_request_ring ^ status_acknowledge;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_reset_q)
+    if (ring_reset_q) begin
       status_acknowledge <= 1'b0;
-    else
+      status_settled     <= 1'b0;
+    end else begin
       status_acknowledge <= status_request_ring;
+      status_settled     <= status_settled | status_capture;
+    end
   end
 
   roi_clock_gate u_gate_status (
     .clk       (ring_clk),
-    .enable    (status_capture | ring_reset_q),
+    .enable    ((status_capture & status_settled) | ring_reset_q),
     .scan_en   (scan_en),
     .gated_clk (clk_status)
   );
@@ -502,16 +508,19 @@ module roi_cfg_regs
   // Synchronizers
   // ==========================================================================
 
+  // A core reset leaves both handshakes in flight to finish, so their clk synchronizers take
+  // no reset. They settle to the ring node's reset values, which is why rst_n may rise only
+  // once ring_rst_n has acted (Erigeron-ROI integration notes, section 4.2).
   roi_sync u_sync_copy_request (
     .clk      (clk),
-    .reset    (reset_q),
+    .reset    (1'b0),
     .data_in  (ring_copy_request),
     .data_out (copy_request_core)
   );
 
   roi_sync u_sync_status_acknowledge (
     .clk      (clk),
-    .reset    (reset_q),
+    .reset    (1'b0),
     .data_in  (status_acknowledge),
     .data_out (status_acknowledge_core)
   );
@@ -545,17 +554,23 @@ module roi_cfg_regs
   assign copy_load    = copy_take & copy_request;
   assign copy_busy    = copy_request_core | copy_acknowledge;
 
+  // A core reset leaves the acknowledge as it is, so a request copied before the reset is
+  // not copied again. The refresh request then stays set until the ring node has closed that
+  // handshake and raised a new request, which gives the reset core exactly one copy.
+  always_ff @(posedge clk) begin
+    if (copy_load)
+      copy_acknowledge <= 1'b1;
+    else if (~copy_request_core)
+      copy_acknowledge <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      copy_acknowledge <= 1'b0;
-      refresh_request  <= 1'b1;
-      shadow_loaded    <= 1'b0;
+      refresh_request <= 1'b1;
+      shadow_loaded   <= 1'b0;
     end else if (copy_load) begin
-      copy_acknowledge <= 1'b1;
-      refresh_request  <= 1'b0;
-      shadow_loaded    <= 1'b1;
-    end else if (~copy_request_core) begin
-      copy_acknowledge <= 1'b0;
+      refresh_request <= 1'b0;
+      shadow_loaded   <= 1'b1;
     end
   end
 
@@ -624,22 +639,18 @@ module roi_cfg_regs
   // Status, core side
   // ==========================================================================
 
-  // The status is sent again on every round trip, so a reset of either domain is repaired
-  // by the next transfer instead of depending on the toggle parity.
+  // The status is sent again on every round trip. The toggle takes no core reset, so the word
+  // is reloaded only once the ring node has captured the last one, in a core reset too.
   assign status_send = ~(status_request ^ status_acknowledge_core);
 
   always_ff @(posedge clk) begin
-    if (reset_q)
-      status_request <= 1'b0;
-    else if (status_send)
+    if (status_send)
       status_request <= ~status_request;
   end
 
-  assign status_load = status_send & ~reset_q;
-
   roi_clock_gate u_gate_status_hold (
     .clk       (clk),
-    .enable    (status_load),
+    .enable    (status_send),
     .scan_en   (scan_en),
     .gated_clk (clk_status_hold)
   );
@@ -710,7 +721,7 @@ module roi_cfg_regs
   // ==========================================================================
 
   // Reloaded only once every toggle sent has been captured and its acknowledge seen
-  status_stable: assert property (@(posedge clk) ~status_load | status_idle);
+  status_stable: assert property (@(posedge clk) ~status_send | status_idle);
 
   // ==========================================================================
   // Copy handshake

@@ -98,4 +98,4 @@ reason   = "copy request, refresh request and status handshake levels between ri
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_regs.committed", "u_cfg_regs.status_hold"]
-reason = "the committed set and the status word stay unchanged while the handshake that copies them is open"
+reason = "the committed set is held from the commit until the copy acknowledge has fallen, and the status word is reloaded only once the acknowledge of its last toggle is seen, with no core reset on the toggle or its clk synchronizer"
