@@ -551,17 +551,18 @@ does not change meanwhile.
 ``fill_tready`` is a register and cannot see the beat that it takes. Within a
 map the refill intake takes one beat per cycle into a buffer of three beats,
 and rows that no proposal needs are taken at that rate without bank writes,
-apart from the cycles that open each map. A
-map start that waits for the proposals of the previous map and a row held by
-the window floor wait in this buffer, so up to three beats are taken there
-before ``fill_tready`` falls. After the last beat of a map (``fill_tlast``)
-and after a core reset, each beat is held on the port with ``fill_tready`` low
-for one cycle and read there before it is taken, until a beat with
-``fill_tuser[0]`` or ``fill_tuser[1]`` has been taken. A frame start that has
-waited on the port for a cycle, whether read there or held by a full buffer,
-is taken only once the buffer is empty, the next list is loaded and the frame
-is that list's or older (section 5.3). Until then it stays on the port with
-``fill_tready`` low.
+apart from four cycles at the start of each map: the first beat is read on the
+port for a cycle, and beat 3 is taken four cycles after beat 2 while the map
+is opened. A map start that waits for the proposals of the previous map and a
+row held by the window floor wait in this buffer, so up to three beats are
+taken there before ``fill_tready`` falls. After the last beat of a map
+(``fill_tlast``) and after a core reset, each beat is held on the port with
+``fill_tready`` low for one cycle and read there before it is taken, until a
+beat with ``fill_tuser[0]`` or ``fill_tuser[1]`` has been taken. A frame start
+that has waited on the port for a cycle, whether read there or held by a full
+buffer, is taken only once the buffer is empty, the next list is loaded and
+the frame is that list's or older (section 5.3). Until then it stays on the
+port with ``fill_tready`` low.
 
 After a core reset ends, the block takes the copy of the committed register
 set, then accepts RPN beats and drops them until one with ``rpn_tuser``, and
