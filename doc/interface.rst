@@ -504,8 +504,8 @@ one domain while the other runs.
    |                            | until the core status next reaches the node, within    |                    |
    |                            | 16 ``ring_clk`` cycles of the release.                 |                    |
    +----------------------------+--------------------------------------------------------+--------------------+
-   | Core reset after a ring    | The core starts no frame until a commit has been       | none               |
-   | reset and before a commit  | taken.                                                 |                    |
+   | Core reset after a ring    | The core starts no frame until a commit has been       | resets (STATUS     |
+   | reset and before a commit  | taken.                                                 | only)              |
    +----------------------------+--------------------------------------------------------+--------------------+
 
 5.5 Shared units and ties

@@ -1194,8 +1194,18 @@ module erigeron_roi_tb;
   task automatic run_idle();
     logic [15:0] status;
     longint      start;
+    int          not_ready;
     start = cycle;
-    repeat (IDLE_CYCLES) @(posedge clk);
+
+    // A frame may start in every idle cycle, so rpn_tready stays high.
+    not_ready = 0;
+    repeat (IDLE_CYCLES) begin
+      @(posedge clk);
+      if (rpn_tready !== 1'b1)
+        not_ready = not_ready + 1;
+    end
+    if (not_ready > 0)
+      fail($sformatf("rpn_tready low in %0d of %0d idle cycles, in which a frame may start", not_ready, IDLE_CYCLES));
     read_status(status);
     if (status[6:2] !== 5'b0 || status[15:8] !== 8'd0)
       fail($sformatf("STATUS %04h while idle", status));
@@ -1269,6 +1279,16 @@ module erigeron_roi_tb;
     $display("STATUS %04h after the frames that follow the core reset", status);
     if (status[5:3] !== 3'b000)
       fail($sformatf("beats dropped after a core reset set an error bit (%04h)", status));
+
+    // Core reset after the ring reset and before any commit. The ring node has
+    // nothing to copy, so no copy is pending, the core judges no shadow set
+    // and has counted no frame: STATUS reads zero.
+    core_reset(1'b0, RESET_CYCLES + 5, 0.0, 1'b1, first_frame, release_cycle);
+    ring_idle(100);
+    read_status(status);
+    $display("STATUS %04h after a core reset that follows a ring reset before any commit", status);
+    if (status !== 16'h0000)
+      fail($sformatf("STATUS %04h after a core reset that follows a ring reset before any commit, expected 0000", status));
 
     // Core resets during the copy handshake of a commit, first with the edges
     // of ring_clk on edges of clk, then halfway between two.
