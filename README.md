@@ -59,6 +59,25 @@ gate-level simulation. Its verdict is **SIGNOFF FAIL**, on four checks:
   repair.
 - `rebuilt`: the committed views are still release 1.0's.
 
+**Repairs since signoff-4** (record `runs/repair_1.rst`). Three RTL defects
+were found after signoff-4 and repaired, each after a bench test or RTL
+assertion that failed on the RTL as it stood: the refill intake took a
+refill frame start before its list was loaded, so a core reset could lose a
+whole frame; a core reset during a commit's copy handshake brought a late
+second copy that held COMMIT_PENDING through the next frame and cleared
+FRAME_COUNT; and a core reset could change the held status word while the
+ring node captured it. Bench, coverage and mutants pass on the repaired RTL,
+and the locked workload, throughput, partial and idle runs give the same
+figures as before. The cell-mix check now reads the routed netlist of the
+hand-off views. The release 1.1 clock distribution was reviewed from the
+requirements and the specification's clock sections alone (design review,
+rows C1 to C4), and the flow now counts the scan ports in its port-skew
+measure and starts each scan chain on its flop nearest the mean clock
+arrival (finding C4, the cause of signoff-4's port-skew miss). The layout of
+the repaired RTL and flow (commit 7a980d4) is being built by `make signoff`
+from a clean clone (run signoff-5); the signoff-4 figures above and in the
+table below are of the RTL before the repairs.
+
 ## Targets
 
 Each figure names the run or check that made it. The release 1.0 columns are
@@ -167,8 +186,14 @@ Open:
   (record eco-4: restarts on DRT-1231, 212 markers left when stopped), so the
   stage's default still routes the whole design.
 - Unit-enable terms that no bench run catches without the RTL assertions, and
-  two new mutant survivors in the proposal sequencer, are listed in
-  `tb/README.rst`; the bench is locked for release 1.1, so better tests wait.
+  the three mutant survivors of the default draw (two in the proposal
+  sequencer, one in the sorter), are listed in `tb/README.rst` with the
+  reason that no port behaviour tells them apart.
+- A refill frame start that arrives inside a map, cutting the refill frame
+  short, is taken before the intake can read it, so a core reset before its
+  list is loaded still loses that frame (interface description, section 5.4).
+  A registered `fill_tready` cannot see the beat it takes, and a path from
+  `fill_tuser` to `fill_tready` would leave about 70 ps of the port budgets.
 
 ## Use
 
@@ -188,7 +213,7 @@ Other targets:
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | layout stages, each rerun when its inputs' content changes; `flow-eco FLOW_ECO_ROUTE=incremental` routes only the changed nets (not yet clean, record eco-4) |
 | `make flow-views` | hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, resolved SDC per mode, pin order; each read back (`views/README.rst`) |
-| `make own-checks` | gated-flop and SLVT shares, and the four-state run after reset, on the synthesized netlist |
+| `make own-checks` | gated-flop and SLVT shares on the routed netlist of the hand-off views, and the four-state run after reset on the synthesized netlist |
 | `make signoff` | from a clean checkout through GDS and views: the whole sign-off run (recorded in `runs/signoff.csv`), the own checks, power ratios, power report and scan shift on the final layout; its steps took about 5 hours on 15 cores and 48 GB (signoff-3) |
 | `make scan-shift`, `make power-ratios`, `make power-report` | own checks and the hand-off power report of the layout, which signoff does not make |
 | `make latency-gate`, `make latency-gate-bad` | bank-pin to east-port latency on the routed netlist, and its bad case (about 40 minutes each on three cores) |
