@@ -46,6 +46,9 @@ foreach entry $::flow_macro_clocks {
     puts [format "clock: %s/%s on %s, %.1f um from its register" $inst_name $pin_name [$net getName] [flow::um $best_distance]]
 }
 
+# Leaf buffers near registers far from their driver
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 # Port budgets
 # The SDC is read again now that the tree is built, so that at_mean_arrival gives each budget
 # a reference pin at the registers' mean clock arrival.

@@ -56,7 +56,7 @@ FLOORPLAN_INPUTS = $(SHARED_INPUTS) $(FLOW_WORK)/outline.mk $(RESULTS)/1_synth.o
 PDN_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/pdn.tcl $(RESULTS)/2_3_floorplan_tapcell.odb
 PLACE_INPUTS     = $(SHARED_INPUTS) $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_connect.tcl $(RESULTS)/2_floorplan.odb
 CTS_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/clock_pre.tcl $(FLOW_DIR)/clock_post.tcl $(FLOW_DIR)/grt_layers.tcl \
-                   $(FLOW_DIR)/scan_restitch.tcl \
+                   $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/port_skew.tcl $(FLOW_DIR)/clock_leaves.tcl \
                    $(RESULTS)/3_place.odb
 GRT_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/grt_layers.tcl $(FLOW_DIR)/grt_post.tcl $(FLOW_DIR)/port_skew.tcl \
                    $(RESULTS)/4_cts.odb
