@@ -48,5 +48,7 @@ utilization. A dash marks a figure that the stage does not give.
    eco-4       ec1b1d9      ECO trial  -             -          -           -         212    -                ``eco_4.rst``
    route-4     5426545      route      -17.4         -          -5.1        -         0      -                ``route_4.rst``
    eco-5       196c888      ECO        -3.9          -          +4.9        -         0      -                ``route_4.rst``
+   cts-8       433af6c      clock      +10.1         0          -28.6       -         -      -                ``cts_8.rst``
+   grt-8       433af6c      global     +10.0         0          +9.8        0         -      -                ``cts_8.rst``
    signoff-4   196c888      sign-off   -3.9          -          +4.9        -         0      13,225 (57%)     ``signoff_4.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================
