@@ -110,20 +110,27 @@ set slew_misses [sta::max_slew_violation_count]
 puts "eco: $slew_misses max slew violations"
 flow::report_slack "routed"
 
-# Setup alone is repaired on the routed wires
-# Threshold-voltage swaps keep every wire (flow/eco_vt.tcl), so a database whose hold, slew and
-# port skew pass needs no new route. The whole-design route that any other repair brings took
-# 5,853 s in signoff-4.
-if {[sta::worst_slack -min] >= 0.0 && $port_skew <= 40.0 && $slew_misses == 0} {
-    if {[sta::worst_slack -max] < 0.0} {
-        source [file join [file dirname [info script]] eco_vt.tcl]
-        set swapped [flow::vt_swap_setup 3.0 [expr {min(2.0, [sta::worst_slack -min])}]]
-        puts "eco: $swapped data-path cells swapped to their SLVT twins on the routed wires"
+# Setup and slew alone are repaired on the routed wires
+# Threshold-voltage swaps keep every wire (flow/eco_vt.tcl), so a database whose hold and port
+# skew pass needs no new route once swaps have mended its slew and setup. The whole-design route
+# that any other repair brings took 5,853 s in signoff-4.
+if {[sta::worst_slack -min] >= 0.0 && $port_skew <= 40.0} {
+    source [file join [file dirname [info script]] eco_vt.tcl]
+    if {$slew_misses > 0} {
+        set swapped [flow::vt_swap_slew [expr {min(2.0, [sta::worst_slack -min])}]]
+        set slew_misses [sta::max_slew_violation_count]
+        puts "eco: $swapped slew drivers swapped to their SLVT twins, $slew_misses max slew violations left"
     }
-    if {[flow::report_slack "routed, swapped"]} {
-        orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-        puts "eco: no new route needed"
-        exit
+    if {$slew_misses == 0} {
+        if {[sta::worst_slack -max] < 0.0} {
+            set swapped [flow::vt_swap_setup 3.0 [expr {min(2.0, [sta::worst_slack -min])}]]
+            puts "eco: $swapped data-path cells swapped to their SLVT twins on the routed wires"
+        }
+        if {[flow::report_slack "routed, swapped"]} {
+            orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+            puts "eco: no new route needed"
+            exit
+        }
     }
 }
 

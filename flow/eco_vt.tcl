@@ -59,3 +59,58 @@ proc flow::vt_swap_setup {margin hold_floor} {
     }
     return $swapped
 }
+
+# Slew misses on the routed wires
+# A data pin over its slew limit is mended by swapping the driver of its net to its SLVT twin,
+# whose stronger output keeps the routed wires. Clock cells are left alone. A swap that takes the
+# worst hold below hold_floor, or that leaves the pin's slew as it was, is undone. The pins come
+# from report_check_types, which the timer gives only as a report.
+proc flow::slew_violators {} {
+    set report [file join $::env(REPORTS_DIR) eco_slew_violators.txt]
+    report_check_types -max_slew -violators > $report
+    set pins {}
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {[string first "(VIOLATED)" $line] < 0} continue
+        lappend pins [lindex $line 0]
+    }
+    close $handle
+    return [lsort -unique $pins]
+}
+
+proc flow::pin_slew {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc flow::vt_swap_slew {hold_floor} {
+    set swapped 0
+    set tried [dict create]
+    foreach name [flow::slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        set driver ""
+        foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] { set driver $candidate }
+        if {$driver eq ""} continue
+        set iterm [sta::sta_to_db_pin $driver]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        set inst_name [$inst getName]
+        if {[dict exists $tried $inst_name]} continue
+        dict set tried $inst_name 1
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+        if {[string match clk* $inst_name] || [string match ICG* [[$inst getMaster] getName]]} continue
+        set old [$inst getMaster]
+        set twin [flow::vt_twin $old]
+        if {$twin eq ""} continue
+        set before [flow::pin_slew $pin]
+        replace_cell $inst_name [$twin getName]
+        if {[sta::worst_slack -min] < $hold_floor || [flow::pin_slew $pin] >= $before} {
+            replace_cell $inst_name [$old getName]
+            continue
+        }
+        incr swapped
+    }
+    return $swapped
+}
