@@ -109,6 +109,17 @@ cycles at partial load). Release 1.1 changes that structure:
   changed nets (``FLOW_ECO_ROUTE=incremental``, not yet the default: record
   eco-4).
 
+After signoff-4, three RTL defects were repaired, each after a test that
+failed first (record ``repair_1.rst``): the refill intake now holds a refill
+frame start on the port until its list is loaded, a core reset no longer
+disturbs the copy handshake of a commit in flight, and a core reset no longer
+reloads the status word while the ring node may capture it. The flow's
+port-skew measure now counts the scan ports, each scan chain starts on its
+flop nearest the mean clock arrival (design review, C4), the repairs before
+routing keep larger margins, the ECO mends setup and slew by SLVT swaps on
+the routed wires when hold and port skew pass, and the clock stage puts a
+leaf buffer near registers far from their driver (record ``cts_8.rst``).
+
 6. First full build: signoff-4
 ==============================
 
@@ -135,12 +146,10 @@ final database:
 7. What stands open
 ===================
 
-- The four sign-off failures above. The ECO stage now repairs the setup that
-  its route leaves by SLVT swaps on the routed wires (on signoff-4's database:
-  +2.3 ps), which no ``make signoff`` has run yet. Data slew needs the ECO
-  to repair it, with scan-flop sizes that the flow's list of barred cells
-  now keeps out. The port skew needs the flow to measure port registers as
-  sign-off does: its own measure read 14.3 ps on the same database.
+- The four sign-off failures above, on the RTL before the repairs. The
+  layout of the repaired RTL (signoff-5) is the next build; it has the flow
+  changes above but the leaf buffers of the clock stage, which came after its
+  clock stage had started.
 - The release run: one uninterrupted ``make signoff`` from a clean checkout
   of a commit whose committed views equal the ones it builds, within 5 hours.
   signoff-4's layout steps alone took 5 h 3 min.
