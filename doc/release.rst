@@ -148,7 +148,7 @@ final database:
 
 - The four sign-off failures above, on the RTL before the repairs. The
   layout of the repaired RTL (signoff-5) is the next build; it has the flow
-  changes above but the leaf buffers of the clock stage, which came after its
+  changes above except the leaf buffers of the clock stage, which came after its
   clock stage had started.
 - The release run: one uninterrupted ``make signoff`` from a clean checkout
   of a commit whose committed views equal the ones it builds, within 5 hours.
