@@ -113,8 +113,12 @@ flow::report_slack "routed"
 # Setup and slew alone are repaired on the routed wires
 # Threshold-voltage swaps keep every wire (flow/eco_vt.tcl), so a database whose hold and port
 # skew pass needs no new route once swaps have mended its slew and setup. The whole-design route
-# that any other repair brings took 5,853 s in signoff-4.
-if {[sta::worst_slack -min] >= 0.0 && $port_skew <= 40.0} {
+# that any other repair brings took 5,853 s in signoff-4. The port-skew bound here is 45 ps of
+# the flow's measure: it takes late arrivals under the SDC's 5% derates and reads about 7% above
+# sign-off's measure of the same register (73.3 against 67.8 ps in signoff-4), so 45 ps stands
+# for about 42 ps against sign-off's 50.
+set port_bound 45.0
+if {[sta::worst_slack -min] >= 0.0 && $port_skew <= $port_bound} {
     source [file join [file dirname [info script]] eco_vt.tcl]
     if {$slew_misses > 0} {
         set swapped [flow::vt_swap_slew [expr {min(2.0, [sta::worst_slack -min])}]]
