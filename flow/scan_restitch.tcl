@@ -118,6 +118,7 @@ if {$by_arrival} {
 set hops_before 0
 set hops_after  0
 array set head_offsets {}
+array set tail_offsets {}
 set swept       0
 set rewritten {}
 foreach chain $chains {
@@ -142,10 +143,37 @@ foreach chain $chains {
     }
 
     # Leaves from west to east by their centre, flops of a leaf from west to east. The last
-    # unit stays last, since the path to scan_out behind it may hold repair buffers.
+    # unit stays last, since the path to scan_out behind it may hold repair buffers, unless the
+    # chain is walked by arrival: the last flop is on the scan_out port's path too, and it then
+    # gives way to the single flop nearest the mean (signoff-5's global route read chain 14's
+    # last flop 43.0 ps after the mean).
     set last_unit [lindex $units end]
+    set old_last [lindex $last_unit end]
+    set walked [lrange $units 0 end-1]
+    if {$by_arrival && [info exists clock_count($clock)]} {
+        set mean [expr {$clock_sum($clock) / $clock_count($clock)}]
+        set best ""
+        set best_offset 1e30
+        foreach unit $units {
+            if {[llength $unit] != 1} continue
+            set arrival [get_property [get_pins "[[lindex $unit 0] getName]/CLK"] arrival_max_rise]
+            set offset [expr {abs($arrival - $mean)}]
+            if {$offset < $best_offset} {
+                set best_offset $offset
+                set best $unit
+            }
+        }
+        if {$best ne "" && $best ne $last_unit} {
+            set walked {}
+            foreach unit $units {
+                if {$unit ne $best} { lappend walked $unit }
+            }
+            set last_unit $best
+        }
+        if {$best ne ""} { set tail_offsets($index) $best_offset }
+    }
     array unset leaf_units
-    foreach unit [lrange $units 0 end-1] {
+    foreach unit $walked {
         set leaf [[[[lindex $unit end] findITerm CLK] getNet] getName]
         lappend leaf_units($leaf) [list [flow::centre_x [lindex $unit 0]] $unit]
     }
@@ -171,7 +199,7 @@ foreach chain $chains {
         set mean [expr {$clock_sum($clock) / $clock_count($clock)}]
         set head ""
         set head_offset 1e30
-        foreach unit [lrange $units 0 end-1] {
+        foreach unit $walked {
             if {[llength $unit] != 1} continue
             set arrival [get_property [get_pins "[[lindex $unit 0] getName]/CLK"] arrival_max_rise]
             set offset [expr {abs($arrival - $mean)}]
@@ -201,6 +229,29 @@ foreach chain $chains {
         set previous [[$flop findITerm QN] getNet]
         if {$previous eq "NULL"} { error "scan: [$flop getName] has no net on QN" }
     }
+    # The scan_out tap, the port or the buffer that leads to it, moves from the old last flop's
+    # output to the new one's.
+    set new_last [lindex $order end]
+    if {$new_last ne $old_last} {
+        set tap [[flow::block] findBTerm "scan_out\[$index\]"]
+        if {$tap eq "NULL"} { error "scan: no port scan_out\[$index\]" }
+        set net [$tap getNet]
+        set old_output [[$old_last findITerm QN] getNet]
+        while {$net ne $old_output} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+                error "scan: scan_out\[$index\] does not lead back to [$old_last getName]"
+            }
+            set tap [$driver findITerm A]
+            set net [$tap getNet]
+        }
+        $tap disconnect
+        $tap connect [[$new_last findITerm QN] getNet]
+    }
+
     foreach net $old_nets { incr swept [flow::sweep_buffers $net] }
     lappend rewritten [list $index $clock $order]
 }
@@ -215,7 +266,8 @@ foreach chain $rewritten {
 close $report
 puts "scan: [llength $rewritten] chains walked leaf by leaf[expr {$by_arrival ? ", latest first" : ""}], hops between clock leaves $hops_before before, $hops_after after, $swept buffers swept"
 foreach index [lsort -integer [array names head_offsets]] {
-    puts [format "scan: chain %d head %.1f ps from its clock's mean" $index $head_offsets($index)]
+    puts [format "scan: chain %d head %.1f ps and last flop %.1f ps from its clock's mean" \
+              $index $head_offsets($index) $tail_offsets($index)]
 }
 
 # Each chain traced again must give the new order
