@@ -85,7 +85,19 @@ pins over 60 ps at SS went from 12 (worst 69.1 ps) to none (worst 47.6 ps);
 ``read_data[61]`` arrived 31 ps later. It runs before balancing in the clock
 stage from that commit on, which no full clock stage has run yet.
 
-4. Not done
+4. cts-9: the leaf buffers in a full clock stage
+================================================
+
+cts-9 ran the clock and global-route stages again on cts-8's placement, with
+the flow of commit 80157a0 (leaf buffers before balancing). The clock stage
+put 89 leaf buffers on 75 nets and took 4,948 s. Its repairs reached +10.3 ps
+setup at the clock stage and +10.3 ps setup and +12.0 ps hold at global route
+(1,407 s, no overflow), with port skew 22.8 ps on ``clk`` over 605 port
+registers and 31.5 ps on ``ring_clk``. Read again on its global route, no
+register clock pin exceeds 60 ps at SS (worst 47.1 ps, at
+``u_sample_gen.pair_address``); 92 clock-gate pins still do.
+
+5. Not done
 ===========
 
 The trial's detailed route and ECO are not part of this record, and no power

@@ -74,9 +74,17 @@ requirements and the specification's clock sections alone (design review,
 rows C1 to C4), and the flow now counts the scan ports in its port-skew
 measure and starts each scan chain on its flop nearest the mean clock
 arrival (finding C4, the cause of signoff-4's port-skew miss). The layout of
-the repaired RTL and flow (commit 7a980d4) is being built by `make signoff`
-from a clean clone (run signoff-5); the signoff-4 figures above and in the
-table below are of the RTL before the repairs.
+the repaired RTL and flow (commit 7a980d4) was started by `make signoff` from
+a clean clone (run signoff-5, record `runs/signoff_5.rst`): its global route
+ends with setup +10.2 ps, hold +12.0 ps, no overflow and port skew 43.0 ps by
+the flow's measure, and its detailed route was still running when these
+figures were committed, so it has no verdict yet. The signoff-4 figures above
+and in the table below are of the RTL before the repairs. Two flow changes
+came after signoff-5's clock stage had started and are not in it: a leaf
+buffer near registers far from their clock driver (trial cts-9: no register
+clock pin over 60 ps at SS on its global route, against 9 at up to 67.8 ps in
+cts-8) and chains that also end on their flop nearest the mean (signoff-5's
+worst port register, 43.0 ps, is chain 14's last flop).
 
 ## Targets
 
