@@ -169,11 +169,13 @@ proc flow::chain_end {net} {
 }
 
 # Only when the port skew needs it: removing a routed chain stage stops the incremental global
-# route with GRT-0703 (seen on route-2, whose port skew was 30.1 ps and needed no trim).
+# route with GRT-0703 (seen on route-2, whose port skew was 30.1 ps and needed no trim, and in
+# signoff-5, whose trim was started by 40.0 ps of the flow's measure). The trims and the port
+# delays below start only above port_bound, which stands for about 42 ps of sign-off's 50.
 set trimmed_nets {}
 set trimmed 0
 set touched [dict create]
-set clock_edits [expr {$port_skew > 40.0 ? [flow::clock_arrivals] : {}}]
+set clock_edits [expr {$port_skew > $port_bound ? [flow::clock_arrivals] : {}}]
 dict for {port registers} $clock_edits {
     set sum 0.0
     foreach entry $registers { set sum [expr {$sum + [lindex $entry 1]}] }
@@ -219,9 +221,9 @@ puts "eco: $trimmed delay-chain stages taken out"
 # Port registers that arrive early
 # A port register more than 40 ps before its clock's mean gets BUFx2 stages of its own ahead of
 # its clock pin, one for every 15 ps or so, at most four. A late one is left to the chain trim.
-set port_names [expr {$port_skew > 40.0 ? [flow::port_registers] : {}}]
+set port_names [expr {$port_skew > $port_bound ? [flow::port_registers] : {}}]
 set delayed 0
-dict for {port registers} [expr {$port_skew > 40.0 ? [flow::clock_arrivals] : {}}] {
+dict for {port registers} [expr {$port_skew > $port_bound ? [flow::clock_arrivals] : {}}] {
     set sum 0.0
     foreach entry $registers { set sum [expr {$sum + [lindex $entry 1]}] }
     set mean [expr {$sum / [llength $registers]}]
