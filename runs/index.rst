@@ -52,6 +52,6 @@ utilization. A dash marks a figure that the stage does not give.
    grt-8       433af6c      global     +10.0         0          +9.8        0         -      -                ``cts_8.rst``
    cts-9       80157a0      clock      +10.3         0          -24.3       -         -      -                ``cts_8.rst``
    grt-9       80157a0      global     +10.3         0          +12.0       0         -      -                ``cts_8.rst``
-   signoff-5   7a980d4      global     +10.2         0          +12.0       0         -      -                ``signoff_5.rst``
+   signoff-5   7a980d4      route      -24.6         -          -9.2        -         0      -                ``signoff_5.rst``
    signoff-4   196c888      sign-off   -3.9          -          +4.9        -         0      13,225 (57%)     ``signoff_4.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================

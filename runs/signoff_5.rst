@@ -48,13 +48,41 @@ The chain heads sit 0.0 to 2.4 ps from the ``clk`` mean (10.6 ps on
 ``ring_clk``). The worst port register at global route is the last flop of
 chain 14, which the clock stage of this commit kept from the location stitch.
 
-2. Where the run stood
-======================
+2. Detailed route and ECO
+=========================
 
-The detailed route started at about 07:32 on 12 threads and was in its third
-iteration at 09:36 (2,408 markers at 10% of it), far slower than route-4
-(6,142 s for all seven), with a trial clock stage running beside it at low
-priority until 08:14. The run was left going when this record was written,
-so the ECO, final, views, sign-off and own-check figures of signoff-5 are
-not in it, and no verdict exists yet. The signoff-4 figures of the README
-remain those of the RTL before the repairs.
+The detailed route took 11,012 s on 12 threads (peak 33 GB; route-4: 6,142
+s), with a trial clock stage beside it at low priority until 08:14, and ended
+clean: 22,228 / 2,408 / 1,261 / 9 / 3 / 3 / 0 markers over seven iterations
+(route-4: 21,757 / 1,956 / 975 / 23 / 1 / 1 / 0).
+
+The ECO stage extracted the routed design and read:
+
+.. code-block:: text
+
+   port skew: routed, extracted clk, mean 547.7 ps over 10926 registers, 613 port registers, worst 40.0 ps (u_lerp_slot_0.g_lane[2].vertical_product[6]$_DFF_P_), 0 over 50 ps
+   port skew: routed, extracted ring_clk, mean 222.0 ps over 803 registers, 153 port registers, worst 31.6 ps (u_cfg_regs.working_image_height[10]$_DFF_P_), 0 over 50 ps
+   eco: 5 max slew violations
+   eco: routed setup -24.6 ps (2 ends), hold -9.2 ps (8 ends)
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Hold had been left at +12.0 ps at global route, so the extraction read up to
+21 ps worse on 8 ends (signoff-4: 10 ps worse). With hold missed, the stage
+took the full repair, whose clock-chain trim starts above 40 ps of port skew.
+The 40.0 ps read here started it, and removing a routed chain stage stopped
+the incremental global route with GRT-0703, the trap that the trim's bound
+was meant to avoid. ``make signoff`` ended there with exit status 2 after
+20,674 s, so signoff-5 has no final database, views, sign-off verdict or own
+checks.
+
+Commit 3f0f139 starts the trims and the port delays of the full repair only
+above the 45 ps bound of the no-route path. The stage must run again from
+this route's database (``5_3_fillcell.odb``); then it repairs hold and routes
+the whole design again.
+
+3. Not done
+===========
+
+The ECO, final, views, sign-off run, own checks, power ratios and scan shift
+of signoff-5 were not reached. The ends behind the extracted setup and hold
+misses were not read.

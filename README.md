@@ -75,10 +75,12 @@ rows C1 to C4), and the flow now counts the scan ports in its port-skew
 measure and starts each scan chain on its flop nearest the mean clock
 arrival (finding C4, the cause of signoff-4's port-skew miss). The layout of
 the repaired RTL and flow (commit 7a980d4) was started by `make signoff` from
-a clean clone (run signoff-5, record `runs/signoff_5.rst`): its global route
-ends with setup +10.2 ps, hold +12.0 ps, no overflow and port skew 43.0 ps by
-the flow's measure, and its detailed route was still running when these
-figures were committed, so it has no verdict yet. The signoff-4 figures above
+a clean clone (run signoff-5, record `runs/signoff_5.rst`): its detailed route
+ended clean (11,012 s), but the extracted design read setup -24.6 ps on 2
+ends and hold -9.2 ps on 8 ends, and the ECO's clock-chain trim, started by
+40.0 ps of port skew, stopped the incremental global route with GRT-0703, so
+the run ended in the ECO after 20,674 s with no verdict. Commit 3f0f139 keeps
+the trim out below 45 ps; the ECO must run again from that route. The signoff-4 figures above
 and in the table below are of the RTL before the repairs. Two flow changes
 came after signoff-5's clock stage had started and are not in it: a leaf
 buffer near registers far from their clock driver (trial cts-9: no register
