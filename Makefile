@@ -94,6 +94,7 @@ ci-verify:
 
 ci-flow: $(SIGNOFF_FILES)/placed.odb
 	$(MAKE) --no-print-directory flow-check-place
+	$(MAKE) --no-print-directory flow-check-place-bad
 	$(MAKE) --no-print-directory early
 
 ci: ci-verify ci-flow own-checks-bad

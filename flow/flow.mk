@@ -244,13 +244,25 @@ $(STAMPS)/views.done: $(STAMPS)/views.key
 
 CHECK_FLOORPLAN = $(OPENROAD) -python -exit -no_init -no_splash $(PROJECT_ROOT)/scripts/check_floorplan.py
 
-.PHONY: flow-check-floorplan flow-check-place flow-check-bad flow-bumps flow-gui flow-clean flow-worst-by-unit
+.PHONY: flow-check-floorplan flow-check-place flow-check-place-bad flow-check-bad flow-bumps flow-gui flow-clean flow-worst-by-unit
 
 flow-check-floorplan: $(STAMPS)/pdn.done
 	$(CHECK_FLOORPLAN) --config $(FLOW_DIR)/config.mk --stage floorplan $(RESULTS)/2_floorplan.odb
 
 flow-check-place: $(STAMPS)/place.done
 	$(CHECK_FLOORPLAN) --config $(FLOW_DIR)/config.mk --stage place $(RESULTS)/3_place.odb
+
+# A copy of the placed database with one scan chain forked must fail scan:chains.
+flow-check-place-bad: $(STAMPS)/place.done
+	@mkdir -p $(FLOW_WORK)
+	$(OPENROAD) -python -exit -no_init -no_splash $(PROJECT_ROOT)/tests/cases/chain_break.py \
+	  $(RESULTS)/3_place.odb $(FLOW_WORK)/chain_bad.odb
+	@if $(CHECK_FLOORPLAN) --config $(FLOW_DIR)/config.mk --stage place $(FLOW_WORK)/chain_bad.odb \
+	     > $(FLOW_WORK)/check_chain_bad.log 2>&1; then \
+	   cat $(FLOW_WORK)/check_chain_bad.log; echo "flow: check_floorplan passed a forked scan chain"; exit 1; \
+	 fi
+	@grep "^FAIL scan:chains:" $(FLOW_WORK)/check_chain_bad.log || { echo "flow: the forked chain was not flagged"; exit 1; }
+	@echo "flow: check_floorplan failed the placed database with a forked scan chain"
 
 # The case holds a floorplan with known faults, so the check must fail on it, and on each of them.
 BAD_FLOORPLAN_FAULTS = outline:aspect macros:count macros:overlap macros:mirrored_pairs macros:stores \

@@ -325,25 +325,6 @@ def driver_of(net):
     return None
 
 
-def through_buffers(net, forward):
-    # Follows a net across single buffers toward the chain (forward) or toward the port
-    for _ in range(16):
-        if net is None:
-            return None
-        if forward:
-            loads = [i for i in net.getITerms() if i.isInputSignal()]
-            if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("BUF"):
-                net = loads[0].getInst().findITerm("Y").getNet()
-                continue
-            return net
-        driver = driver_of(net)
-        if driver is not None and driver.getInst().getMaster().getName().startswith("BUF"):
-            net = driver.getInst().findITerm("A").getNet()
-            continue
-        return net
-    return net
-
-
 def clock_port(iterm):
     net = iterm.getNet()
     for _ in range(32):
@@ -364,14 +345,35 @@ def clock_port(iterm):
     return ""
 
 
+def reached(net):
+    # Everything that a net reaches across buffers: the scan flops whose SI it drives and the
+    # ports. Placement repair may split a chain hop that also has functional loads with a slew
+    # buffer, so a hop is a buffer tree, not a single net.
+    flops, ports, nets = [], set(), [net]
+    for _ in range(64):
+        if not nets:
+            return flops, ports
+        following = []
+        for current in nets:
+            ports.update(bterm.getName() for bterm in current.getBTerms())
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                master = inst.getMaster().getName()
+                if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
+                    flops.append(inst)
+                elif re.match(r"(BUF|HB)", master):
+                    output = inst.findITerm("Y").getNet()
+                    if output is not None:
+                        following.append(output)
+        nets = following
+    raise RuntimeError(f"buffer tree below {net.getName()} deeper than 64 levels")
+
+
 def check_chains(block, config):
     first_stage = config.get("SCAN_SYNC_FIRST_STAGE", "*sync*stage_0*")
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
-    si_of = {}
-    for flop in flops:
-        net = flop.findITerm("SI").getNet()
-        if net is not None:
-            si_of.setdefault(net.getName(), []).append(flop)
 
     found, problems, seen = 0, [], set()
     for chain in range(CHAINS):
@@ -380,18 +382,23 @@ def check_chains(block, config):
         if scan_in is None or scan_out is None or scan_in.getNet() is None:
             problems.append(f"chain {chain} has no scan ports")
             continue
-        net = through_buffers(scan_in.getNet(), True)
-        end = through_buffers(scan_out.getNet(), False) if scan_out.getNet() is not None else None
-        order = []
-        while net is not None and net.getName() in si_of and len(si_of[net.getName()]) == 1:
-            flop = si_of[net.getName()][0]
+        order, ends, net = [], False, scan_in.getNet()
+        while net is not None:
+            loads, ports = reached(net)
+            if len(loads) > 1:
+                problems.append(f"chain {chain} forks after {len(order)} flops to {sorted(f.getName() for f in loads)[:3]}")
+                break
+            if not loads:
+                ends = scan_out.getName() in ports
+                break
+            flop = loads[0]
             if flop.getName() in seen:
                 problems.append(f"chain {chain} loops at {flop.getName()}")
                 break
             seen.add(flop.getName())
             order.append(flop)
             net = flop.findITerm("QN").getNet()
-        if not order or end is None or net is None or net.getName() != end.getName():
+        if not order or not ends:
             problems.append(f"chain {chain} does not reach scan_out[{chain}] ({len(order)} flops)")
             continue
         clocks = {clock_port(flop.findITerm("CLK")) for flop in order}
