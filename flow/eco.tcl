@@ -251,6 +251,31 @@ flow::report_port_skew "trimmed, extracted wires kept"
 # list, hold repair chose 228 HB4xp67 delay cells.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Slew and capacitance on the extracted wires, ahead of the timing repairs
+# signoff-4 read up to 447 ps against 320 on 50 data pins, scan inputs and the QN outputs of
+# SDFHx1 flops, whose nets grew when the chains were walked again after the tree. SLVT swaps of
+# the drivers come first (flow/eco_vt.tcl), and repair_design only for what they leave. It runs
+# before the setup repair: in signoff-6's first ECO it came after it and stopped at once with
+# RSZ-0074 on net _044834_ (NOR2x1 _112389_ to two loads within 0.4 um), whose global route
+# reached 1 of its 2 pins once the setup repair had resized 16 cells, 2 of them to a larger
+# footprint. Repair may size a scan flop up within its own family here, since synthesis and
+# scan insertion are done.
+source [file join [file dirname [info script]] eco_vt.tcl]
+if {$slew_misses > 0} {
+    set swapped [flow::vt_swap_slew [expr {min(2.0, [sta::worst_slack -min])}]]
+    set slew_misses [sta::max_slew_violation_count]
+    puts "eco: $swapped slew drivers swapped to their SLVT twins, $slew_misses max slew violations left"
+}
+set cap_misses [sta::max_capacitance_violation_count]
+if {$slew_misses > 0 || $cap_misses > 0} {
+    puts "eco: repair_design for $slew_misses slew and $cap_misses capacitance violations"
+    unset_dont_use [get_lib_cells SDFH*]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_dont_use $::env(DONT_USE_CELLS)
+} else {
+    puts "eco: no slew or capacitance violation left, repair_design not run"
+}
+
 # The whole design is routed again after the repair, which moves every wire a little, so the
 # hold margin here is 10 ps against the 5 ps of the earlier stages, and setup keeps 5 ps (0
 # before): eco-5's routed database read -17.4 ps of setup where global route had read +0.06.
@@ -265,14 +290,6 @@ set ::env(SETUP_SLACK_MARGIN) 5
 # inserts its buffers at the load pins and met neither in eco-3.
 repair_timing_helper -setup -skip_buffering -skip_gate_cloning
 repair_timing_helper -hold
-
-# Slew and capacitance on the extracted wires
-# signoff-4 read up to 447 ps against 320 on 50 data pins, scan inputs and the QN outputs of
-# SDFHx1 flops, whose nets grew when the chains were walked again after the tree. Repair may
-# size a scan flop up within its own family here, since synthesis and scan insertion are done.
-unset_dont_use [get_lib_cells SDFH*]
-repair_design -slew_margin 10 -cap_margin 10
-set_dont_use $::env(DONT_USE_CELLS)
 
 # Only new and resized cells move in legalization.
 set changed {}
