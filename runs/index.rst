@@ -53,5 +53,6 @@ utilization. A dash marks a figure that the stage does not give.
    cts-9       80157a0      clock      +10.3         0          -24.3       -         -      -                ``cts_8.rst``
    grt-9       80157a0      global     +10.3         0          +12.0       0         -      -                ``cts_8.rst``
    signoff-5   7a980d4      route      -24.6         -          -9.2        -         0      -                ``signoff_5.rst``
+   signoff-6   2f3c215      sign-off   +0.9          -          +6.4        -         0      -                ``signoff_6.rst``
    signoff-4   196c888      sign-off   -3.9          -          +4.9        -         0      13,225 (57%)     ``signoff_4.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================

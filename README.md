@@ -73,20 +73,24 @@ hand-off views. The release 1.1 clock distribution was reviewed from the
 requirements and the specification's clock sections alone (design review,
 rows C1 to C4), and the flow now counts the scan ports in its port-skew
 measure and starts each scan chain on its flop nearest the mean clock
-arrival (finding C4, the cause of signoff-4's port-skew miss). The layout of
-the repaired RTL and flow (commit 7a980d4) was started by `make signoff` from
-a clean clone (run signoff-5, record `runs/signoff_5.rst`): its detailed route
-ended clean (11,012 s), but the extracted design read setup -24.6 ps on 2
-ends and hold -9.2 ps on 8 ends, and the ECO's clock-chain trim, started by
-40.0 ps of port skew, stopped the incremental global route with GRT-0703, so
-the run ended in the ECO after 20,674 s with no verdict. Commit 3f0f139 keeps
-the trim out below 45 ps; the ECO must run again from that route. The signoff-4 figures above
-and in the table below are of the RTL before the repairs. Two flow changes
-came after signoff-5's clock stage had started and are not in it: a leaf
-buffer near registers far from their clock driver (trial cts-9: no register
-clock pin over 60 ps at SS on its global route, against 9 at up to 67.8 ps in
-cts-8) and chains that also end on their flop nearest the mean (signoff-5's
-worst port register, 43.0 ps, is chain 14's last flop).
+arrival (finding C4, the cause of signoff-4's port-skew miss). The layout of the repaired RTL (commit 7a980d4) was routed clean by run
+signoff-5 (record `runs/signoff_5.rst`), whose ECO stopped on GRT-0703. Run
+signoff-6 (record `runs/signoff_6.rst`) took that routed database through the
+ECO of commit 2f3c215 (164 hold buffers, 16 resized cells, whole design
+routed again clean; extracted setup +0.9 ps, hold +6.4 ps, port skew
+40.1 ps), the final stage, the views and the sign-off run, in the same build
+folder with the clock-stage files of 7a980d4. Its verdict is **SIGNOFF
+FAIL** on two checks: `clocks` (clock slew 72.2 ps at TT against 60 on 10 of
+11,729 register clock pins, the worst
+`u_lerp_slot_1.g_lane[3].top_base[6]`) and `rebuilt` (the committed views
+are release 1.0's; they are committed only from a layout that passes).
+Slack, hold, port skew, electrical, DRC, LVS, IR, equivalence, gate-level
+simulation, crossings, bench, coverage and mutants pass in it. The leaf
+buffers of commit 80157a0, which the clock stage of this layout does not
+have, are the mend for the slew miss (trial cts-9: no register clock pin over
+60 ps at SS on its global route); chains that also end on their flop nearest
+the mean (8366beb) are not in it either. The signoff-4 figures in the table
+below are of the RTL before the repairs.
 
 ## Targets
 
@@ -162,15 +166,15 @@ Open:
   clock structure (47.6%, signoff-1), balancing chains of BUFx2 behind the
   unit gates (46.3%, signoff-2), and BUFx4 sink buffers (cts-5 trial, not
   routed).
-- Release 1.1 is not signed off: signoff-4 fails `slack` (setup -3.9 ps on 2
-  ends), `clocks` (port skew 67.7 ps on 9 port registers, clock slew 69.1 ps
-  on 9 clock pins), `electrical` (data slew up to 447 ps on 50 pins) and
-  `rebuilt` (views of release 1.0). The flow's port-skew measure reads 14.3
-  ps on the same database: it counts other port registers and measures
-  against the mean of all registers, where sign-off's mean is 38 ps earlier.
-  The ECO stage repairs setup left by its route with SLVT swaps (tested on a
-  copy, -3.9 to +2.3 ps), but neither data slew nor the clock items; the
-  views are rebuilt and committed only from a layout that passes.
+- Release 1.1 is not signed off: signoff-6, the layout of the repaired RTL,
+  fails `clocks` (clock slew 72.2 ps at TT on 10 register clock pins, in the
+  leaves of lerp slot 1 lane 3) and `rebuilt` (views of release 1.0). The
+  next layout needs a clock stage with the leaf buffers of 80157a0. signoff-4,
+  of the RTL before the repairs, failed `slack`, `clocks`, `electrical` and
+  `rebuilt`. Extracted hold reads up to 28 ps worse than the global-route
+  estimate where clock gates sit far from their driver (lerp slot 1 lane 3
+  gates 85 to 89 um away; `runs/signoff_6.rst`); leaf buffers on gate pins
+  were tried and not adopted, since they stacked at every gate level.
 - Operand isolation: release 1.0 shows it by structure and by toggle counts
   of the power runs; `main` adds assertions in the RTL (specification,
   section 7.3), each seen to fail on a copy with its gate held open.
