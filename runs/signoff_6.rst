@@ -107,6 +107,11 @@ which keeps release 1.0's): setup slack +0.9 ps and hold slack +6.4 ps at
 sign-off's worst corners, 13,151.7 um2 of standard cells, 87,136 cells after
 synthesis, 487,090 um of wire, 61.2 mW.
 
+The own checks that followed (``make signoff``, same build): the cell mix
+passes, and the power ratios pass, partial load 40.3% (6.295 of 15.612 mW of
+standard-cell power) and idle 4.7% (0.738 mW), limits 45% and 15%. The scan
+shift had not ended when this record was written.
+
 The slew miss sits in the leaves of lerp slot 1 lane 3, behind the far lane
 gates above. This layout's clock stage (7a980d4) has no leaf buffers; the
 clock stage of commit 80157a0 and later adds them (trial cts-9: no register

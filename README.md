@@ -85,7 +85,8 @@ FAIL** on two checks: `clocks` (clock slew 72.2 ps at TT against 60 on 10 of
 `u_lerp_slot_1.g_lane[3].top_base[6]`) and `rebuilt` (the committed views
 are release 1.0's; they are committed only from a layout that passes).
 Slack, hold, port skew, electrical, DRC, LVS, IR, equivalence, gate-level
-simulation, crossings, bench, coverage and mutants pass in it. The leaf
+simulation, crossings, bench, coverage and mutants pass in it, and its
+power ratios are 40.3% at partial load and 4.7% idle (`make power-ratios`). The leaf
 buffers of commit 80157a0, which the clock stage of this layout does not
 have, are the mend for the slew miss (trial cts-9: no register clock pin over
 60 ps at SS on its global route); chains that also end on their flop nearest
