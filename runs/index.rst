@@ -55,4 +55,7 @@ utilization. A dash marks a figure that the stage does not give.
    signoff-5   7a980d4      route      -24.6         -          -9.2        -         0      -                ``signoff_5.rst``
    signoff-6   2f3c215      sign-off   +0.9          -          +6.4        -         0      -                ``signoff_6.rst``
    signoff-4   196c888      sign-off   -3.9          -          +4.9        -         0      13,225 (57%)     ``signoff_4.rst``
+   signoff-7   b046967      clock      +10.2         0          -37.3       -         -      -                ``signoff_7.rst``
+   signoff-7   b046967      global     +11.1         0          +12.0       0         -      -                ``signoff_7.rst``
+   signoff-7   b046967      route      -30.8         -          -9.2        -         0      -                ``signoff_7.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================

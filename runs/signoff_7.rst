@@ -1,0 +1,135 @@
+.. ----------------------------------------------------------------------------
+.. signoff_7.rst    release 1.1's layout built whole from commit b046967
+.. ----------------------------------------------------------------------------
+
+=====================================================
+signoff-7: the whole layout of commit b046967
+=====================================================
+
+What was run
+============
+
+The build machine of signoff-6 was replaced, and with it the build folder:
+no database of an earlier run was left. signoff-7 builds the layout of the
+repaired RTL from an empty build folder, in the checkout at commit b046967,
+with an empty HOME, on a machine of 15 cores and 48 GB: ``make flow-route``
+from 17:56, then ``make signoff`` once the route had ended. It is the first
+layout whose clock stage has the leaf buffers of commit 80157a0 and the chain
+ends of commit 8366beb, the mend for signoff-6's clock-slew miss.
+
+1. Stages up to the global route
+================================
+
+.. table:: Stage times (stamps of the build) and figures
+
+   ============  ========  =======  ==============================================================
+   Stage         Time (s)  Peak     Figures
+   ============  ========  =======  ==============================================================
+   synthesis          335  0.5 GB   87,146 cells (synthesis report)
+   floorplan           57  0.9 GB
+   grid                16  0.6 GB
+   placement          498  1.6 GB   design area 18,142 um2, 54% utilization (placement log)
+   clock tree       4,657  2.9 GB   87 leaf buffers on 71 nets; setup repair of 791 ends to
+                                    +10.2 ps (155 buffers, 214 resized); hold repair of 3,167
+                                    ends left -37.3 ps on one scan input (RSZ-0064)
+   global route     1,143  3.0 GB   no overflow; 70 slew and 28 capacitance misses mended;
+                                    setup +11.1 ps, hold +12.0 ps (48 hold buffers); port skew
+                                    28.9 ps (clk, 615 port registers), 30.9 ps (ring_clk)
+   ============  ========  =======  ==============================================================
+
+.. code-block:: text
+
+   clock: 87 leaf buffers on 71 clock nets with registers over 25.0 um from their driver
+   clock: clk before balancing, global-route parasitics, 10926 registers, mean 514.2 ps, min 126.9, max 690.6
+   scan: 16 chains walked leaf by leaf, latest first, hops between clock leaves 7670 before, 2141 after, 0 buffers swept
+   clock: clk balanced, global-route parasitics, 10926 registers, mean 545.7 ps, min 461.9, max 652.7
+   clock: ring_clk balanced, global-route parasitics, 803 registers, mean 222.8 ps, min 150.5, max 252.2
+   port skew: global route clk, mean 546.1 ps over 10926 registers, 615 port registers, worst 28.9 ps (u_rpn_intake.beat_data_q[49]$_DFF_P_), 0 over 50 ps
+   port skew: global route ring_clk, mean 223.0 ps over 803 registers, 153 port registers, worst 30.9 ps (u_cfg_regs.working_image_height[8]$_DFF_P_), 0 over 50 ps
+
+Every chain head and last flop sits within 3.3 ps of its clock's mean, but
+chain 15 (head 17.7 ps, last flop 10.5 ps).
+
+The clock stage's hold repair stopped at -37.3 ps on
+``u_lerp_slot_1.g_lane[3].fraction_y_product[0]`` (scan input), the lane
+behind the far lane gates of signoff-6, and spent its last iterations on it
+with no gain (total negative slack -192.9 ps from the iteration 3,970 on).
+The global-route stage's repair then met hold at +12.0 ps with 48 buffers.
+
+Clock slew, read at global route
+--------------------------------
+
+A session of its own on the global-route database (placement estimate, clock
+wires on M5, SS) read the register clock pins, which sign-off's clock slew
+judges: none over 60 ps, the worst 45.2 ps at
+``u_box_decode.center_y_3[19]``; the lane 3 registers of lerp slot 1 are
+below that. Clock-gate pins, which sign-off does not judge, still read up to
+135.4 ps (the three lane gates of ``u_lerp_slot_1.g_lane[3]``), and the lane
+gates of both lerp slots 88 to 135 ps.
+
+2. Detailed route
+=================
+
+The route stage took 10,436 s on 12 threads (peak 34 GB; signoff-5 11,012 s,
+route-4 6,142 s) and ended clean, with no antenna violation:
+
+.. code-block:: text
+
+   iteration        0      1      2   3  4  5  6
+   markers     22,135  2,179  1,275  14  1  1  0      (signoff-5: 22,228 / 2,408 / 1,261 / 9 / 3 / 3 / 0)
+   Total wire length = 488481 um.
+   Total number of vias = 906777.
+   [INFO ANT-0002] Found 0 net violations.
+
+Iteration 0 took 43 min and iteration 1 about 70 min. Of iteration 0's
+markers, 14,196 lie on M2, most of them end-of-line keep-outs (6,465) and
+rechecks (5,054).
+
+Clock slew on the extracted route
+---------------------------------
+
+The same read as above, on the routed database with the ECO stage's
+extracted parasitics (``5_4_eco_before.spef``) at SS: no register clock pin
+over 60 ps, the worst 47.4 ps at ``u_box_decode.center_y_3[15]``
+(signoff-6, without the leaf buffers: 72.2 ps at TT on 10 pins). Sign-off
+judges TT, where slews are lower than at SS; the verdict on it needs the
+sign-off run, which section 4 has not reached.
+
+3. ECO
+======
+
+The ECO stage extracted the routed design and read:
+
+.. code-block:: text
+
+   port skew: routed, extracted clk, mean 543.9 ps over 10926 registers, 615 port registers, worst 24.6 ps (u_rpn_intake.beat_data_q[49]$_DFF_P_), 0 over 50 ps
+   port skew: routed, extracted ring_clk, mean 224.6 ps over 803 registers, 153 port registers, worst 33.2 ps (u_cfg_regs.working_image_height[8]$_DFF_P_), 0 over 50 ps
+   eco: 9 max slew violations
+   eco: routed setup -30.8 ps (2 ends), hold -9.2 ps (38 ends)
+   eco: 1 slew drivers swapped to their SLVT twins, 0 max slew violations left
+   setup repair: 13 ends, 15 cells resized (4 up, 11 to SLVT), +5.6 ps
+   hold repair: 227 ends at the 10 ps margin, 78 buffers, +10.0 ps
+   eco: 246 new or resized cells, the wires of all 96838 routed nets taken out
+
+Global route estimated setup +11.1 ps and hold +12.0 ps; extraction reads
+them 41.9 ps and 21.2 ps worse on a few ends (signoff-5: 34.8 and 21.2 ps).
+The worst hold end after the repair is again in ``u_lerp_slot_1.g_lane[3]``
+(``vertical_base[9]``, scan input).
+
+The whole-design route that the stage then started would have ended after
+this session's last landing (the route stage alone took 2 h 54 min), so it
+was stopped by hand at 23:00, once its repairs had been printed. The stage
+was started again at 23:00 with ``FLOW_ECO_ROUTE=incremental``: only the
+changed nets are routed, with the restarts on DRT-1231 of
+``flow/eco_incremental.tcl``, and the whole design only if that does not end
+clean.
+
+4. Not reached
+==============
+
+At this record's commit the ECO stage's incremental route was running. The
+final stage, the views, the sign-off run and the own checks of this layout
+had not run, so it has no verdict. Stage times so far: 17,142 s up to the end
+of the detailed route (synthesis 335, floorplan and grid 73, placement 498,
+clock 4,657, global route 1,143, detailed route 10,436), against the 5 hours
+that one uninterrupted ``make signoff`` must fit in.

@@ -93,6 +93,16 @@ have, are the mend for the slew miss (trial cts-9: no register clock pin over
 the mean (8366beb) are not in it either. The signoff-4 figures in the table
 below are of the RTL before the repairs.
 
+**signoff-7** (record `runs/signoff_7.rst`, commit b046967) is the whole
+layout built again from an empty build folder, the first with the leaf
+buffers and chain ends in its clock stage. It routed clean (22,135 markers
+down to 0 in seven iterations, no antenna violation); on its extracted route
+no register clock pin exceeds 60 ps at SS (worst 47.4 ps), where signoff-6
+had 72.2 ps at TT, and port skew reads 24.6 ps (`clk`) and 33.2 ps
+(`ring_clk`). Extraction read setup -30.8 ps on 2 ends and hold -9.2 ps on 38
+ends before the ECO. Its ECO, final stage, views and sign-off run had not
+ended at the commit of these figures, so signoff-7 has no verdict yet.
+
 ## Targets
 
 Each figure names the run or check that made it. The release 1.0 columns are
@@ -169,8 +179,11 @@ Open:
   routed).
 - Release 1.1 is not signed off: signoff-6, the layout of the repaired RTL,
   fails `clocks` (clock slew 72.2 ps at TT on 10 register clock pins, in the
-  leaves of lerp slot 1 lane 3) and `rebuilt` (views of release 1.0). The
-  next layout needs a clock stage with the leaf buffers of 80157a0. signoff-4,
+  leaves of lerp slot 1 lane 3) and `rebuilt` (views of release 1.0).
+  signoff-7, with the leaf buffers of 80157a0, is routed and reads at most
+  47.4 ps of register clock slew at SS, but its ECO and sign-off have not
+  ended. Clock-gate pins, which sign-off's clock slew does not judge, still
+  read up to 135 ps at SS at the lerp-slot lane gates. signoff-4,
   of the RTL before the repairs, failed `slack`, `clocks`, `electrical` and
   `rebuilt`. Extracted hold reads up to 28 ps worse than the global-route
   estimate where clock gates sit far from their driver (lerp slot 1 lane 3
@@ -191,7 +204,11 @@ Open:
   core width) come from the specification's floorplan table and are given in
   um for the frozen core there; they were not derived again from the frozen
   netlist's unit areas, which its flat names do not give.
-- No uninterrupted `make signoff` from a clean checkout has ended. signoff-4
+- No uninterrupted `make signoff` from a clean checkout has ended. signoff-7
+  took 17,142 s from an empty build folder to the end of its detailed route
+  (clock stage 4,657 s, detailed route 10,436 s), and the ECO's whole-design
+  route takes about as long again, so the layout does not fit one working
+  session of this machine and is carried stage by stage. signoff-4
   started from a clean clone and stopped in the ECO after 3 h 16 min; its
   layout steps alone took 18,164 s (5 h 3 min) against the 5 hours that the
   run must fit in: clock stage 3,611 s (mostly hold repair), detailed route
