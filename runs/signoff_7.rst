@@ -122,7 +122,11 @@ was stopped by hand at 23:00, once its repairs had been printed. The stage
 was started again at 23:00 with ``FLOW_ECO_ROUTE=incremental``: only the
 changed nets are routed, with the restarts on DRT-1231 of
 ``flow/eco_incremental.tcl``, and the whole design only if that does not end
-clean.
+clean. It took out the wires of 500 nets (the stage's count of new or
+resized cells, 246, counts the cells that legalization moved too), took the
+clock rules off the kept wires of 722 nets, and had 625 markers after its
+iteration 0, with no DRT-1231 stop by then (eco-4: 1,624 after its second
+start).
 
 4. Not reached
 ==============
