@@ -106,8 +106,8 @@ cycles at partial load). Release 1.1 changes that structure:
   repairs work against match the routed database.
 - The ECO stage re-reads the SDC on the extracted parasitics, repairs setup
   without buffering or cloning and with a 5 ps margin, and can route only the
-  changed nets (``FLOW_ECO_ROUTE=incremental``, not yet the default: record
-  eco-4).
+  changed nets (``FLOW_ECO_ROUTE=incremental``, the default since signoff-7,
+  where it ended clean at its first start; in eco-4 it had not).
 
 After signoff-4, three RTL defects were repaired, each after a test that
 failed first (record ``repair_1.rst``): the refill intake now holds a refill

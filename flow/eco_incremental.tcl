@@ -4,8 +4,8 @@
 
 # Routes the nets of the new, resized and moved cells and of the trimmed chain stages, and
 # keeps every other wire. Returns "" when the route ended clean, or the reason why it did not;
-# eco.tcl then routes the whole design. Not the stage's default: it has not yet ended clean on a
-# routed database of this block (record eco-4).
+# eco.tcl then routes the whole design. The stage's default: it ended clean at its first start in
+# signoff-7 (500 nets); in eco-4, on release 1.0's route, it had not (restarts on DRT-1231).
 #
 # placed       dict of cell name to {master location} before the repair
 # trimmed_nets names of the nets of the chain stages taken out

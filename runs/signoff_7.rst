@@ -124,9 +124,29 @@ changed nets are routed, with the restarts on DRT-1231 of
 ``flow/eco_incremental.tcl``, and the whole design only if that does not end
 clean. It took out the wires of 500 nets (the stage's count of new or
 resized cells, 246, counts the cells that legalization moved too), took the
-clock rules off the kept wires of 722 nets, and had 625 markers after its
-iteration 0, with no DRT-1231 stop by then (eco-4: 1,624 after its second
-start).
+clock rules off the kept wires of 722 nets, and ended clean at its first
+start, with no DRT-1231 stop and no antenna violation:
+
+.. code-block:: text
+
+   iteration      0   1   2  3  4  5
+   markers      625  40  38  3  3  0          (eco-4, second start: 1,624 / 114, stopped on DRT-1231)
+   eco: incremental route clean after 1 starts
+   Total wire length = 488888 um.
+   [INFO ANT-0002] Found 0 net violations.
+   eco: repaired setup -6.2 ps (16 ends), hold 6.4 ps (0 ends)                 (extracted)
+   port skew: repaired, extracted clk, ... worst 24.4 ps (u_rpn_intake.beat_data_q[49]$_DFF_P_), 0 over 50 ps
+   port skew: repaired, extracted ring_clk, ... worst 33.3 ps (u_cfg_regs.working_image_height[8]$_DFF_P_), 0 over 50 ps
+   eco: 16 data-path cells swapped to their SLVT twins on the routed wires
+   eco: swapped setup 5.1 ps (0 ends), hold 6.4 ps (0 ends)
+
+The second start of the stage took 2,740 s at a peak of 34.6 GB (the pin
+access and iteration 0 of the route 21 min, iteration 1 14 min, the rest
+under 3 min), against 10,608 s for signoff-6's ECO with its whole-design
+route. The routed setup read -6.2 ps on 16 ends after the route (the repair's
+estimate was +5.6 ps), and the SLVT swaps on the routed wires took it to
++5.1 ps. The incremental route is now the stage's default
+(``flow/flow.mk``), so that the committed files rebuild this layout.
 
 4. Not reached
 ==============

@@ -213,10 +213,12 @@ Open:
   layout steps alone took 18,164 s (5 h 3 min) against the 5 hours that the
   run must fit in: clock stage 3,611 s (mostly hold repair), detailed route
   6,142 s and the ECO's whole-design route 5,853 s.
-- The ECO can route only the nets it changed (`make flow-eco
-  FLOW_ECO_ROUTE=incremental`), but that route has not yet ended clean
-  (record eco-4: restarts on DRT-1231, 212 markers left when stopped), so the
-  stage's default still routes the whole design.
+- The ECO now routes only the nets it changed, and the whole design only if
+  that does not end clean (`FLOW_ECO_ROUTE=incremental`, the default; `full`
+  routes the whole design at once). It ended clean at its first start once,
+  in signoff-7 (500 nets, 2,740 s for the stage); on release 1.0's route it
+  had not (record eco-4: restarts on DRT-1231, 212 markers left when
+  stopped), so one clean run is all the evidence for it.
 - Unit-enable terms that no bench run catches without the RTL assertions, and
   the three mutant survivors of the default draw (two in the proposal
   sequencer, one in the sorter), are listed in `tb/README.rst` with the
@@ -243,7 +245,7 @@ Other targets:
 |---|---|
 | `make bench` | the twelve bench runs on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | layout stages, each rerun when its inputs' content changes; `flow-eco FLOW_ECO_ROUTE=incremental` routes only the changed nets (not yet clean, record eco-4) |
+| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | layout stages, each rerun when its inputs' content changes; `flow-eco` routes only the changed nets, and the whole design if that does not end clean (`FLOW_ECO_ROUTE=full` routes the whole design at once) |
 | `make flow-views` | hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, resolved SDC per mode, pin order; each read back (`views/README.rst`) |
 | `make own-checks` | gated-flop and SLVT shares on the routed netlist of the hand-off views, and the four-state run after reset on the synthesized netlist |
 | `make signoff` | from a clean checkout through GDS and views: the whole sign-off run (recorded in `runs/signoff.csv`), the own checks, power ratios, power report and scan shift on the final layout; its steps took about 5 hours on 15 cores and 48 GB (signoff-3) |
