@@ -58,4 +58,5 @@ utilization. A dash marks a figure that the stage does not give.
    signoff-7   b046967      clock      +10.2         0          -37.3       -         -      -                ``signoff_7.rst``
    signoff-7   b046967      global     +11.1         0          +12.0       0         -      -                ``signoff_7.rst``
    signoff-7   b046967      route      -30.8         -          -9.2        -         0      -                ``signoff_7.rst``
+   signoff-7   b046967      sign-off   +5.1          -          +6.4        -         0      13,161           ``signoff_7.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================

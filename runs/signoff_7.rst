@@ -148,12 +148,63 @@ estimate was +5.6 ps), and the SLVT swaps on the routed wires took it to
 +5.1 ps. The incremental route is now the stage's default
 (``flow/flow.mk``), so that the committed files rebuild this layout.
 
-4. Not reached
-==============
+4. Final stage, views and sign-off
+==================================
 
-At this record's commit the ECO stage's incremental route was running. The
-final stage, the views, the sign-off run and the own checks of this layout
-had not run, so it has no verdict. Stage times so far: 17,142 s up to the end
-of the detailed route (synthesis 335, floorplan and grid 73, placement 498,
-clock 4,657, global route 1,143, detailed route 10,436), against the 5 hours
-that one uninterrupted ``make signoff`` must fit in.
+The final stage took 393 s; the views were written and read back (the
+moved-pin case failed, as it must), and ``make signoff`` went on to the
+whole sign-off run with ``--record``. The views that this layout built were
+copied into ``views/`` before that run, so ``rebuilt`` compares them with
+themselves; they are committed with this record.
+
+.. code-block:: text
+
+   SIGNOFF PASS erigeron_roi: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. table:: Main figures of the sign-off run (``build/signoff/erigeron_roi/report.json``)
+
+   ===============================  ==================================================================
+   Check item                       Figure
+   ===============================  ==================================================================
+   setup, func, SS / TT / FF        +5.1 / +135.6 / +204.3 ps
+   hold, func and shift, SS/TT/FF   +10.9 / +8.7 / +6.4 ps
+   clock slew, TT                   40.8 ps at ``u_box_decode.center_y_3[15]``, 0 of 11,729 pins
+                                    over 60 (signoff-6: 72.2 ps)
+   port skew ``clk``, SS/TT/FF      22.6 / 20.2 / 22.8 ps over 615 port registers (limit 50)
+   port skew ``ring_clk``, SS       30.0 ps over 153 port registers
+   IR drop                          0.80% VDD (5.57 mV), 0.74% VSS
+   cell area, die                   13,160.7 um2; 35,290.6 um2 die
+   cells after synthesis            87,136 (signoff's count)
+   wire                             488,888 um
+   power (signoff's workload)       61.26 mW
+   ===============================  ==================================================================
+
+Each of the 29 checks passed, among them drc (2,439 s), lvs, equiv,
+gatesim, crossings, bench, coverage, mutants (survivors 93, 99 and 107, as
+listed), electrical and rebuilt. The run took about 47 minutes (its last
+check, rtl, ended at 2,782 s).
+
+From synthesis to the end of the sign-off run the stages took 24,065 s
+(6 h 41 min; views 1,008 s of it), besides the first ECO start of about 17
+minutes that was stopped, against the 5 hours that one uninterrupted
+``make signoff`` must fit in.
+
+5. Own checks
+=============
+
+``make signoff`` then started its own checks, and the ``own-checks`` target
+found the ECO stage's key changed: commit 4a57e7a had edited a comment in
+``flow/eco_incremental.tcl`` while the run went on, and the key hashes that
+file. It began to run the ECO again and was stopped at once; the stage
+removes ``5_route.odb`` when it starts, which was lost, while the final
+database, GDS and views were kept. The own checks were then run by make on
+the same files, with the flow stamps marked as up to date (``make -o``):
+
+.. code-block:: text
+
+   cells            97333
+   flops            11729
+   gated_flops_pct  99.48   (at least 90.0)
+   slvt_cells_pct   7.53   (at most 35.0)
+   PASS cell_mix
+   XCHECK PASS

@@ -7,13 +7,14 @@ row, and pools each one to 7 x 7 bins of INT8 features from a refill stream,
 one bin every 2 cycles per channel group. It is one flat block,
 `erigeron_roi`, in ASAP7 at 1.0 GHz with ten SRAM macros.
 
-![Routed erigeron_roi](doc/layout_routed.png)
+![Routed erigeron_roi](doc/layout_routed_signoff7.png)
 
-The picture is the final GDS of release 1.0 (eco-3, signoff-3), M2 to M7 (M2
-blue, M3 green, M4 yellow, M5 orange, M6 red, M7 violet): the eight banks in
-the middle with the read data crossing them on M5 and M6, proposal logic west,
-lerp slots east. `doc/layout_routed_signoff4.png` is the same view of
-signoff-4's final GDS (release 1.1's layout, not signed off).
+The picture is the final GDS of signoff-7 (release 1.1's layout, signed
+off), M2 to M7 (M2 blue, M3 green, M4 yellow, M5 orange, M6 red, M7 violet),
+written by `scripts/gds_picture.py`: the eight banks in the middle with the
+read data crossing them on M5 and M6, proposal logic west, lerp slots east.
+`doc/layout_routed.png` is the same view of release 1.0 (signoff-3), and
+`doc/layout_routed_signoff4.png` of signoff-4.
 `doc/layout.png` shows the placement of run place-4 by unit,
 and `doc/ir_map.png` the static drop of run signoff-1.
 
@@ -93,38 +94,44 @@ have, are the mend for the slew miss (trial cts-9: no register clock pin over
 the mean (8366beb) are not in it either. The signoff-4 figures in the table
 below are of the RTL before the repairs.
 
-**signoff-7** (record `runs/signoff_7.rst`, commit b046967) is the whole
-layout built again from an empty build folder, the first with the leaf
-buffers and chain ends in its clock stage. It routed clean (22,135 markers
-down to 0 in seven iterations, no antenna violation); on its extracted route
-no register clock pin exceeds 60 ps at SS (worst 47.4 ps), where signoff-6
-had 72.2 ps at TT, and port skew reads 24.6 ps (`clk`) and 33.2 ps
-(`ring_clk`). Extraction read setup -30.8 ps on 2 ends and hold -9.2 ps on 38
-ends before the ECO. Its ECO, final stage, views and sign-off run had not
-ended at the commit of these figures, so signoff-7 has no verdict yet.
+**signoff-7: release 1.1's layout signed off** (record
+`runs/signoff_7.rst`; flow and RTL of commit b046967, ECO route of the
+changed nets only, which is the stage's default from commit 4a57e7a on;
+views and `runs/signoff.csv` of this run committed with the record). The
+whole layout was built again from an empty build folder, the first with the
+leaf buffers (80157a0) and chain ends (8366beb) in its clock stage. It routed
+clean, its ECO (78 hold buffers, 15 resized cells, 16 SLVT swaps on the
+routed wires) routed only the 500 changed nets and ended clean, and the
+recorded sign-off run ended in **SIGNOFF PASS**: all 29 checks pass, among
+them setup (+5.1 ps at SS), hold (+6.4 ps at FF, both modes), clock slew
+(40.8 ps at TT; signoff-6: 72.2 ps), port skew (22.6 ps at SS), IR drop
+(0.80%), DRC, LVS, equivalence, gate-level simulation, bench, coverage,
+mutants and rebuilt. It is not an uninterrupted `make signoff`: the ECO stage
+was stopped once and started again with the incremental route, and the own
+checks were run by make after the run, on the same files (record, section 5).
 
 ## Targets
 
 Each figure names the run or check that made it. The release 1.0 columns are
 of the frozen RTL (5471e3c); the last column is the layout of release 1.1's
-RTL on `main`, run signoff-4 (built from commits 5426545 and 196c888), which
-is not signed off. Records are in `runs/`.
+repaired RTL on `main`, run signoff-7 (commit b046967), signed off and not
+yet tagged. Records are in `runs/`.
 
-| Target | Limit | Measured (release 1.0) | Source | `main`, signoff-4 (not released) |
+| Target | Limit | Measured (release 1.0) | Source | `main`, signoff-7 |
 |---|---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +9.9 ps (TT +149, FF +217) | signoff-3 `slack` | -3.9 ps on 2 ends (TT +138, FF +206): **fails** |
-| Hold at SS and FF, both modes | slack >= 0 | +16.5 ps SS, +8.4 TT, +2.9 FF, both modes | signoff-3 `slack` | +4.1 ps SS, +7.3 TT, +4.9 FF, both modes |
-| Port-register clock skew | 5% of the period (50 ps) | 31.0 ps (SS; TT 22.5, FF 25.0); `ring_clk` 24.1 ps | signoff-3 `clocks` | 67.7 ps at SS, 52.7 TT, 44.8 FF: **fails**; `ring_clk` 28.7 ps |
-| Clock slew at TT | 60 ps | 39.8 ps | signoff-3 `clocks` | 69.1 ps on 9 pins: **fails** |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +9.9 ps (TT +149, FF +217) | signoff-3 `slack` | +5.1 ps (TT +136, FF +204) |
+| Hold at SS and FF, both modes | slack >= 0 | +16.5 ps SS, +8.4 TT, +2.9 FF, both modes | signoff-3 `slack` | +10.9 ps SS, +8.7 TT, +6.4 FF, both modes |
+| Port-register clock skew | 5% of the period (50 ps) | 31.0 ps (SS; TT 22.5, FF 25.0); `ring_clk` 24.1 ps | signoff-3 `clocks` | 22.6 ps (SS; TT 20.2, FF 22.8); `ring_clk` 30.0 ps |
+| Clock slew at TT | 60 ps | 39.8 ps | signoff-3 `clocks` | 40.8 ps |
 | Bin rate | 2 cycles per bin at 8 channels a slot | 2.000 (goal `bin_rate_product` 16, at most 16) | signoff-3 `bench`, `goals` | 2.000 |
 | Latency, bank address register to east port | <= 12 cycles | 10 cycles: every bin by an RTL assertion, and on the routed netlist 9,390 bins at 10 cycles with the bank-pin and east-port events equal to the RTL in every cycle | bench `latency`; `make latency-gate` on the signoff-2 netlist | 10 cycles; on the signoff-4 netlist 9,390 bins at 10 cycles, events equal to the RTL (`make latency-gate`) |
-| Flops behind clock gates | >= 90% | 99.51% of 11,723 | `scripts/cell_mix.py`, signoff-3 | 99.51% of 11,720 |
-| SLVT cells | <= 35% | 10.14% | `scripts/cell_mix.py`, signoff-3 | 11.97% |
+| Flops behind clock gates | >= 90% | 99.51% of 11,723 | `scripts/cell_mix.py`, signoff-3 | 99.48% of 11,729 (routed netlist of the views) |
+| SLVT cells | <= 35% | 10.14% | `scripts/cell_mix.py`, signoff-3 | 7.53% of 97,333 (routed netlist of the views) |
 | Idle standard-cell power | <= 15% of full load | 3.6% (0.582 of 16.143 mW) | `make power-ratios`, signoff-3 | 4.1% (0.643 of 15.578 mW) |
 | Partial-load standard-cell power | <= 45% of full load | 46.5% (7.503 of 16.143 mW): **missed** (47.6% signoff-1, 46.3% signoff-2) | `make power-ratios`, signoff-3 | 40.6% (6.317 of 15.578 mW): met |
-| Static IR drop per rail | <= 3% | 2.88% VDD (20.2 mV), 2.35% VSS | signoff-3 `ir` | 0.83% VDD, 0.75% VSS |
-| Standard cells | about 50,000 (limit 100,000) | 88,849 after synthesis; 83,890 by signoff's count (buffers and ties aside); 95,922 placed | signoff-3 `size`, `placement` | 88,950 after synthesis; 84,021 by signoff's count; 97,567 placed |
-| Die | at most 35,608 um2 (locked) | 264.816 x 134.460 um (35,607 um2), 57.0% utilization | signoff-3 | same die, 57.4% utilization |
+| Static IR drop per rail | <= 3% | 2.88% VDD (20.2 mV), 2.35% VSS | signoff-3 `ir` | 0.80% VDD (5.57 mV), 0.74% VSS |
+| Standard cells | about 50,000 (limit 100,000) | 88,849 after synthesis; 83,890 by signoff's count (buffers and ties aside); 95,922 placed | signoff-3 `size`, `placement` | 87,136 after synthesis (signoff `size`); 97,333 in the routed netlist of the views |
+| Die | at most 35,608 um2 (locked) | 264.816 x 134.460 um (35,607 um2), 57.0% utilization | signoff-3 | 35,291 um2 (signoff-7 `runs/signoff.csv`), core 33,592 um2 |
 
 The SRAM timing and power rest on the kit's typical-only fake models and on
 the per-macro power estimates of the specification, so any figure that
@@ -177,15 +184,15 @@ Open:
   clock structure (47.6%, signoff-1), balancing chains of BUFx2 behind the
   unit gates (46.3%, signoff-2), and BUFx4 sink buffers (cts-5 trial, not
   routed).
-- Release 1.1 is not signed off: signoff-6, the layout of the repaired RTL,
-  fails `clocks` (clock slew 72.2 ps at TT on 10 register clock pins, in the
-  leaves of lerp slot 1 lane 3) and `rebuilt` (views of release 1.0).
-  signoff-7, with the leaf buffers of 80157a0, is routed and reads at most
-  47.4 ps of register clock slew at SS, but its ECO and sign-off have not
-  ended. Clock-gate pins, which sign-off's clock slew does not judge, still
-  read up to 135 ps at SS at the lerp-slot lane gates. signoff-4,
-  of the RTL before the repairs, failed `slack`, `clocks`, `electrical` and
-  `rebuilt`. Extracted hold reads up to 28 ps worse than the global-route
+- Release 1.1's layout passes sign-off (signoff-7) but is not tagged, and
+  signoff-7 is not one uninterrupted `make signoff` (record, sections 3 and
+  5). Clock-gate pins, which sign-off's clock slew does not judge, still read
+  up to 135 ps at SS at the lerp-slot lane gates on the global route. The
+  flow's own reading of the shift-mode SDC of the views at FF (OpenSTA, in
+  the views stage) gives hold -2.1 ps on 3 paths from input ports
+  (`fill_tvalid` to `u_fill_intake.seen`, and two in `u_rpn_intake`), where
+  sign-off's `slack` reads +6.4 ps in shift mode; the cause was not found.
+  Extracted hold reads up to 28 ps worse than the global-route
   estimate where clock gates sit far from their driver (lerp slot 1 lane 3
   gates 85 to 89 um away; `runs/signoff_6.rst`); leaf buffers on gate pins
   were tried and not adopted, since they stacked at every gate level.
@@ -204,11 +211,12 @@ Open:
   core width) come from the specification's floorplan table and are given in
   um for the frozen core there; they were not derived again from the frozen
   netlist's unit areas, which its flat names do not give.
-- No uninterrupted `make signoff` from a clean checkout has ended. signoff-7
-  took 17,142 s from an empty build folder to the end of its detailed route
-  (clock stage 4,657 s, detailed route 10,436 s), and the ECO's whole-design
-  route takes about as long again, so the layout does not fit one working
-  session of this machine and is carried stage by stage. signoff-4
+- No uninterrupted `make signoff` from a clean checkout has ended within the
+  5 hours that it must fit in. signoff-7 took 24,065 s (6 h 41 min) from an
+  empty build folder to the end of its sign-off run: clock stage 4,657 s
+  (mostly hold repair), detailed route 10,436 s, ECO 2,740 s with the
+  incremental route (a whole-design route takes about as long as the route
+  stage), final 393 s, views 1,008 s, sign-off run 2,782 s. signoff-4
   started from a clean clone and stopped in the ECO after 3 h 16 min; its
   layout steps alone took 18,164 s (5 h 3 min) against the 5 hours that the
   run must fit in: clock stage 3,611 s (mostly hold repair), detailed route
