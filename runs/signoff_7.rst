@@ -208,3 +208,27 @@ the same files, with the flow stamps marked as up to date (``make -o``):
    slvt_cells_pct   7.53   (at most 35.0)
    PASS cell_mix
    XCHECK PASS
+
+The power ratios (``make power-ratios``, partial and idle runs of the
+sign-off power check on the final database) and the scan shift followed:
+
+.. code-block:: text
+
+   PASS workload:cell_power: 61.260 mW total, 45.547 mW macros, 15.714 mW standard cells
+   PASS partial:cell_power: 46.559 mW total, 40.203 mW macros, 6.356 mW standard cells
+   PASS idle:cell_power: 38.055 mW total, 37.289 mW macros, 0.766 mW standard cells
+   PASS ratio:idle: 4.9% of full-load standard-cell power (limit 15%)
+   PASS ratio:partial: 40.5% of full-load standard-cell power (limit 45%)
+   POWER REPORT WRITTEN: build/checks/power_report.rst
+   SCAN SHIFT PASS: 16 chains, 11729 of 11729 scan flops shifted
+
+6. Not done
+===========
+
+The gate-level latency run (``make latency-gate``) was not run on this
+layout's netlist. The views stage's own OpenSTA reading of the shift-mode SDC
+at FF gives hold -2.1 ps on three paths from input ports (``fill_tvalid`` to
+``u_fill_intake.seen``, and two in ``u_rpn_intake``), where sign-off's
+``slack`` reads +6.4 ps in shift mode; a session on the final database with
+the views' SPEF and ``constraints/shift.sdc`` read the same -2.1 ps, and the
+cause of the difference was not found.

@@ -127,8 +127,8 @@ yet tagged. Records are in `runs/`.
 | Latency, bank address register to east port | <= 12 cycles | 10 cycles: every bin by an RTL assertion, and on the routed netlist 9,390 bins at 10 cycles with the bank-pin and east-port events equal to the RTL in every cycle | bench `latency`; `make latency-gate` on the signoff-2 netlist | 10 cycles; on the signoff-4 netlist 9,390 bins at 10 cycles, events equal to the RTL (`make latency-gate`) |
 | Flops behind clock gates | >= 90% | 99.51% of 11,723 | `scripts/cell_mix.py`, signoff-3 | 99.48% of 11,729 (routed netlist of the views) |
 | SLVT cells | <= 35% | 10.14% | `scripts/cell_mix.py`, signoff-3 | 7.53% of 97,333 (routed netlist of the views) |
-| Idle standard-cell power | <= 15% of full load | 3.6% (0.582 of 16.143 mW) | `make power-ratios`, signoff-3 | 4.1% (0.643 of 15.578 mW) |
-| Partial-load standard-cell power | <= 45% of full load | 46.5% (7.503 of 16.143 mW): **missed** (47.6% signoff-1, 46.3% signoff-2) | `make power-ratios`, signoff-3 | 40.6% (6.317 of 15.578 mW): met |
+| Idle standard-cell power | <= 15% of full load | 3.6% (0.582 of 16.143 mW) | `make power-ratios`, signoff-3 | 4.9% (0.766 of 15.714 mW) |
+| Partial-load standard-cell power | <= 45% of full load | 46.5% (7.503 of 16.143 mW): **missed** (47.6% signoff-1, 46.3% signoff-2) | `make power-ratios`, signoff-3 | 40.5% (6.356 of 15.714 mW): met |
 | Static IR drop per rail | <= 3% | 2.88% VDD (20.2 mV), 2.35% VSS | signoff-3 `ir` | 0.80% VDD (5.57 mV), 0.74% VSS |
 | Standard cells | about 50,000 (limit 100,000) | 88,849 after synthesis; 83,890 by signoff's count (buffers and ties aside); 95,922 placed | signoff-3 `size`, `placement` | 87,136 after synthesis (signoff `size`); 97,333 in the routed netlist of the views |
 | Die | at most 35,608 um2 (locked) | 264.816 x 134.460 um (35,607 um2), 57.0% utilization | signoff-3 | 35,291 um2 (signoff-7 `runs/signoff.csv`), core 33,592 um2 |
@@ -174,16 +174,12 @@ Closed:
 
 Open:
 
-- Partial-load power 46.5% against 45% in release 1.0 (best 46.3%,
-  `signoff/pending`). The fourth attempt, the unit-gate clock distribution of
-  release 1.1, measures 40.6% at partial load and 4.1% idle on its routed
-  layout (signoff-4, `make power-ratios`; the estimate at grt-7 was 40.3%),
-  which meets the limit; the item closes when release 1.1 is signed off. What
-  still runs whenever the root gate is open is 1.15 mW of the 6.32 mW at
-  partial load (record `signoff_4.rst`). The first three attempts: the first
-  clock structure (47.6%, signoff-1), balancing chains of BUFx2 behind the
-  unit gates (46.3%, signoff-2), and BUFx4 sink buffers (cts-5 trial, not
-  routed).
+- Partial-load power: release 1.0 missed it (46.5% against 45%, signoff-3;
+  47.6% signoff-1, 46.3% signoff-2, and BUFx4 sink buffers in the cts-5
+  trial, not routed). Release 1.1's unit-gate clock distribution meets it on
+  the signed-off layout signoff-7: 40.5% at partial load (6.356 of 15.714 mW)
+  and 4.9% idle (`make power-ratios`), so the pending row is dropped; the
+  release 1.0 figures stay as they were.
 - Release 1.1's layout passes sign-off (signoff-7) but is not tagged, and
   signoff-7 is not one uninterrupted `make signoff` (record, sections 3 and
   5). Clock-gate pins, which sign-off's clock slew does not judge, still read
