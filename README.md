@@ -27,7 +27,7 @@ partial-load power target is missed (46.5% against 45%, best 46.3% in
 signoff-2) after three attempts and stands as a listed miss. All figures below
 come from signoff-3 unless another run is named.
 
-**Release 1.1, in progress on `main`** (not released, not signed off). The
+**Release 1.1, on `main`** (signed off by run signoff-7, below; not tagged). The
 clock distribution now stops with its units: a unit gate at the root of each
 of 21 units, a gate for each macro clock pin, and balancing chains only below
 gates, except where a register on an always-running net needs one for setup
