@@ -20,8 +20,8 @@ Every figure names the layout run that made it, as recorded in the
 Erigeron-ROI layout runs, or refers to the release run. The release run is
 ``make signoff`` from a clean checkout. It builds the layout through the
 final database, writes the hand-off views, runs the whole sign-off and then
-writes the power report. The block is not signed off yet, and the
-open items are listed in section 10.
+writes the power report. Release 1.1's layout is signed off by run
+signoff-7, and the open items are listed in section 10.
 
 2. Hand-off views
 =================
@@ -75,10 +75,10 @@ the ``func`` mode only and hold no power data. Shift timing at the chip is
 taken from ``erigeron_roi_shift.sdc`` on the netlist. The three SPEF files
 hold the same extraction, since the platform has one set of extraction rules.
 
-The committed views were written from the final database of eco-3 (commit
-d69aa66 for the ECO stage, committed with the views at e1d27e5), and every
-read-back check above passed there. They belong to release 1.0 and its
-recorded run signoff-3, whose ``rebuilt`` check compares them with the build.
+The committed views were written from the final database of signoff-7 (RTL
+and flow of commit b046967, committed with the views at f44aee7), and every
+read-back check above passed there. They belong to release 1.1 and its
+recorded run signoff-7, whose ``rebuilt`` check compares them with the build.
 
 3. Pins
 =======
@@ -162,8 +162,11 @@ half about 0.44 um apart, and the 93 east pins about 1.40 um apart.
 
 Periods, uncertainty and the corner of the core clock are given in the
 specification, section 4. ``clk`` and ``ring_clk`` are asynchronous, and
-neither needs a phase relation to the other (section 7). The chip's tree must
-drive each clock pin early by the block's insertion delay, so that the mean
+neither needs a phase relation to the other (section 7). Either clock may
+stop while the other runs. A pending copy or status change then completes
+once both run.
+
+The chip's tree must drive each clock pin early by the block's insertion delay, so that the mean
 register arrival inside the block lines up with the registers of the
 neighbouring blocks. The table gives the insertion delay of the release layout. The figure for
 the chip is the one in the Liberty models of the release run, which are
@@ -171,17 +174,17 @@ written with propagated clocks.
 
 .. table:: Clock insertion delay at SS
 
-   ============  =========  ===========================  ===================================  ==========
-   Clock         Registers  Mean (min to max)            Parasitics                           Run
-   ============  =========  ===========================  ===================================  ==========
-   ``clk``       10,921     549.7 ps (510.6 to 605.7)    global route                         cts-5
-   ``clk``       10,921     484.0 ps (456.1 to 538.5)    extracted, after the ECO             eco-3
-   ``ring_clk``  802        249.2 ps (217.5 to 280.4)    global route                         cts-5
-   ``ring_clk``  802        219.1 ps (192.4 to 245.9)    extracted, after the ECO             eco-3
-   ============  =========  ===========================  ===================================  ==========
+   ============  =========  =============================  ===================================  ==========
+   Clock         Registers  Mean (min to max)              Parasitics                           Run
+   ============  =========  =============================  ===================================  ==========
+   ``clk``       10,926     545.7 ps (461.9 to 652.7)      global route, clock stage            signoff-7
+   ``clk``       10,926     543.9 ps (range not recorded)  extracted, ECO stage before repair   signoff-7
+   ``ring_clk``  803        222.8 ps (150.5 to 252.2)      global route, clock stage            signoff-7
+   ``ring_clk``  803        224.6 ps (range not recorded)  extracted, ECO stage before repair   signoff-7
+   ============  =========  =============================  ===================================  ==========
 
-The extracted clock is 12% faster than the global-route estimate on which
-it was balanced, for both clocks, so the balance holds in proportion.
+The extracted means lie within 1% of the global-route estimate on which the
+clocks were balanced.
 
 4.2 Resets
 ----------
@@ -213,7 +216,8 @@ sequence of each reset.
    | 3    | Release ``rst_n`` at any time, but at         | Release ``ring_rst_n`` at any time. The ring  |
    |      | power-up only once ``ring_rst_n`` has been    | stays idle for 4 more ``ring_clk`` cycles.    |
    |      | low for 5 ``ring_clk`` cycles with            |                                               |
-   |      | ``ring_clk`` running.                         |                                               |
+   |      | ``ring_clk`` running, all while ``rst_n`` was |                                               |
+   |      | also low with ``clk`` running.                |                                               |
    +------+-----------------------------------------------+-----------------------------------------------+
    | 4    | At the first rising edge of ``clk`` with      | The first byte may arrive at the fifth rising |
    |      | ``rst_n`` high, ``rpn_tready``,               | edge of ``ring_clk`` after the release.       |
@@ -225,6 +229,9 @@ sequence of each reset.
    |      | arrives. The intakes drop beats until a frame | core keeps running on its shadow set until    |
    |      | start on each stream.                         | the next commit.                              |
    +------+-----------------------------------------------+-----------------------------------------------+
+
+A core reset during which a ring reset acts also empties the refill intake,
+as at power-up.
 
 A core reset alone needs no action on the ring once a commit has been taken
 since the last ring reset, because the block then copies the committed set
@@ -367,19 +374,19 @@ flops, clock tree, balancing chains, clock gates, hold buffers, tap and fill
 cells, and the macros), the gated-flop and SLVT shares, and, when the whole
 run's report is present, the static drop and the worst slack.
 The ratios are taken over standard cells only, as the specification sets
-them. The table gives the figures of the release run signoff-3.
+them. The table gives the figures of the release run signoff-7.
 
-.. table:: Power (signoff-3, TT, bench activity on the routed netlist)
+.. table:: Power (signoff-7, TT, bench activity on the routed netlist)
 
    ====================================  ========================  ========================
    Figure                                Standard cells            Whole block, macros as
                                                                    estimates
    ====================================  ========================  ========================
-   Full load (mW)                        16.143                    85.807
-   Partial load (mW)                     7.503                     75.937
-   Idle (mW)                             0.582                     37.871
-   Partial load / full load (%)          46.5 (limit 45)           -
-   Idle / full load (%)                  3.6 (limit 15)            -
+   Full load (mW)                        15.714                    61.260
+   Partial load (mW)                     6.356                     46.559
+   Idle (mW)                             0.766                     38.055
+   Partial load / full load (%)          40.5 (limit 45)           -
+   Idle / full load (%)                  4.9 (limit 15)            -
    ====================================  ========================  ========================
 
 6.2 Supply connection
@@ -398,17 +405,17 @@ grid gives. The table describes the feed points.
    Net     Layer   Bumps         Feed points   Bump pitch, x by y            First bump centre
                                                                              (um)
    ======  ======  ============  ============  ============================  ===================
-   VDD     M9      28 (7 x 4)    80            37.214 x 32.535 um            11.46, 10.29
-   VSS     M9      28 (7 x 4)    80            37.214 x 32.535 um            30.07, 26.56
+   VDD     M9      28 (7 x 4)    84            37.029 x 32.400 um            11.42, 10.26
+   VSS     M9      28 (7 x 4)    80            37.029 x 32.400 um            29.93, 26.46
    ======  ======  ============  ============  ============================  ===================
 
 The ``VSS`` bumps sit half a pitch off the ``VDD`` bumps in both directions,
 so the rails alternate over the bank array as over the logic. Each bump is a
 16 um pad that feeds the two or three M9 straps of its rail under it (5.6 um
-apart) at their centre line, which gives the 80 points of each rail. The drop
-of 2.88% on ``VDD`` (20.2 mV) and 2.35% on ``VSS`` (16.4 mV) of signoff-1
-rests on bumps at these sites. A chip bump map with other sites or a larger
-pitch needs the drop analysis run again.
+apart) at their centre line, which gives 84 points on ``VDD`` and 80 on
+``VSS``. The drop of 0.80% on ``VDD`` (5.57 mV) and 0.74% on ``VSS``
+(5.15 mV) of signoff-7 rests on bumps at these sites. A chip bump map with
+other sites or a larger pitch needs the drop analysis run again.
 
 6.3 Macro estimates
 -------------------
@@ -438,8 +445,8 @@ ring node and the working and committed register sets, and the core reads them
 through a four-phase copy handshake and a toggle handshake for the status
 (interface description, section 3.3). The crossings are declared to sign-off
 in ``signoff/erigeron_roi.toml`` as listed below. Sign-off's ``crossings``
-check passed on signoff-1 and has not yet run on RTL in which the two ``clk``
-synchronizers below take no reset.
+check passed in signoff-7. It has not yet run on ``u_sync_ring_reset``, which
+is not in the RTL of that run.
 
 .. table:: Crossings
 
@@ -453,6 +460,7 @@ synchronizers below take no reset.
    ``copy_acknowledge``             ``clk``       ``ring_clk``  ``u_cfg_regs.u_sync_copy_acknowledge``      synchronizer
    ``refresh_request``              ``clk``       ``ring_clk``  ``u_cfg_regs.u_sync_refresh_request``       synchronizer
    ``status_request``               ``clk``       ``ring_clk``  ``u_cfg_regs.u_sync_status_request``        synchronizer
+   ``ring_reset_q`` (ring reset)    ``ring_clk``  ``clk``       ``u_cfg_regs.u_sync_ring_reset``            synchronizer
    ``committed`` (register set)     ``ring_clk``  ``clk``       none, stable while the copy handshake is    qualified
                                                                 open
    ``status_hold`` (status word)    ``clk``       ``ring_clk``  none, reloaded only once the acknowledge    qualified
@@ -461,14 +469,16 @@ synchronizers below take no reset.
    ===============================  ============  ============  ==========================================  ============
 
 Each synchronizer is a two-flop ``roi_sync``. Those on ``ring_clk`` are reset
-by the registered ring reset. The two on ``clk`` (``u_sync_copy_request`` and
-``u_sync_status_acknowledge``) take no reset, and neither do the status toggle
-and the copy acknowledge, so that a core reset leaves both handshakes in flight
-to complete. They settle to the values that the ring reset gives the ring
-node, which is why ``rst_n`` may rise only once ``ring_rst_n`` has acted
-(section 4.2). The ring reset also restarts the status toggle with one transfer whose
-word is not captured. Both SDC files bound every path between the two clocks at
-1000 ps, without clock latency, and check no hold on them.
+by the registered ring reset. The three on ``clk`` (``u_sync_copy_request``,
+``u_sync_status_acknowledge`` and ``u_sync_ring_reset``) take no reset, and
+neither do the status toggle and the copy acknowledge, so that a core reset
+leaves both handshakes in flight to complete. They settle to the values that
+the ring reset gives the ring node, which is why ``rst_n`` may rise only once
+``ring_rst_n`` has acted (section 4.2). ``u_sync_ring_reset`` tells the refill
+intake whether a ring reset acts during a core reset. The ring reset also
+restarts the status toggle with one transfer whose word is not captured. Both
+SDC files bound every path between the two clocks at 1000 ps, without clock
+latency, and check no hold on them.
 
 8. Scan
 =======
@@ -477,24 +487,24 @@ word is not captured. Both SDC files bound every path between the two clocks at
 ----------
 
 The block has 16 scan chains, stitched by the flow after placement, and
-together they hold all 11,723 flops of the block. The lengths below are those
-of the chain report of cts-5 (equal to that of cts-4),
-``build/flow/reports/asap7/erigeron_roi/base/scan_chains.txt``. The clock
-stage of the release run writes the same report again, and pattern generation
-must take the flop order from that copy.
+together they hold all 11,729 flops of the block. The lengths below are those
+of the chain report of signoff-7's clock stage,
+``build/flow/reports/asap7/erigeron_roi/base/scan_chains.txt``, and pattern
+generation must take the flop order from that report. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``.
 
-.. table:: Scan chains (cts-5)
+.. table:: Scan chains (signoff-7)
 
-   ======  ============  ===============  =================  ==================  ================
-   Chain   Clock         Length (flops)   Input (W order)    Output (E order)    End to end
-   ======  ============  ===============  =================  ==================  ================
-   0       ``clk``       729              ``scan_in[0]``     ``scan_out[0]``     inverted
-                                          (72)               (78)
-   1-14    ``clk``       728 each         ``scan_in[1]`` to  ``scan_out[1]`` to  not inverted
-                                          ``[14]`` (73-86)   ``[14]`` (79-92)
-   15      ``ring_clk``  802              ``scan_in[15]``    ``scan_out[15]``    not inverted
-                                          (98)               (93)
-   ======  ============  ===============  =================  ==================  ================
+   ===============  ============  ===============  =================  ==================  ================
+   Chain            Clock         Length (flops)   Input (W order)    Output (E order)    End to end
+   ===============  ============  ===============  =================  ==================  ================
+   0, 2, 5, 7, 10,  ``clk``       729 each         ``scan_in[n]``     ``scan_out[n]``     inverted
+   12                                              (72 + n)           (78 + n)
+   1, 3, 4, 6, 8,   ``clk``       728 each         ``scan_in[n]``     ``scan_out[n]``     not inverted
+   9, 11, 13, 14                                   (72 + n)           (78 + n)
+   15               ``ring_clk``  803              ``scan_in[15]``    ``scan_out[15]``    inverted
+                                                   (98)               (93)
+   ===============  ============  ===============  =================  ==================  ================
 
 ``scan_en`` (west, order 71) is the shift enable of every chain and the test
 enable of every clock gate, so all gated clocks run during shift. Each chain
@@ -514,12 +524,13 @@ Counting flop k from 0 at ``scan_in`` in a chain of L flops:
 - a value c captured in flop k leaves ``scan_out`` as c when L - k is even
   and as its complement when L - k is odd;
 - a pattern shifted straight through leaves ``scan_out`` unchanged when L is
-  even and inverted when L is odd, which inverts chain 0 alone.
+  even and inverted when L is odd, which inverts chains 0, 2, 5, 7, 10, 12
+  and 15.
 
 A pattern held in a chain therefore alternates in polarity from flop to flop.
 ``make scan-shift`` (``scripts/scan_shift.sh``) traces the inversions of each
 chain from the netlist and shifts a pattern through every chain. It passed on
-the routed database of the release run signoff-3 (16 chains, 11,723 of 11,723
+the final database of the release run signoff-7 (16 chains, 11,729 of 11,729
 scan flops shifted).
 
 8.3 Shift mode and chain order
@@ -535,12 +546,13 @@ and no chain crosses between them. No capture mode is constrained, and the
 The chains are first stitched by placed location, in horizontal bands for the
 ``clk`` chains and one chain for the ``ring_clk`` flops. After the clock tree
 is built, each chain keeps its flops and length but is walked again by clock
-leaf (the leaves from west to east, then the flops of each leaf from west to
-east), so that most hops share their clock path up to the leaf buffer. The
-first stage of a synchronizer stays right ahead of its second stage, and the
-last flop of each chain stays last. In cts-4 and cts-5 this cut the hops between clock
-leaves from 7,714 to 2,127. The flop order therefore depends on the clock
-tree, while the lengths do not.
+leaf (the leaves latest clock first in bins of 20 ps and west to east within a
+bin, then the flops of each leaf from west to east), so that most hops share
+their clock path up to the leaf buffer. The first stage of a synchronizer
+stays right ahead of its second stage, and the first and last flop of each
+chain are those nearest its clock's mean arrival. In signoff-7 this cut the
+hops between clock leaves from 7,670 to 2,141. The flop order therefore
+depends on the clock tree, while the lengths do not.
 
 9. Configuration bring-up
 =========================
@@ -606,7 +618,24 @@ time is refused and shows as WRITE_REFUSED.
 ==============
 
 The open items of the block are listed in the section "Closed and open" of the
-Erigeron-ROI readme. The release run signoff-3 passed every sign-off check,
-among them hold, clock slew and port-register skew (31.0 ps). The one target
-that it misses, the partial-load power ratio (section 6.1), is a row of
-``signoff/pending`` with its figure, cause and attempts.
+Erigeron-ROI readme. The release run signoff-7 passed every sign-off check,
+among them hold, clock slew (40.8 ps) and port-register skew (22.6 ps), and
+meets the partial-load power ratio (section 6.1). Release 1.1 is not tagged.
+Two rows of ``signoff/pending`` stand. No uninterrupted ``make signoff`` from
+a clean checkout has ended within 5 hours (signoff-7 took 6 h 41 min from an
+empty build folder, with its ECO stage started twice), and the ECO route of
+the changed nets only has ended clean in one run (signoff-7). The items of the
+readme that bear on integration are these:
+
+- The views stage's own timing of the shift-mode SDC at FF gives hold
+  -2.1 ps on three paths from input ports, where sign-off's ``slack`` reads
+  +6.4 ps in shift mode. The cause was not found.
+- Clock-gate pins, which sign-off's clock slew does not judge, read up to
+  135 ps at SS on the global route.
+- The gate-level latency run (section 5.4) has not run on the netlist of
+  signoff-7.
+- The hand-off SDC holds one reference register per mode (section 5.1).
+- The refill intake of this layout's RTL loses a refill frame whose start
+  was taken inside a map when a core reset comes before its list is loaded.
+  The repaired intake, as given in the interface description, sections 5.3,
+  5.4 and 6, is not in this layout.

@@ -444,8 +444,8 @@ the specification, section 5.5.
    |                            | (``fill_tready`` low) until its list is loaded         |                    |
    |                            | (section 6). A start inside a map that is offered      |                    |
    |                            | while the intake has room is taken at once and waits   |                    |
-   |                            | in the intake for its list, so a core reset in that    |                    |
-   |                            | wait loses the new refill frame.                       |                    |
+   |                            | in the intake for its list, and a core reset in that   |                    |
+   |                            | wait keeps it (section 5.4).                           |                    |
    +----------------------------+--------------------------------------------------------+--------------------+
    | Refill frame start before  | The beat stays on the port (``fill_tready`` low) until | workload, ordering |
    | the next list is loaded    | the list is loaded and the beats before it have left   |                    |
@@ -481,11 +481,13 @@ one domain while the other runs.
    | Core reset while frames    | Every frame is cleared and a partly sent proposal is   | resets, frames     |
    | run                        | dropped, so the beats before the reset are a prefix of |                    |
    |                            | the expected stream. Every frame whose RPN start beat  |                    |
-   |                            | is taken after the reset is pooled exactly, unless its |                    |
-   |                            | refill frame start arrived inside a map and was taken  |                    |
-   |                            | before the reset (section 5.3). The rest of an RPN or  |                    |
-   |                            | refill frame cut by the reset is dropped without an    |                    |
-   |                            | error bit.                                             |                    |
+   |                            | is taken after the reset is pooled exactly. The refill |                    |
+   |                            | intake keeps the beats that it has taken, except a     |                    |
+   |                            | refill frame start already paired with a list. A kept  |                    |
+   |                            | start that was not yet paired is paired with the next  |                    |
+   |                            | list as if it had arrived after the reset. The rest of |                    |
+   |                            | an RPN or refill frame cut by the reset is dropped     |                    |
+   |                            | without an error bit.                                  |                    |
    +----------------------------+--------------------------------------------------------+--------------------+
    | Stream transfers in the    | At the first rising edge of ``clk`` at which ``rst_n`` | resets, frames     |
    | first cycle after a core   | is high, ``rpn_tready``, ``fill_tready`` and           |                    |
@@ -551,9 +553,9 @@ does not change meanwhile.
 ``fill_tready`` is a register and cannot see the beat that it takes. Within a
 map the refill intake takes one beat per cycle into a buffer of three beats,
 and rows that no proposal needs are taken at that rate without bank writes,
-apart from four cycles at the start of each map: the first beat is read on the
-port for a cycle, and beat 3 is taken four cycles after beat 2 while the map
-is opened. A map start that waits for the proposals of the previous map and a
+apart from three cycles at the start of each map: the first beat is read on
+the port for a cycle, and beat 3 is taken three cycles after beat 2 while the
+map is opened. A map start that waits for the proposals of the previous map and a
 row held by the window floor wait in this buffer, so up to three beats are
 taken there before ``fill_tready`` falls. After the last beat of a map
 (``fill_tlast``) and after a core reset, each beat is held on the port with
@@ -566,8 +568,10 @@ port with ``fill_tready`` low.
 
 After a core reset ends, the block takes the copy of the committed register
 set, then accepts RPN beats and drops them until one with ``rpn_tuser``, and
-accepts refill beats and drops them until one with ``fill_tuser[1]``. No beat
-is taken in the first cycle after the reset, so a beat offered then is held and
-later dropped or taken as a frame start by these rules. After a ring reset
+drops refill beats until one with ``fill_tuser[1]``, judging the beats kept in
+the refill intake first and then those it accepts. A core reset during which
+a ring reset acts, as at power-up, empties the refill intake. No beat is taken
+in the first cycle after the reset, so a beat offered then is held and later
+dropped or taken as a frame start by these rules. After a ring reset
 ends, the ring must stay idle for four ``ring_clk`` cycles, and the first
 packet after that is handled normally.

@@ -70,8 +70,8 @@ balancing chains of BUFx2 behind the unit gates (46.3%, signoff-2), and BUFx4
 sink buffers in place of BUFx12 (cts-5 trial, estimated 45.4% at the clock
 stage, with the clock slew limit broken, so it was not routed). The clock
 tree above the unit gates runs whenever the root gate is open, which at
-partial load is most of every frame, and it carries the SRAM clock pins. The
-item is a row of ``signoff/pending``.
+partial load is most of every frame, and it carries the SRAM clock pins.
+Release 1.1 meets the limit (section 6).
 
 The other open items of the block are listed in the readme, section "Closed
 and open".
@@ -80,9 +80,10 @@ and open".
 Erigeron-ROI release 1.1
 ==============================
 
-Release 1.1 is not declared yet. This section gives what changed from 1.0
-and why, the figures of its first full build (signoff-4), and what stands
-between that build and the release.
+Release 1.1 is the layout of commit b046967 (RTL and flow), judged by the
+recorded run signoff-7, which ended in ``SIGNOFF PASS``. Its hand-off views
+are those in ``views/``. It is signed off but not tagged. This section gives
+what changed from 1.0 and why, the figures of signoff-7, and what stays open.
 
 5. What changed from 1.0, and why
 =================================
@@ -111,46 +112,81 @@ cycles at partial load). Release 1.1 changes that structure:
 
 After signoff-4, three RTL defects were repaired, each after a test that
 failed first (record ``repair_1.rst``): the refill intake now holds a refill
-frame start on the port until its list is loaded, a core reset no longer
-disturbs the copy handshake of a commit in flight, and a core reset no longer
-reloads the status word while the ring node may capture it. The flow's
+frame start that follows the last beat of a map on the port until its list is
+loaded, a core reset no longer disturbs the copy handshake of a commit in
+flight, and a core reset no longer reloads the status word while the ring
+node may capture it. The flow's
 port-skew measure now counts the scan ports, each scan chain starts on its
 flop nearest the mean clock arrival (design review, C4), the repairs before
 routing keep larger margins, the ECO mends setup and slew by SLVT swaps on
 the routed wires when hold and port skew pass, and the clock stage puts a
 leaf buffer near registers far from their driver (record ``cts_8.rst``).
 
-6. First full build: signoff-4
-==============================
+6. What was signed off
+======================
 
-``make signoff`` was run in a clean clone of commit 5426545 (run signoff-4,
-records ``route_4.rst`` and ``signoff_4.rst``). It stopped in the ECO stage,
-whose first setup repair on a routed database met RSZ-0074, and was resumed
-in the same build folder at commit 196c888 once the stage was mended. On its
-final database:
+The layout was built from an empty build folder at commit b046967 (run
+signoff-7, record ``signoff_7.rst``), and its whole sign-off run ended in
+``SIGNOFF PASS``: 29 checks passed, and frozen, antenna, levels, faults and
+record had nothing to judge. The table gives the main figures.
 
-- Partial-load standard-cell power is 40.6% of full load (6.317 of
-  15.578 mW) and idle 4.1%, both within their limits. The tree between the
-  root gate and the unit gates draws 0.34 mW at partial load, against
-  1.73 mW in release 1.0.
-- Hold passes at every corner in both modes (+4.1 ps at SS), and DRC, LVS,
-  IR drop (0.83%), equivalence, gate-level simulation, bench, coverage and
-  mutants pass: 24 checks in all.
-- The gate-level latency run on its netlist gives 10 cycles for all 9,390
-  bins, with every bank-pin and east-port event equal to the RTL.
-- Sign-off fails on four checks: setup -3.9 ps on 2 ends at SS; port-register
-  skew 67.7 ps at SS on 9 port registers and clock slew 69.1 ps on 9 clock
-  pins; data slew up to 447 ps on 50 pins; and the committed views, which
-  are still release 1.0's.
+.. table:: Release 1.1, figures of signoff-7
+
+   ==================================  ========================================
+   Figure                              Value
+   ==================================  ========================================
+   Setup slack, SS / TT / FF           +5.1 / +135.6 / +204.3 ps
+   Hold slack, SS / TT / FF            +10.9 / +8.7 / +6.4 ps, both modes
+   Port-register skew, ``clk``         22.6 ps at SS (limit 50 ps)
+   Clock slew at TT                    40.8 ps (limit 60 ps)
+   Static IR drop, VDD / VSS           0.80% / 0.74% (limit 3%)
+   Cells after synthesis               87,136 (82,269 buffers and ties aside)
+   Die                                 263.520 x 133.920 um
+   DRC and LVS                         pass
+   Gate-level bench runs               24 pass
+   ==================================  ========================================
+
+The own checks ran on the same final database and views, by make after the
+sign-off run: the cell mix (gated flops 99.48%, SLVT cells 7.53%) and the
+four-state run after reset pass, partial-load standard-cell power is 40.5% of
+full load (6.356 of 15.714 mW) and idle 4.9%, both within their limits, and
+the scan shift passes all 16 chains.
 
 7. What stands open
 ===================
 
-- The four sign-off failures above, on the RTL before the repairs. The
-  layout of the repaired RTL (signoff-5) is the next build; it has the flow
-  changes above except the leaf buffers of the clock stage, which came after its
-  clock stage had started.
 - The release run: one uninterrupted ``make signoff`` from a clean checkout
-  of a commit whose committed views equal the ones it builds, within 5 hours.
-  signoff-4's layout steps alone took 5 h 3 min.
-- The ECO route of the changed nets only, not yet clean (record eco-4).
+  within 5 hours. signoff-7 took 6 h 41 min from an empty build folder to the
+  end of its sign-off run, its ECO stage was started twice, and its own
+  checks were run after it (a row of ``signoff/pending``).
+- The ECO route of the changed nets only has ended clean in one run,
+  signoff-7 (a row of ``signoff/pending``).
+- The gate-level latency run has not run on this layout's netlist. On the
+  netlist of signoff-4, before the RTL repairs, it gave 10 cycles for all
+  9,390 bins.
+- The views stage's own timing of the shift-mode SDC at FF gives hold
+  -2.1 ps on three paths from input ports, where sign-off's ``slack`` reads
+  +6.4 ps in shift mode. The cause was not found.
+- A refill frame start taken inside a map is lost when a core reset comes
+  before its list is loaded (section 8).
+
+The other open items are listed in the readme, section "Closed and open".
+
+==============================
+Erigeron-ROI release 1.2
+==============================
+
+8. What changes from 1.1
+========================
+
+Release 1.2 is the RTL on ``main``, and its layout is not built yet.
+
+- The refill intake keeps the beats that it has taken across a core reset,
+  except a refill frame start already paired with a list, so a core reset
+  keeps a refill frame start taken but not yet paired (interface
+  description, sections 5.3, 5.4 and 6). A core reset during which a ring
+  reset acts, as at power-up, empties the intake. The ring reset reaches
+  ``clk`` through the new synchronizer ``u_cfg_regs.u_sync_ring_reset``.
+- The assertion bookkeeping of the copy handshake starts at the ring reset,
+  on both clocks, so that its counts agree from power-up on. Synthesis drops
+  it.

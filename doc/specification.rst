@@ -131,9 +131,12 @@ fresh copy of the committed register set (the interface description, section
 before that frame, also when the reset meets a commit's handshake, because the
 copy and status handshakes in flight complete across the reset. The RPN intake
 then discards beats until one with ``rpn_tuser`` set, and the refill intake
-discards beats until one with ``fill_tuser[1]`` set. Frames are paired by frame
-number (section 5.5), so a core reset in the middle of overlapping frames
-cannot pair one frame's proposals with another frame's features.
+discards beats until one with ``fill_tuser[1]`` set, beginning with the beats
+that it kept across the reset. The intake keeps every beat that it had taken,
+except a refill frame start already paired with a list. A core reset during
+which a ring reset acts, as at power-up, empties it instead. Frames are paired
+by frame number (section 5.5), so a core reset in the middle of overlapping
+frames cannot pair one frame's proposals with another frame's features.
 
 A ring reset alone (``ring_rst_n``) clears the ring node and the working
 register set. The committed register set keeps its contents, but nothing reads

@@ -44,6 +44,7 @@ module erigeron_roi
 
   logic reset;
   logic ring_reset;
+  logic ring_reset_core;
   logic core_clk;
 
   roi_reset_sync u_reset_sync_core (
@@ -116,24 +117,25 @@ module erigeron_roi
   );
 
   roi_cfg_regs u_cfg_regs (
-    .ring_clk      (ring_clk),
-    .ring_reset    (ring_reset),
-    .scan_en       (scan_en),
-    .write_valid   (ring_write_valid),
-    .write_address (ring_write_address),
-    .write_data    (ring_write_data),
-    .read_address  (ring_read_address),
-    .read_data     (ring_read_data),
-    .clk           (clk),
-    .reset         (reset),
-    .configuration (configuration),
-    .config_valid  (config_valid),
-    .config_error  (config_error),
-    .copy_request  (copy_request),
-    .copy_busy     (copy_busy),
-    .copy_take     (copy_take),
-    .core_errors   (core_errors),
-    .frame_count   (frame_count)
+    .ring_clk        (ring_clk),
+    .ring_reset      (ring_reset),
+    .scan_en         (scan_en),
+    .write_valid     (ring_write_valid),
+    .write_address   (ring_write_address),
+    .write_data      (ring_write_data),
+    .read_address    (ring_read_address),
+    .read_data       (ring_read_data),
+    .clk             (clk),
+    .reset           (reset),
+    .ring_reset_core (ring_reset_core),
+    .configuration   (configuration),
+    .config_valid    (config_valid),
+    .config_error    (config_error),
+    .copy_request    (copy_request),
+    .copy_busy       (copy_busy),
+    .copy_take       (copy_take),
+    .core_errors     (core_errors),
+    .frame_count     (frame_count)
   );
 
   roi_frame_ctrl u_frame_ctrl (
@@ -441,6 +443,7 @@ module erigeron_roi
     .clk                (clk),
     .core_clk           (core_clk),
     .reset              (reset),
+    .ring_reset_core    (ring_reset_core),
     .scan_en            (scan_en),
     .image_width        (configuration.image_width),
     .image_height       (configuration.image_height),

@@ -17,6 +17,7 @@ module roi_cfg_regs
 
   input  logic         clk,
   input  logic         reset,
+  output logic         ring_reset_core,
 
   output config_t      configuration,
   output logic         config_valid,
@@ -525,6 +526,14 @@ module roi_cfg_regs
     .data_out (status_acknowledge_core)
   );
 
+  // Ring reset seen on clk, so that a power-up reset can be told from a core reset alone
+  roi_sync u_sync_ring_reset (
+    .clk      (clk),
+    .reset    (1'b0),
+    .data_in  (ring_reset_q),
+    .data_out (ring_reset_core)
+  );
+
   roi_sync u_sync_copy_acknowledge (
     .clk      (ring_clk),
     .reset    (ring_reset_q),
@@ -665,7 +674,9 @@ module roi_cfg_regs
 
   // Bookkeeping read by the assertions alone, so synthesis drops it. The status loop is
   // modelled by samplers like its synchronizers, those on clk never reset, and no core reset
-  // clears a request or toggle in flight, because both handshakes must hold across one.
+  // clears a request or toggle in flight, because both handshakes must hold across one. The
+  // request and commit counts start at the ring reset, on both clocks, so that they agree
+  // from power-up on whatever the flops held.
 
   logic status_ring_0;
   logic status_ring_1;
@@ -688,17 +699,26 @@ module roi_cfg_regs
       status_ring_0 <= status_request;
       status_ring_1 <= status_ring_0;
     end
-    request_previous <= ring_copy_request;
-    if (ring_copy_request & ~request_previous)
-      request_parity <= ~request_parity;
-    if (commit)
-      commit_parity <= ~commit_parity;
+    if (ring_reset_q) begin
+      request_previous <= 1'b0;
+      request_parity   <= 1'b0;
+      commit_parity    <= 1'b0;
+    end else begin
+      request_previous <= ring_copy_request;
+      if (ring_copy_request & ~request_previous)
+        request_parity <= ~request_parity;
+      if (commit)
+        commit_parity <= ~commit_parity;
+    end
   end
 
   always_ff @(posedge clk) begin
     status_core_0 <= status_acknowledge;
     status_core_1 <= status_core_0;
-    if (copy_load) begin
+    if (ring_reset_core) begin
+      request_copied <= 1'b0;
+      commit_copied  <= 1'b0;
+    end else if (copy_load) begin
       request_copied <= request_number;
       commit_copied  <= commit_parity;
     end

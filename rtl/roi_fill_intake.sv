@@ -8,6 +8,7 @@ module roi_fill_intake
   input  logic                    clk,
   input  logic                    core_clk,
   input  logic                    reset,
+  input  logic                    ring_reset_core,
   input  logic                    scan_en,
 
   input  logic [SIZE_BITS-1:0]    image_width,
@@ -83,10 +84,28 @@ module roi_fill_intake
   logic                 start_allow;
   logic                 take_allow;
   logic                 ready_next;
+  logic                 buffer_defined;
+  logic                 head_paired;
+  logic                 reset_drop;
 
   always_ff @(posedge clk) begin
     reset_q <= reset;
   end
+
+  // Beats kept across a core reset
+  // A core reset keeps the buffer, because a frame start taken inside a map
+  // before its list is loaded must survive it. Only the frame start that the
+  // pairing state has already judged is dropped, in the first reset cycle,
+  // together with the rest of its frame by the discard state after the reset.
+  // Power-up leaves the buffer undefined, so a ring reset during a core reset
+  // empties it instead.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      buffer_defined <= ~ring_reset_core;
+    end
+  end
+
+  assign reset_drop = head_paired && (head_valid || push);
 
   assign push = fill_tvalid & fill_tready;
   assign held = fill_tvalid & ~fill_tready;
@@ -144,21 +163,23 @@ module roi_fill_intake
 
   // Port side on the free clock
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (reset_q && !buffer_defined) begin
       write_pointer <= '0;
       write_wrap    <= 1'b0;
-      fill_tready   <= 1'b0;
-      boundary      <= 1'b1;
-      seen          <= 1'b0;
-    end else begin
-      if (push) begin
-        if (write_pointer == 2'd2) begin
-          write_pointer <= '0;
-          write_wrap    <= ~write_wrap;
-        end else begin
-          write_pointer <= write_pointer + 2'd1;
-        end
+    end else if (push) begin
+      if (write_pointer == 2'd2) begin
+        write_pointer <= '0;
+        write_wrap    <= ~write_wrap;
+      end else begin
+        write_pointer <= write_pointer + 2'd1;
       end
+    end
+
+    if (reset_q) begin
+      fill_tready <= 1'b0;
+      boundary    <= 1'b1;
+      seen        <= 1'b0;
+    end else begin
       fill_tready <= ready_next;
       boundary    <= boundary_next;
       seen        <= held;
@@ -195,10 +216,10 @@ module roi_fill_intake
 
   // Consumer side on core_clk
   always_ff @(posedge core_clk) begin
-    if (reset_q) begin
+    if (reset_q && !buffer_defined) begin
       read_pointer <= '0;
       read_wrap    <= 1'b0;
-    end else if (pop) begin
+    end else if (reset_q ? reset_drop : pop) begin
       if (read_pointer == 2'd2) begin
         read_pointer <= '0;
         read_wrap    <= ~read_wrap;
@@ -267,6 +288,10 @@ module roi_fill_intake
   // Row band of the current level
   assign in_band = pooling && band_active && row >= band_floor && row <= band_top;
   assign hold    = in_band && {1'b0, row} >= band_limit;
+
+  // A paired frame start stays first in the stream until its map pops it
+  assign head_paired = first_map && (state == MAP_WAIT || state == OPEN_SIZE
+                                     || state == OPEN_BAND || state == MAP);
 
   always_comb begin
     next_state    = state;

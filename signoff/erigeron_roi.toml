@@ -91,9 +91,9 @@ reason = "asynchronous reset ports, each into a two-stage reset synchronizer"
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_cfg_regs.ring_copy_request", "u_cfg_regs.status_acknowledge", "u_cfg_regs.copy_acknowledge",
-            "u_cfg_regs.refresh_request", "u_cfg_regs.status_request"]
+            "u_cfg_regs.refresh_request", "u_cfg_regs.status_request", "u_cfg_regs.ring_reset_q"]
 gated_by = ["u_cfg_regs.reset_q", "u_cfg_regs.ring_reset_q"]
-reason   = "copy request, refresh request and status handshake levels between ring_clk and clk"
+reason   = "copy request, refresh request and status handshake levels between ring_clk and clk, and the ring reset seen on clk"
 
 [[crossing]]
 scheme = "qualified"
