@@ -9,9 +9,9 @@ FLOW_WORK    ?= $(PROJECT_ROOT)/build/flow
 # Thread counts are fixed here, not taken from the command line: the placer, the repairs and
 # above all the detailed router give other results at another count, and the record check
 # compares a rerun with the recorded figures. The detailed route and the ECO, which routes
-# again, take 12 threads (35 GB at route-1); every other stage 8.
+# again, take 14 threads (35 GB at 12 threads in signoff-7); every other stage 8.
 override FLOW_CORES  := 8
-override ROUTE_CORES := 12
+override ROUTE_CORES := 14
 FLOW_VARIANT ?= base
 override FLOW_WORK := $(abspath $(FLOW_WORK))
 
