@@ -97,11 +97,10 @@ order counts from the north end. The supply pins are not in the table, because
 3.2 Placement by edge
 ---------------------
 
-The final table is not committed yet. The summaries below are taken from the
-table that the same script wrote from a trial clock-tree database on the
-floorplan of cts-4. Pins are placed at the floorplan and do not move in later
-stages. The counts, edges, order and layers therefore hold for the final
-table, and coordinates are read from the final table.
+The summaries below are taken from the pin table of the committed views
+(``views/erigeron_roi_pins.csv``), which the views stage writes from the final
+database. Pins are placed at the floorplan and do not move in later stages,
+and coordinates are read from that table.
 
 The first table gives the groups in their order along each edge.
 
@@ -333,6 +332,8 @@ gives the figures so far.
    grt-4        global route, SS, flow figure         28.0 ps                       28.4 ps       within
    signoff-2    extracted, every corner               31.6 ps, worst of both        -             within
    signoff-3    extracted, SS / TT / FF               31.0 / 22.5 / 25.0 ps         24.1 ps       within
+   signoff-4    extracted, SS / TT                    67.7 / 52.7 ps                -             missed
+   signoff-7    extracted, SS / TT / FF               22.6 / 20.2 / 22.8 ps         30.0 ps       within
    ===========  ====================================  ============================  ============  ==========
 
 The flow's figure of grt-4 counts only registers on data-port paths (scan

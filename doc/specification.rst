@@ -151,10 +151,9 @@ Scan uses 16 chains. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
 low, and the flow stitches the chains by location after placement. Once the
 tree is balanced, each chain keeps its flops but is walked again leaf by
 leaf, latest clock first in bins of 20 ps and west to east within a bin, so
-that a hop between leaves reaches an earlier clock. A chain starts at its flop
-nearest its clock's mean arrival and keeps its last flop, because the first
-and last flops are on the scan ports' paths, which sign-off holds within
-50 ps of the mean.
+that a hop between leaves reaches an earlier clock. A chain starts and ends at
+the flops nearest its clock's mean arrival, because the first and last flops
+are on the scan ports' paths, which sign-off holds within 50 ps of the mean.
 
 5. Function
 ===========
