@@ -69,9 +69,9 @@
       "+test=throughput",
       "+test=partial",
       "+test=idle",
-      "+test=conflicts +seed=3",
+      "+test=conflicts +seed=3 +verilator+rand+reset+2 +verilator+seed+118",
       "+test=ordering +seed=5",
-      "+test=edges +seed=7",
+      "+test=edges +seed=7 +verilator+rand+reset+2 +verilator+seed+586",
       "+test=tall_maps +seed=11",
       "+test=resets",
       "+test=commits +seed=13",

@@ -32,6 +32,10 @@ MODE_EXACT_B = 4
 # during a commit at two phases of ring_clk (tb/erigeron_roi_tb.sv, run_resets)
 COMMIT_RESET_FRAMES = 232
 
+# Refill beats of a 64 x 32 frame with 8 channels at which the frames run cuts
+# the frames 22, 25 and 28: beat 8, 9 and 10 of the 16-beat level-3 map
+FRAMES_CUT_IN_MAP = (72, 73, 74)
+
 
 # ============================================================================
 # Procedural stimulus shared with the bench
@@ -638,6 +642,18 @@ def case_frames():
         cut = frame == 20
         case.frames.append(Frame((13 + frame) & 0xF, len(case.sets) - 1, phases=(1, 1),
                                  mode=MODE_PREFIX if cut else MODE_EXACT, fill_cut=70 if cut else 0))
+
+    # every box at level 2, and three times a refill frame start that cuts the
+    # refill frame before it short inside its level-3 map, after beat 8, 9 or
+    # 10 of that map, before its list is loaded, with a core reset while it
+    # waits (22 to 30). The level-3 map opens only once every level-2 proposal
+    # has issued its last sample, so the cut frame is pooled whole.
+    case.phase([(model.REG_LEVEL_SIZE_3 + k, 2047) for k in range(3)])
+    level_2 = case.config(2)
+    for frame in range(22, 31):
+        case.add_set(random_set(level_2, generator, 60))
+        cut = FRAMES_CUT_IN_MAP[(frame - 22) // 3] if (frame - 22) % 3 == 0 else 0
+        case.frames.append(Frame((13 + frame) & 0xF, len(case.sets) - 1, phases=(2, 2), fill_cut=cut))
     return case
 
 
@@ -726,6 +742,15 @@ def check_case(case, results):
         for frame in results[15:]:
             assert len(frame[0].proposals) == 4
         assert case.frames[20].fill_cut < case.config(1).fill_beats()
+        level_2 = case.config(2)
+        level_3_first = level_2.map_width(2) * level_2.map_height(2) // 2
+        level_3_beats = level_2.map_width(3) * level_2.map_height(3) // 2
+        assert len(case.frames) == 31
+        for frame in range(22, 31):
+            assert {p[1] for p in results[frame][0].proposals} == {2}, frame
+        for index, frame in enumerate((22, 25, 28)):
+            assert case.frames[frame].fill_cut == level_3_first + 8 + index
+            assert level_3_first < case.frames[frame].fill_cut < level_3_first + level_3_beats
     if case.name in ("commits", "resets"):
         for index, frame in enumerate(results):
             if case.frames[index].mode == MODE_EITHER:

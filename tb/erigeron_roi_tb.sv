@@ -48,6 +48,13 @@ module erigeron_roi_tb;
   localparam int SECOND_GAPS        = 40;
   localparam int COPY_RING_CYCLES   = 40;
 
+  // Frames run: refill frames 22, 25 and 28 are cut short after beat 8, 9 and
+  // 10 of their 16-beat level-3 map, which follows the 64 beats of level 2
+  // (the generator's FRAMES_CUT_IN_MAP)
+  localparam int CUT_FIRST_FRAME    = 22;
+  localparam int CUT_FIRST_BEAT     = 8;
+  localparam int CUT_LEVEL_3_FIRST  = 64;
+
   // Core resets against the status handshake in the commits run
   localparam int STATUS_PHASES      = 40;
   localparam int STATUS_DELAYS      = 15;
@@ -107,6 +114,32 @@ module erigeron_roi_tb;
   always @(posedge clk) rst_n <= !core_reset_request;
 
   always @(posedge ring_clk) ring_rst_n <= !ring_reset_request;
+
+  // Power-up as the integration notes give it (section 4.2): both resets low
+  // from time zero with both clocks running, and rst_n released only once it
+  // has been low for 4 clk cycles and ring_rst_n for 5 ring_clk cycles. The
+  // counts are of rising edges at which each reset port was low before the
+  // first one at which rst_n is high.
+  bit          power_up_done;
+  int          power_up_core_low;
+  int          power_up_ring_low;
+
+  always @(posedge clk) begin
+    if (!power_up_done && rst_n === 1'b1) begin
+      power_up_done = 1'b1;
+      $display("power-up: rst_n low at %0d rising edges of clk, ring_rst_n low at %0d of ring_clk before rst_n is high",
+               power_up_core_low, power_up_ring_low);
+      if (power_up_core_low < 4 || power_up_ring_low < 5)
+        fail($sformatf("rst_n released at power-up after %0d clk cycles of reset and %0d ring_clk cycles of ring reset, at least 4 and 5 needed",
+                       power_up_core_low, power_up_ring_low));
+    end else if (!power_up_done && rst_n === 1'b0) begin
+      power_up_core_low = power_up_core_low + 1;
+    end
+  end
+
+  always @(posedge ring_clk)
+    if (!power_up_done && ring_rst_n === 1'b0)
+      power_up_ring_low = power_up_ring_low + 1;
 
   function automatic longint nanoseconds(longint cycles);
     real value;
@@ -1581,6 +1614,71 @@ module erigeron_roi_tb;
     read_status(status);
     if (status[5] !== 1'b1 || status[4:2] !== 3'b0 || status[15:8] !== 8'd1)
       fail($sformatf("STATUS %04h after a cut-short refill frame and a whole one, expected 0120", status));
+
+    // every box at level 2: a refill frame start that cuts the refill frame
+    // before it short inside its level-3 map, taken before its list, and a
+    // core reset while it waits, with the cut after beat 8, 9 and 10 of the map
+    if (frame_count != CUT_FIRST_FRAME + 9)
+      fail($sformatf("the frames case holds %0d frames, the run needs %0d", frame_count, CUT_FIRST_FRAME + 9));
+    write_phase(2);
+    commit(1'b1, 2);
+    for (int part = 0; part < 3; part++)
+      cut_in_map_reset(CUT_FIRST_FRAME + 3 * part, CUT_FIRST_BEAT + part);
+  endtask
+
+  // Frame first is cut short after beat beat_in_map of its level-3 map by the
+  // start of refill frame first + 1, whose RPN frame is not sent, so the start
+  // is taken inside the map and waits for a list that cannot be loaded. Every
+  // proposal of frame first is at level 2 and has issued its last sample before
+  // the level-3 map opens, so that frame is pooled whole, sets FRAME_ABANDONED
+  // and is not counted. A core reset follows 3,000 cycles after the start is
+  // offered. Then RPN frames first + 1 and first + 2 are sent, and the refill
+  // source goes on with the rest of refill frame first + 1 and then refill frame
+  // first + 2. Both RPN start beats are taken after the reset, so both frames
+  // must be pooled exactly, and STATUS must read 0200.
+  task automatic cut_in_map_reset(input int first, input int beat_in_map);
+    logic [15:0] status;
+    int          first_frame;
+    int          taken;
+    longint      release_cycle;
+    if (first > CUT_FIRST_FRAME) begin
+      ring_write(REG_COMMIT, 16'h0001);
+      wait_commit();
+    end
+    rpn_released  = first + 1;
+    fill_released = first + 2;
+    while (!(fill_next == first + 1 && fill_active))
+      @(posedge clk);
+    repeat (3000) @(posedge clk);
+    taken = (fill_active && fill_next == first + 1) ? fill_sent : 0;
+    $display("refill frame %0d cut short after beat %0d of the level-3 map (beat %0d of the frame) by refill frame %0d, whose RPN frame is not sent: %0d beats of it taken in 3000 cycles",
+             first, beat_in_map, frame_fill_cut(first), first + 1, taken);
+    if (frame_fill_cut(first) != CUT_LEVEL_3_FIRST + beat_in_map)
+      fail($sformatf("refill frame %0d is cut after beat %0d, not after beat %0d of its level-3 map",
+                     first, frame_fill_cut(first), beat_in_map));
+    if (fill_next != first + 1 || taken == 0 || fill_start_cycle[first + 1] < 0)
+      fail($sformatf("the start of refill frame %0d was not taken inside the level-3 map before the core reset", first + 1));
+    if (!reached(first + 1))
+      fail($sformatf("frame %0d was not pooled whole before the core reset", first));
+    $display("frame %0d pooled whole by cycle %0d, the start of refill frame %0d taken at cycle %0d",
+             first, frame_end_cycle[first], first + 1, fill_start_cycle[first + 1]);
+    if (rpn_next != first + 1 || rpn_active)
+      fail($sformatf("RPN frame %0d was offered before the core reset", first + 1));
+    read_status(status);
+    if (status !== 16'h0020)
+      fail($sformatf("STATUS %04h after refill frame %0d was cut short inside a map while pooling its list, expected 0020",
+                     status, first));
+    core_reset(1'b0, SHORT_RESET, 0.0, 1'b1, first_frame, release_cycle);
+    $display("core reset ends at cycle %0d after %0d pooled beats, with beat %0d of refill frame %0d offered: frames from %0d pooled",
+             release_cycle, pool_beats, fill_sent, first + 1, first_frame);
+    if (first_frame != first + 1)
+      fail($sformatf("RPN frame %0d started before the core reset (frames from %0d pooled)", first + 1, first_frame));
+    release_frames(first + 3);
+    wait_frames(first + 3);
+    read_status(status);
+    if (status !== 16'h0200)
+      fail($sformatf("STATUS %04h after a core reset while a refill frame start taken inside a map waited for its list, expected 0200",
+                     status));
   endtask
 
   // ==========================================================================
@@ -1592,6 +1690,9 @@ module erigeron_roi_tb;
     ring_rst_n         = 1'b0;
     core_reset_request = 1'b1;
     ring_reset_request = 1'b1;
+    power_up_done      = 1'b0;
+    power_up_core_low  = 0;
+    power_up_ring_low  = 0;
     rpn_tvalid         = 1'b0;
     rpn_tdata          = '0;
     rpn_tuser          = 1'b0;
@@ -1617,6 +1718,7 @@ module erigeron_roi_tb;
     commit_writes      = 0;
     commit_byte3_ns    = 0.0;
     list_misses        = 0;
+    fill_missed        = 1'b0;
     clear_lists();
     rpn_remainder      = 1'b0;
     fill_remainder     = 1'b0;
