@@ -141,6 +141,27 @@ module erigeron_roi_tb;
     if (!power_up_done && ring_rst_n === 1'b0)
       power_up_ring_low = power_up_ring_low + 1;
 
+  // RTL assertions from the power-up release
+  //
+  // Flops that power up at random values can break RTL assertions until the
+  // reset registers have taken the reset. Assertions are therefore off from
+  // time zero and switched on between the release of both reset ports and the
+  // next rising edge of clk, the first edge at which the block sees both high.
+  // Later resets leave them on.
+  bit          assertions_on;
+
+  initial begin
+    $assertoff;
+    assertions_on = 1'b0;
+    wait (rst_n === 1'b0 && ring_rst_n === 1'b0);
+    wait (rst_n === 1'b1 && ring_rst_n === 1'b1);
+    if (clk)
+      @(negedge clk);
+    $asserton;
+    assertions_on = 1'b1;
+    $display("RTL assertions on from %0.1f ns", $realtime);
+  end
+
   function automatic longint nanoseconds(longint cycles);
     real value;
     value = period_ns * cycles;
@@ -1832,6 +1853,8 @@ module erigeron_roi_tb;
 
     if (!failed && list_misses > 0)
       fail($sformatf("%0d refill beats were taken before a list for their frame could be loaded", list_misses));
+    if (!failed && !assertions_on)
+      fail("RTL assertions were never switched on after the power-up release");
     if (!failed) begin
       print_figures();
       $display("run %s: %0d pooled beats checked, %0d ring reads", test_name, pool_beats, ring_reads_done);
