@@ -110,6 +110,20 @@ mutants and rebuilt. It is not an uninterrupted `make signoff`: the ECO stage
 was stopped once and started again with the incremental route, and the own
 checks were run by make after the run, on the same files (record, section 5).
 
+**Release 1.2, on `main`** (record `runs/repair_2.rst`). Two defects of
+release 1.1's RTL were repaired, each after a bench test that failed on it:
+a refill frame start taken inside a map before its list was loaded was lost
+to a core reset (the interface description stated it as an exception, now
+gone), and the copy-handshake assertions `copy_once` and `copy_answers`
+failed at the first copy after a random power-up, because their bookkeeping
+had no reset. The refill intake now keeps its buffer at a core reset and
+drops only a frame start already paired with a list; a ring reset seen on
+`clk` during a core reset empties it, as at power-up (new synchronizer
+`u_cfg_regs.u_sync_ring_reset`). Bench, coverage and mutants pass on this
+RTL. Its layout, run signoff-8 (`make signoff` in a clean clone of commit
+efcd400, whose RTL and flow equal `main`'s), is being built; until it passes,
+the signed-off layout and the committed views are release 1.1's (signoff-7).
+
 ## Targets
 
 Each figure names the run or check that made it. The release 1.0 columns are
@@ -227,11 +241,9 @@ Open:
   the three mutant survivors of the default draw (two in the proposal
   sequencer, one in the sorter), are listed in `tb/README.rst` with the
   reason that no port behaviour tells them apart.
-- A refill frame start that arrives inside a map, cutting the refill frame
-  short, is taken before the intake can read it, so a core reset before its
-  list is loaded still loses that frame (interface description, section 5.4).
-  A registered `fill_tready` cannot see the beat it takes, and a path from
-  `fill_tuser` to `fill_tready` would leave about 70 ps of the port budgets.
+- The layout of release 1.2's RTL is not signed off yet (run signoff-8,
+  above); the signed-off layout and the committed views are release 1.1's, of
+  the RTL before repair 2. The pending row `release_1_1` stands for it.
 
 ## Use
 
