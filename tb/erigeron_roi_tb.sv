@@ -433,9 +433,8 @@ module erigeron_roi_tb;
   // a refill frame short cannot be told from a beat of that frame before it is
   // taken, so it may be taken early, and so may the two beats behind it that
   // the intake's buffer of three takes before fill_tready falls, but no more
-  // until then. A miss
-  // is printed where it happens and fails the run at its end, so that what
-  // follows from it is still checked.
+  // until then. A miss is printed where it happens and fails the run at its
+  // end, so that what follows from it is still checked.
   int          list_numbers [$];
   longint      list_cycles  [$];
   bit          fill_waiting;
@@ -448,10 +447,16 @@ module erigeron_roi_tb;
   bit          fill_missed;
   int          list_misses;
 
-  function automatic void clear_lists();
+  // An early start that no list could pair with before a core reset stays in
+  // the intake and waits for the list of an RPN frame that ends after the
+  // reset. The two beats behind it may be taken before or after the reset.
+  // Any other start is forgotten, since the rest of its frame is dropped. A
+  // ring reset during the core reset empties the intake instead.
+  function automatic void clear_lists(input bit keep_start);
+    pair_lists();
     list_numbers.delete();
     list_cycles.delete();
-    fill_waiting  = 1'b0;
+    fill_waiting  = fill_waiting && keep_start;
     fill_cut_open = 1'b0;
     rpn_whole     = 1'b0;
   endfunction
@@ -491,10 +496,7 @@ module erigeron_roi_tb;
       list_miss($sformatf("a refill beat was taken while the start of refill frame %0d (number %0d) before it waited for a list",
                           fill_waiting_frame, fill_waiting_number));
     if (start) begin
-      fill_missed = 1'b0;
-      if (!fill_cut_open && !(list_numbers.size() > 0 && list_cycles[0] < cycle))
-        list_miss($sformatf("the start of refill frame %0d (number %0d) was taken between frames before any RPN frame that it could pair with had ended",
-                            frame, number));
+      fill_missed         = 1'b0;
       fill_waiting        = 1'b1;
       fill_waiting_number = number;
       fill_waiting_frame  = frame;
@@ -502,6 +504,9 @@ module erigeron_roi_tb;
       fill_behind_cut     = 0;
       fill_cut_open       = 1'b0;
       pair_lists();
+      if (fill_waiting && !fill_waiting_cut)
+        list_miss($sformatf("the start of refill frame %0d (number %0d) was taken between frames before any RPN frame that it could pair with had ended",
+                            frame, number));
     end
   endfunction
 
@@ -715,6 +720,7 @@ module erigeron_roi_tb;
   bit          held_valid;
   logic [65:0] held_beat;
   bit          in_core_reset;
+  bit          ring_reset_in_core;
   int          frames_at_reset;
   real         core_fall_ns;
   real         core_release_ns;
@@ -724,6 +730,10 @@ module erigeron_roi_tb;
 
   always @(posedge clk)
     pool_tready <= (pool_ready_percent >= 100) || chance(pool_random, pool_ready_percent);
+
+  always @(posedge clk)
+    if (in_core_reset && ring_rst_n !== 1'b1)
+      ring_reset_in_core = 1'b1;
 
   function automatic void add_track(int frame, int variant, bit locked);
     track_t track;
@@ -1122,6 +1132,7 @@ module erigeron_roi_tb;
     while ($realtime + period_ns / 2.0 < fall_ns)
       @(negedge clk);
     in_core_reset      = 1'b1;
+    ring_reset_in_core = 1'b0;
     core_reset_request = 1'b1;
     core_fall_ns       = $realtime + period_ns / 2.0;
     if (fault_name == "sink_idle")
@@ -1138,7 +1149,7 @@ module erigeron_roi_tb;
       @(posedge clk);
       check_quiet_ports("during a core reset");
     end
-    clear_lists();
+    clear_lists(!ring_reset_in_core);
     @(negedge clk);
     core_reset_request = 1'b0;
     @(posedge clk);
@@ -1740,7 +1751,7 @@ module erigeron_roi_tb;
     commit_byte3_ns    = 0.0;
     list_misses        = 0;
     fill_missed        = 1'b0;
-    clear_lists();
+    clear_lists(1'b0);
     rpn_remainder      = 1'b0;
     fill_remainder     = 1'b0;
     rpn_released       = 0;
