@@ -1,0 +1,96 @@
+.. ----------------------------------------------------------------------------
+.. signoff_8.rst    layout of release 1.2's repaired RTL, commit efcd400
+.. ----------------------------------------------------------------------------
+
+=====================================================
+signoff-8: the layout of the repaired RTL (efcd400)
+=====================================================
+
+What was run
+============
+
+signoff-8 builds the layout of the RTL of repair 2 (record ``repair_2.rst``)
+with ``make signoff`` in a clean clone of commit efcd400, with an empty HOME
+and a build folder of its own, on the machine of 15 cores and 47 GB of
+signoff-7. The RTL, constraints and flow files of efcd400 equal those of the
+later commits on ``main`` that carry the tests and documents. The detailed
+route and the ECO run on 14 threads (12 in signoff-7). The run started at
+03:14 and was still in its detailed route when this record was written.
+
+1. Stages up to the global route
+================================
+
+.. table:: Stage times (stamps of the build) and figures
+
+   ============  ========  =======  ==============================================================
+   Stage         Time (s)  Peak     Figures
+   ============  ========  =======  ==============================================================
+   synthesis          401  0.5 GB   87,997 cells, 11,732 flops (synthesis report; signoff-7
+                                    87,146 and 11,729)
+   floorplan           73  1.0 GB
+   grid                28  0.7 GB
+   placement          747  1.8 GB   design area 18,370 um2, 54% utilization
+   clock tree       6,595  3.0 GB   96 leaf buffers on 82 nets; setup repair of 428 ends to
+                                    -1.9 ps on 2 ends (578 buffers, 896 resized); hold repair of
+                                    3,961 ends left -55.2 ps on one scan input (RSZ-0064)
+   global route     1,998  3.0 GB   no overflow (M2 48.8% used); setup repair of 119 ends to
+                                    +0.4 ps; hold +12.0 ps (634 hold buffers); port skew
+                                    29.0 ps (clk, 623 port registers), 32.9 ps (ring_clk)
+   ============  ========  =======  ==============================================================
+
+.. code-block:: text
+
+   clock: 96 leaf buffers on 82 clock nets with registers over 25.0 um from their driver
+   clock: clk before balancing, global-route parasitics, 10929 registers, mean 509.2 ps, min 120.2, max 684.7
+   scan: 16 chains walked leaf by leaf, latest first, hops between clock leaves 8843 before, 1956 after, 0 buffers swept
+   clock: clk balanced, global-route parasitics, 10929 registers, mean 549.3 ps, min 473.8, max 689.9
+   clock: ring_clk balanced, global-route parasitics, 803 registers, mean 212.4 ps, min 137.4, max 241.0
+   port skew: global route clk, mean 570.9 ps over 10929 registers, 623 port registers, worst 29.0 ps (u_fill_intake.g_entry[1].beat[37]$_DFF_P_), 0 over 50 ps
+   port skew: global route ring_clk, mean 207.7 ps over 803 registers, 154 port registers, worst 32.9 ps (u_cfg_ring.addressed$_SDFFE_PP0P_), 0 over 50 ps
+
+Every chain head and last flop sits within 3.8 ps of its clock's mean, but
+chain 15 (head 13.8 ps, last flop 11.6 ps).
+
+The clock stage took 1,938 s longer than in signoff-7. Its hold repair
+(5,680 s of the stage's 6,493 s in ``clock_post.tcl``) began with 3,961
+violating ends and -48.5 ns of total slack (signoff-7: 3,167 and -43.8 ns),
+and the first hours of the run shared the machine with the bench, coverage
+and mutant runs of repair 2 and with a local CI run. The resynthesized
+netlist differs throughout from signoff-7's (ABC maps the whole flat design
+again), so setup is 12 ps tighter at the clock stage and 11 ps tighter at
+global route than in signoff-7, for the same constraints.
+
+Where the clock stage's time goes
+---------------------------------
+
+A count of the hold buffers in signoff-7's clock-stage database
+(``4_cts.odb``, instances named ``hold*``), following each chain of them to
+the first other cell, gives 7,885 hold buffers in 4,339 chains. By the pin of
+that cell:
+
+.. table:: Hold buffers of signoff-7's clock stage by the pin they feed
+
+   =====================================================  ======  =======
+   Pin fed                                                Chains  Buffers
+   =====================================================  ======  =======
+   ``A`` of a cell, mostly ``INVx1`` ahead of a flop      1,771   3,638
+   SRAM write data ``wd_in``                              509     1,478
+   Scan input ``SI``                                      935     1,478
+   Flop data input ``D``                                  942     1,034
+   SRAM address ``addr_in``                               64      119
+   Other                                                  118     138
+   =====================================================  ======  =======
+
+Followed on through plain buffers, 1,524 of the ``A`` pins are ``INVx1``
+inputs. The repair inserts about one buffer an iteration, at about a second
+each. The 509 write-data pins of the eight banks take about three buffers
+each, for the hold time that the SRAM's Liberty view gives every input, so
+fixed delay chains on the macro inputs, inserted in one batch ahead of the
+repair, would take over a sixth of its buffers. This is not tried yet.
+
+2. Detailed route and later stages
+==================================
+
+The detailed route started at 06:02 on 14 threads. Its first iteration
+reached 30% in 7 min 6 s at 24 GB (signoff-7: 6 min 48 s at 23 GB on 12
+threads).

@@ -128,10 +128,11 @@ the signed-off layout and the committed views are release 1.1's (signoff-7).
 
 Each figure names the run or check that made it. The release 1.0 columns are
 of the frozen RTL (5471e3c); the last column is the layout of release 1.1's
-repaired RTL on `main`, run signoff-7 (commit b046967), signed off and not
-yet tagged. Records are in `runs/`.
+RTL, run signoff-7 (commit b046967), signed off and not yet tagged. `main`
+now holds release 1.2's RTL, whose layout (signoff-8) has no figures of its
+own in this table yet. Records are in `runs/`.
 
-| Target | Limit | Measured (release 1.0) | Source | `main`, signoff-7 |
+| Target | Limit | Measured (release 1.0) | Source | Release 1.1, signoff-7 |
 |---|---|---|---|---|
 | Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +9.9 ps (TT +149, FF +217) | signoff-3 `slack` | +5.1 ps (TT +136, FF +204) |
 | Hold at SS and FF, both modes | slack >= 0 | +16.5 ps SS, +8.4 TT, +2.9 FF, both modes | signoff-3 `slack` | +10.9 ps SS, +8.7 TT, +6.4 FF, both modes |
@@ -161,6 +162,11 @@ Closed:
 - Specification, interface description (with the outcome of every request
   that meets another on one resource), design review and integration notes
   (`doc/`). RTL freeze at commit 5471e3c.
+- Repair 2 (`runs/repair_2.rst`): a refill frame start taken inside a map
+  before its list is loaded now survives a core reset, and the copy-handshake
+  assertions hold from a random power-up; the bench checks both (frames run,
+  and the conflicts and edges runs from random power-up values, with RTL
+  assertions checked from the release of the resets).
 - Bit-exact reference model (`model/`) and a self-checking bench of twelve
   runs (`tb/`), with checks of the first cycle after each reset and of a ring
   reset while frames are pooled; CI runs lock, design, bench, coverage and
