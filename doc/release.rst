@@ -179,7 +179,8 @@ Erigeron-ROI release 1.2
 8. What changes from 1.1
 ========================
 
-Release 1.2 is the RTL on ``main``, and its layout is not built yet.
+Release 1.2 is the RTL on ``main``. Its layout, run signoff-8, has reached the
+detailed route and is not signed off yet.
 
 - The refill intake keeps the beats that it has taken across a core reset,
   except a refill frame start already paired with a list, so a core reset

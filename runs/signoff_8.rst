@@ -15,7 +15,7 @@ and a build folder of its own, on the machine of 15 cores and 47 GB of
 signoff-7. The RTL, constraints and flow files of efcd400 equal those of the
 later commits on ``main`` that carry the tests and documents. The detailed
 route and the ECO run on 14 threads (12 in signoff-7). The run started at
-03:14 and was still in its detailed route when this record was written.
+03:14 and was stopped in its detailed route at 09:00 (section 2).
 
 1. Stages up to the global route
 ================================
@@ -91,6 +91,37 @@ repair, would take over a sixth of its buffers. This is not tried yet.
 2. Detailed route and later stages
 ==================================
 
-The detailed route started at 06:02 on 14 threads. Its first iteration
-reached 30% in 7 min 6 s at 24 GB (signoff-7: 6 min 48 s at 23 GB on 12
-threads).
+The detailed route started at 06:02 on 14 threads. Its pin access took
+6 min 12 s, and its first iterations ran at about signoff-7's pace on 12
+threads, so the two extra threads gained nothing here.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 25358.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   EOL                  0   1091      0    107      0    158      0     14      0      6      0
+   Metal Spacing       85    525      0   1155      0    554      0    125      0     21      0
+   Recheck             31   5410      0   3250      0    711      0    135      0     17      0
+   Short                0   1797     54    319     15    478     25    154      7     64      0
+   eolKeepOut           0   7206      0    410      0    777      0     81      0     18      0
+   [INFO DRT-0267] cpu time = 09:35:19, elapsed time = 00:44:25, memory = 30035.14 (MB), peak = 33446.52 (MB)
+   [INFO DRT-0199]   Number of violations = 2803.
+   [INFO DRT-0267] cpu time = 14:53:08, elapsed time = 01:09:12, memory = 33344.59 (MB), peak = 37601.42 (MB)
+
+.. table:: Detailed route iterations against signoff-7
+
+   ===========  ===================  ===================
+   Iteration    signoff-8            signoff-7
+   ===========  ===================  ===================
+   0            25,358 in 44 min     22,135 in 43 min
+   1            2,803 in 69 min      2,179 in 64 min
+   2            1,570 in 36 min      1,275 in 39 min
+   ===========  ===================  ===================
+
+The session that started the run had to end its work at 09:00, and every run
+ends with it, so the route was stopped in its third iteration (started at
+08:37) and left no database. The next start of ``make signoff`` in the same
+clone begins again at the detailed route, whose inputs are unchanged: the
+global-route database and every earlier stage stand. Nothing after the global
+route has a figure yet, and the ECO, final stage, views, sign-off run and own
+checks are still to run.

@@ -121,8 +121,13 @@ drops only a frame start already paired with a list; a ring reset seen on
 `clk` during a core reset empties it, as at power-up (new synchronizer
 `u_cfg_regs.u_sync_ring_reset`). Bench, coverage and mutants pass on this
 RTL. Its layout, run signoff-8 (`make signoff` in a clean clone of commit
-efcd400, whose RTL and flow equal `main`'s), is being built; until it passes,
-the signed-off layout and the committed views are release 1.1's (signoff-7).
+efcd400, whose RTL and flow equal `main`'s; record `runs/signoff_8.rst`),
+reached the detailed route: global route without overflow, setup +0.4 ps
+and hold +12.0 ps on its estimate, port skew 29.0 ps; the route was stopped
+in its third iteration (1,570 markers after the second) when the session
+ended, and starts again from the global-route database. Until that layout
+passes, the signed-off layout and the committed views are release 1.1's
+(signoff-7).
 
 ## Targets
 
@@ -228,7 +233,10 @@ Open:
   um for the frozen core there; they were not derived again from the frozen
   netlist's unit areas, which its flat names do not give.
 - No uninterrupted `make signoff` from a clean checkout has ended within the
-  5 hours that it must fit in. signoff-7 took 24,065 s (6 h 41 min) from an
+  5 hours that it must fit in. signoff-8 reached its detailed route after
+  9,842 s (clock stage 6,595 s, of which 5,680 s hold repair; global route
+  1,998 s); `runs/signoff_8.rst` counts where the clock stage's hold buffers
+  go. signoff-7 took 24,065 s (6 h 41 min) from an
   empty build folder to the end of its sign-off run: clock stage 4,657 s
   (mostly hold repair), detailed route 10,436 s, ECO 2,740 s with the
   incremental route (a whole-design route takes about as long as the route
