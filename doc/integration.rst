@@ -630,7 +630,10 @@ readme that bear on integration are these:
 
 - The views stage's own timing of the shift-mode SDC at FF gives hold
   -2.1 ps on three paths from input ports, where sign-off's ``slack`` reads
-  +6.4 ps in shift mode. The cause was not found.
+  +6.4 ps in shift mode. A one-corner session at FF reads the same, so the
+  cause is the reference register that each session chooses for the port
+  budgets (section 5.1): with the register that sign-off chose, the same
+  path reads +13.2 ps (record signoff-8, section 5).
 - Clock-gate pins, which sign-off's clock slew does not judge, read up to
   135 ps at SS on the global route.
 - The gate-level latency run (section 5.4) has not run on the netlist of

@@ -166,7 +166,10 @@ the scan shift passes all 16 chains.
   9,390 bins.
 - The views stage's own timing of the shift-mode SDC at FF gives hold
   -2.1 ps on three paths from input ports, where sign-off's ``slack`` reads
-  +6.4 ps in shift mode. The cause was not found.
+  +6.4 ps in shift mode. A one-corner session at FF reads the same, so the
+  cause is the reference register that each session chooses for the port
+  budgets: with the register that sign-off chose, the same path reads
+  +13.2 ps (record signoff-8, section 5).
 - A refill frame start taken inside a map is lost when a core reset comes
   before its list is loaded (section 8).
 

@@ -125,3 +125,41 @@ clone begins again at the detailed route, whose inputs are unchanged: the
 global-route database and every earlier stage stand. Nothing after the global
 route has a figure yet, and the ECO, final stage, views, sign-off run and own
 checks are still to run.
+
+5. The views stage's shift-mode hold reading
+============================================
+
+The views stage of signoff-7 read hold -2.1 ps at FF in shift mode on three
+paths from input ports, where sign-off's ``slack`` read +6.4 ps. The views
+session loads all three corners, and the sign-off tool's notes name a session
+with several corners as a cause of false hold readings. OpenROAD sessions at
+FF alone, on signoff-7's final database with ``constraints/shift.sdc``, read:
+
+.. table:: Shift-mode hold at FF, one corner loaded, signoff-7's final database
+
+   ===============================================  =========================  ==========
+   Parasitics and port budgets' reference register  Worst hold path            Slack
+   ===============================================  =========================  ==========
+   views' SPEF, the helper's choice                 ``fill_tvalid`` to         -2.13 ps
+                                                    ``u_fill_intake.seen``
+   sign-off's SPEF, the helper's choice             the same                   -2.13 ps
+   views' SPEF, the register that sign-off chose    ``fill_tvalid`` to         +13.16 ps
+                                                    ``u_fill_intake.seen``
+   the same, worst over all paths                   ``ring_in_valid`` to       +4.36 ps
+                                                    ``u_cfg_ring.byte_index``
+   ===============================================  =========================  ==========
+
+With one corner the reading is the same as with three, so the mix of corners
+is not the cause. In the OpenROAD sessions the helper ``at_mean_arrival``
+chooses ``u_cfg_regs.refresh_request`` for ``clk`` (clock mean 268.1 ps, with
+the SRAM clock pins counted or not), whose early arrival is 252.3 ps behind
+19 delay-chain stages. Sign-off's run at FF chose
+``u_proposal_seq.g_entry[2].floor_row[1]`` (its ``effective.sdc``), and with
+that register as the reference the same path reads +13.16 ps. OpenSTA
+removes no reconvergence pessimism from the port paths in these sessions
+(0.00 ps on the path's report), although the launching and capturing clock
+paths share the clock port and the tree's root buffer. The port paths' hold
+therefore depends on which of the registers near the mean the helper
+chooses. Why sign-off's session chooses another register than OpenROAD's was
+not traced; the ``ring_clk`` reference was not forced, and its port path
+reads +4.36 ps in OpenROAD.

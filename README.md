@@ -212,7 +212,14 @@ Open:
   flow's own reading of the shift-mode SDC of the views at FF (OpenSTA, in
   the views stage) gives hold -2.1 ps on 3 paths from input ports
   (`fill_tvalid` to `u_fill_intake.seen`, and two in `u_rpn_intake`), where
-  sign-off's `slack` reads +6.4 ps in shift mode; the cause was not found.
+  sign-off's `slack` reads +6.4 ps in shift mode. It is the choice of the
+  port budgets' reference register, not the mix of corners in one session: a
+  one-corner OpenROAD session at FF on signoff-7's final database reads the
+  same -2.1 ps against `u_cfg_regs.refresh_request` (early clock arrival
+  252.3 ps, clock mean 268.1 ps), and +13.2 ps on the same path with the
+  register that sign-off's run chose, `u_proposal_seq.g_entry[2].floor_row[1]`
+  (`runs/signoff_8.rst`, section 5). Why sign-off's session chooses another
+  register was not traced.
   Extracted hold reads up to 28 ps worse than the global-route
   estimate where clock gates sit far from their driver (lerp slot 1 lane 3
   gates 85 to 89 um away; `runs/signoff_6.rst`); leaf buffers on gate pins
