@@ -164,8 +164,15 @@ if {[dict size $slow_clock]} {
         set location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
         insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location $location \
             -buffer_name $name -net_name ${name}_net
-        [[flow::block] findNet $net_name] setSigType CLOCK
-        [[[[flow::block] findInst $name] findITerm Y] getNet] setSigType CLOCK
+        # insert_buffer may add a number to the names given, so the new net is found at a sink.
+        set old_net [[flow::block] findNet $net_name]
+        if {$old_net ne "NULL"} { $old_net setSigType CLOCK }
+        set new_net [[lindex $iterms 0] getNet]
+        if {$new_net eq "NULL" || $new_net eq "" || [$new_net getName] eq $net_name} {
+            error "eco: no buffer was inserted ahead of the sinks of $net_name"
+        }
+        $new_net setSigType CLOCK
+        set name [[flow::driver $new_net] getName]
         puts [format "eco: %s drives %d sinks of %s over %.0f ps of slew, at %.1f %.1f um" \
                   $name $count $net_name $clock_slew_limit {*}$location]
     }
