@@ -182,8 +182,9 @@ Erigeron-ROI release 1.2
 8. What changes from 1.1
 ========================
 
-Release 1.2 is the RTL on ``main``. Its layout, run signoff-8, has reached the
-detailed route and is not signed off yet.
+Release 1.2 is the RTL on ``main``. Its layout, run signoff-8, routed clean
+and stopped in its ECO stage (extracted setup -69.0 ps and hold -49.7 ps,
+record ``signoff_8.rst``, section 3); it is not signed off yet.
 
 - The refill intake keeps the beats that it has taken across a core reset,
   except a refill frame start already paired with a list, so a core reset

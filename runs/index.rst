@@ -61,4 +61,5 @@ utilization. A dash marks a figure that the stage does not give.
    signoff-7   b046967      sign-off   +5.1          -          +6.4        -         0      13,161           ``signoff_7.rst``
    signoff-8   efcd400      clock      -1.9          -1.9       -55.2       -         -      -                ``signoff_8.rst``
    signoff-8   efcd400      global     +0.4          0          +12.0       0         -      -                ``signoff_8.rst``
+   signoff-8   efcd400      route      -69.0         -          -49.7       -         0      -                ``signoff_8.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================

@@ -15,7 +15,9 @@ and a build folder of its own, on the machine of 15 cores and 47 GB of
 signoff-7. The RTL, constraints and flow files of efcd400 equal those of the
 later commits on ``main`` that carry the tests and documents. The detailed
 route and the ECO run on 14 threads (12 in signoff-7). The run started at
-03:14 and was stopped in its detailed route at 09:00 (section 2).
+03:14 and was stopped in its detailed route at 09:00; it was started again
+at 09:19 on the next day of work, routed clean, and stopped in its ECO
+stage (sections 2 and 3).
 
 1. Stages up to the global route
 ================================
@@ -119,12 +121,92 @@ threads, so the two extra threads gained nothing here.
    ===========  ===================  ===================
 
 The session that started the run had to end its work at 09:00, and every run
-ends with it, so the route was stopped in its third iteration (started at
-08:37) and left no database. The next start of ``make signoff`` in the same
-clone begins again at the detailed route, whose inputs are unchanged: the
-global-route database and every earlier stage stand. Nothing after the global
-route has a figure yet, and the ECO, final stage, views, sign-off run and own
-checks are still to run.
+ends with it, so the route was stopped in its third iteration and left no
+database. ``make signoff`` was started again in the same clone at 09:19 on
+the next day of work (commit 4015767, documents only); it began at the
+detailed route, whose inputs were unchanged, and repeated the same markers.
+The route stage took 11,050 s (peak 35 GB) and ended clean, with no antenna
+violation:
+
+.. code-block:: text
+
+   iteration        0      1      2   3  4  5  6
+   markers     25,358  2,803  1,570  26  3  3  0      (signoff-7: 22,135 / 2,179 / 1,275 / 14 / 1 / 1 / 0)
+   Total wire length = 582686 um.
+   Total number of vias = 970663.
+   [INFO ANT-0002] Found 0 net violations.
+
+The wire is 19% longer than signoff-7's (488,481 um); the global route
+already read 738,348 um against 639,119.
+
+3. ECO
+======
+
+The ECO stage extracted the routed design and read:
+
+.. code-block:: text
+
+   eco: routed, extracted clk, 10929 registers, mean 575.3 ps, min 486.5, max 787.1
+   eco: routed, extracted ring_clk, 803 registers, mean 210.2 ps, min 134.7, max 241.9
+   port skew: routed, extracted clk, ... 623 port registers, worst 47.4 ps (u_fill_intake.g_entry[2].beat[37]$_DFF_P_), 0 over 50 ps
+   port skew: routed, extracted ring_clk, ... 154 port registers, worst 34.1 ps (u_cfg_regs.working_enable$_SDFFE_PP0P_), 0 over 50 ps
+   eco: 62 max slew violations
+   eco: routed setup -69.0 ps (116 ends), hold -49.7 ps (1049 ends)
+
+The extracted ``clk`` mean lies 26 ps after the global-route estimate
+(549.3 ps) and the latest register 97 ps after it (689.9 ps); in signoff-7
+the two means lay within 1%. The flow's port-skew measure, 47.4 ps, is over
+the stage's bound of 45 ps, so the stage started its delay-chain trim, and
+the first ``remove_buffers`` stopped it with GRT-0703, as in signoff-5. The
+routed database was kept.
+
+Cause
+-----
+
+A session of its own on the routed database with the stage's extracted
+parasitics (SS) gave:
+
+- Of the 116 failing ends, 27 start at ``u_proposal_seq.state[0]`` and
+  ``state[1]``, the worst (-69.0 ps, to ``u_proposal_seq.run_floor[3]``)
+  launched 154 ps later than its capture. The launch runs through the
+  proposal sequencer's unit gate, whose clock pin reads 295 ps of slew and
+  96.7 ps of wire delay from ``clkbuf_4_13_0_core_clk``. That buffer's net
+  has no clock rule, runs 209 um (70 um on M4, 107 on M5, 32 on M6) and
+  carries 55.9 fF to the unit gates of the proposal sequencer and of banks 4
+  and 5 (276 to 297 ps of slew) and a leaf buffer. The clock and global-route
+  stages cost clock wire at the clock rule's 0.114 fF/um (``flow/wire_rc.tcl``),
+  where wire without the rule extracts at about 0.16.
+- The other groups: lerp slot 0 to the bin accumulator (27 ends, -15.1 ps
+  worst), the sample generator (14, -26.3 ps), the NMS overlap unit (21,
+  -33.7 ps), the refill intake's bank select to bank unit-gate enables (7,
+  -27.5 ps). The next slowest clock-gate pins read 176 ps (lerp slot 0's
+  tag gates).
+- The port register ``u_fill_intake.g_entry[2].beat[37]`` arrives early
+  (528.0 ps against the mean of 575.3), so a faster proposal-sequencer
+  branch lowers the mean and its skew with it.
+
+Mend
+----
+
+Commit 395ebc2 gives the ECO stage a step ahead of its repairs: a clock net
+whose sinks read over 200 ps of slew on the extracted wires gets a BUFx12 at
+the centre of those sinks; the buffer's nets are routed among the kept
+wires, and the database is extracted again before the port skew, slew and
+slack are measured for the repairs. Its first start stopped with ``invalid command name "NULL"`` in
+that step, after 20 minutes. The step found the buffer by the name it gave,
+which ``insert_buffer`` may change; that cause was inferred from the code and
+not seen in a session. Commit f6e0775 finds the buffer at its sinks and
+stops with a message where no buffer was inserted. The
+stage was started again at 15:01 with that commit, and had not ended when
+this record was written, so the split, its effect on setup and port skew, and
+every later stage have no figure here yet.
+
+4. Not done
+===========
+
+The ECO with the clock split, the final stage, the views, the sign-off run
+and the own checks of this layout have not run to an end. Until they pass,
+the signed-off layout and the committed views are release 1.1's (signoff-7).
 
 5. The views stage's shift-mode hold reading
 ============================================

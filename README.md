@@ -122,10 +122,17 @@ drops only a frame start already paired with a list; a ring reset seen on
 `u_cfg_regs.u_sync_ring_reset`). Bench, coverage and mutants pass on this
 RTL. Its layout, run signoff-8 (`make signoff` in a clean clone of commit
 efcd400, whose RTL and flow equal `main`'s; record `runs/signoff_8.rst`),
-reached the detailed route: global route without overflow, setup +0.4 ps
-and hold +12.0 ps on its estimate, port skew 29.0 ps; the route was stopped
-in its third iteration (1,570 markers after the second) when the session
-ended, and starts again from the global-route database. Until that layout
+routed clean (global route without overflow, setup +0.4 ps and hold
++12.0 ps on its estimate; detailed route 11,050 s, no marker left). Its ECO
+stage read setup -69.0 ps on 116 ends and hold -49.7 ps on the extracted
+route: one clock net without a clock rule, 209 um long, leaves the proposal
+sequencer's unit gate with 295 ps of slew at SS, so its 1,308 registers
+arrive up to 100 ps after their estimate. The stage then stopped with
+GRT-0703 in its delay-chain trim (flow port-skew measure 47.4 ps against
+its bound of 45). The stage now buffers a clock net whose sinks read over
+200 ps of slew before its repairs (commits 395ebc2 and f6e0775); that step
+has not run to an end yet, so the ECO, final stage, views and sign-off run of
+this layout have no figures. Until that layout
 passes, the signed-off layout and the committed views are release 1.1's
 (signoff-7).
 
@@ -242,7 +249,7 @@ Open:
 - No uninterrupted `make signoff` from a clean checkout has ended within the
   5 hours that it must fit in. signoff-8 reached its detailed route after
   9,842 s (clock stage 6,595 s, of which 5,680 s hold repair; global route
-  1,998 s); `runs/signoff_8.rst` counts where the clock stage's hold buffers
+  1,998 s), and the detailed route took 11,050 s more; `runs/signoff_8.rst` counts where the clock stage's hold buffers
   go. signoff-7 took 24,065 s (6 h 41 min) from an
   empty build folder to the end of its sign-off run: clock stage 4,657 s
   (mostly hold repair), detailed route 10,436 s, ECO 2,740 s with the
@@ -263,7 +270,8 @@ Open:
   sequencer, one in the sorter), are listed in `tb/README.rst` with the
   reason that no port behaviour tells them apart.
 - The layout of release 1.2's RTL is not signed off yet (run signoff-8,
-  above); the signed-off layout and the committed views are release 1.1's, of
+  above: routed clean, stopped in its ECO with setup -69.0 ps and hold
+  -49.7 ps on the extracted route); the signed-off layout and the committed views are release 1.1's, of
   the RTL before repair 2. The pending row `release_1_1` stands for it.
 
 ## Use
