@@ -123,13 +123,16 @@ flow::report_slack "routed"
 # clock net's sinks read over 200 ps of slew, a BUFx12 at their centre drives them. The buffer's
 # two nets are routed among the kept wires, and the database is extracted again before the
 # repairs below. The next slowest sinks of signoff-8 read 176 ps (lerp slot 0's gates).
+# SRAM clock pins are left out: their reading rests on the macro's model, and a buffer there
+# would move the macro's clock.
 set clock_slew_limit 200.0
 proc flow::slow_clock_sinks {limit} {
     set found [dict create]
     foreach net [[flow::block] getNets] {
         if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
+            # An SRAM's clock pin reads its own Liberty slew, over the limit at every bank.
+            if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
             set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             if {$pin eq ""} continue
             set slew [get_property $pin slew_max_rise]
