@@ -192,14 +192,19 @@ Commit 395ebc2 gives the ECO stage a step ahead of its repairs: a clock net
 whose sinks read over 200 ps of slew on the extracted wires gets a BUFx12 at
 the centre of those sinks; the buffer's nets are routed among the kept
 wires, and the database is extracted again before the port skew, slew and
-slack are measured for the repairs. Its first start stopped with ``invalid command name "NULL"`` in
-that step, after 20 minutes. The step found the buffer by the name it gave,
+slack are measured for the repairs. Its first start stopped with
+``invalid command name "NULL"`` in that step, after 20 minutes. The step found the buffer by the name it gave,
 which ``insert_buffer`` may change; that cause was inferred from the code and
 not seen in a session. Commit f6e0775 finds the buffer at its sinks and
-stops with a message where no buffer was inserted. The
-stage was started again at 15:01 with that commit, and had not ended when
-this record was written, so the split, its effect on setup and port skew, and
-every later stage have no figure here yet.
+stops with a message where no buffer was inserted. Its start at 15:01 passed
+that step and put in 14 buffers: the one intended (4 sinks of
+``clkbuf_4_13_0_core_clk``'s net, at 99.5, 85.9 um), and 13 on single SRAM
+clock pins (all ten macros and the two write gates' macro pins), whose slew
+readings rest on the macros' models. It was stopped by hand in its route,
+and commit 34f58ea leaves SRAM clock pins out. The stage was started again
+at 15:11 with that commit and had not ended when this record was written,
+so the split, its effect on setup and port skew, and every later stage have
+no figure here yet.
 
 4. Not done
 ===========
