@@ -202,9 +202,18 @@ that step and put in 14 buffers: the one intended (4 sinks of
 clock pins (all ten macros and the two write gates' macro pins), whose slew
 readings rest on the macros' models. It was stopped by hand in its route,
 and commit 34f58ea leaves SRAM clock pins out. The stage was started again
-at 15:11 with that commit and had not ended when this record was written,
-so the split, its effect on setup and port skew, and every later stage have
-no figure here yet.
+at 15:11 with that commit. It put in two buffers: the intended one, and one
+ahead of the single sink of ``clknet_2_3__leaf_u_cfg_regs.clk_shadow`` (at
+192.8, 91.9 um). The route of their 4 nets among the kept wires stopped twice
+on DRT-1231, at the scan-enable pins of ``u_sample_gen.pair_address[22]``
+and ``u_pool_out.entry[151]``, whose nets were taken out and routed again as
+``flow/eco_incremental.tcl`` does. The third start left 202, 87 and then 86
+markers for the rest of its ten iterations, and the stage stopped at 16:29
+with "the route of the clock split did not end clean (86 markers left after
+ten iterations)". The split's effect on setup and port skew was not
+measured, since extraction comes after that route. The rerouted scan-enable
+nets, not the two buffers' nets, are the likely source of the markers; the
+DRC report was not read.
 
 4. Not done
 ===========

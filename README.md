@@ -131,8 +131,9 @@ arrive up to 100 ps after their estimate. The stage then stopped with
 GRT-0703 in its delay-chain trim (flow port-skew measure 47.4 ps against
 its bound of 45). The stage now buffers a clock net whose sinks read over
 200 ps of slew before its repairs (commits 395ebc2, f6e0775 and 34f58ea,
-which leaves SRAM clock pins out); that step
-has not run to an end yet, so the ECO, final stage, views and sign-off run of
+which leaves SRAM clock pins out); at its third start the route of that
+step's nets left 86 markers and stopped the stage, so the split
+has not been measured, so the ECO, final stage, views and sign-off run of
 this layout have no figures. Until that layout
 passes, the signed-off layout and the committed views are release 1.1's
 (signoff-7).
