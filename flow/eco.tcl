@@ -120,9 +120,8 @@ flow::report_slack "routed"
 # sequencer and of banks 4 and 5 and to one leaf buffer, whose clock pins read 276 to 297 ps of
 # slew at SS and 89 to 97 ps of wire delay on the extracted route. The 1,308 registers of the
 # proposal sequencer arrived up to 100 ps after their estimate, and setup read -69.0 ps. Where a
-# clock net's sinks read over 200 ps of slew, a BUFx12 at their centre drives them. The buffer's
-# two nets are routed among the kept wires, and the database is extracted again before the
-# repairs below. The next slowest sinks of signoff-8 read 176 ps (lerp slot 0's gates).
+# clock net's sinks read over 200 ps of slew, a BUFx12 at their centre drives them (below, with
+# the repairs). The next slowest sinks of signoff-8 read 176 ps (lerp slot 0's gates).
 # SRAM clock pins are left out: their reading rests on the macro's model, and a buffer there
 # would move the macro's clock.
 set clock_slew_limit 200.0
@@ -143,75 +142,7 @@ proc flow::slow_clock_sinks {limit} {
 }
 set slow_clock [flow::slow_clock_sinks $clock_slew_limit]
 if {[dict size $slow_clock]} {
-    source [file join [file dirname [info script]] eco_incremental.tcl]
-    remove_fillers
-    source [file join [file dirname [info script]] grt_layers.tcl]
-    global_route -start_incremental
-    set before_split {}
-    foreach inst [[flow::block] getInsts] {
-        dict set before_split [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    set split 0
-    dict for {net_name iterms} $slow_clock {
-        set pins {}
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach iterm $iterms {
-            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            lassign [$iterm getAvgXY] found x y
-            set sum_x [expr {$sum_x + [flow::um $x]}]
-            set sum_y [expr {$sum_y + [flow::um $y]}]
-        }
-        set count [llength $iterms]
-        set name clksplit_[incr split]
-        set location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location $location \
-            -buffer_name $name -net_name ${name}_net
-        # insert_buffer may add a number to the names given, so the new net is found at a sink.
-        set old_net [[flow::block] findNet $net_name]
-        if {$old_net ne "NULL"} { $old_net setSigType CLOCK }
-        set new_net [[lindex $iterms 0] getNet]
-        if {$new_net eq "NULL" || $new_net eq "" || [$new_net getName] eq $net_name} {
-            error "eco: no buffer was inserted ahead of the sinks of $net_name"
-        }
-        $new_net setSigType CLOCK
-        set name [[flow::driver $new_net] getName]
-        puts [format "eco: %s drives %d sinks of %s over %.0f ps of slew, at %.1f %.1f um" \
-                  $name $count $net_name $clock_slew_limit {*}$location]
-    }
-    foreach inst [[flow::block] getInsts] {
-        if {[dict exists $before_split [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [[flow::block] getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before_split [$inst getName]]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    global_route -end_incremental
-    set split_args {}
-    append_env_var split_args dbProcessNode -db_process_node 1
-    append_env_var split_args OR_SEED -or_seed 1
-    append_env_var split_args OR_K -or_k 1
-    append_env_var split_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var split_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    append_env_var split_args DISABLE_VIA_GEN -disable_via_gen 0
-    append_env_var split_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-    lappend split_args -output_drc $::env(REPORTS_DIR)/5_4_eco_split_drc.rpt -verbose 1
-    set reason [flow::route_incremental $before_split {} $split_args]
-    if {$reason ne ""} { error "eco: the route of the clock split did not end clean ($reason)" }
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_split.odb
-    flow::extract $::env(RESULTS_DIR)/5_4_eco_split.spef $::env(RESULTS_DIR)/5_4_eco_split.odb
-    read_sdc $::env(FLOW_SDC_FILE)
-    flow::report_clocks "split, extracted"
-    set port_skew [flow::report_port_skew "split, extracted"]
-    set slew_misses [sta::max_slew_violation_count]
-    puts "eco: $slew_misses max slew violations"
-    flow::report_slack "split"
+    puts "eco: [dict size $slow_clock] clock nets with sinks over $clock_slew_limit ps of slew"
 } else {
     puts "eco: no clock sink over $clock_slew_limit ps of slew"
 }
@@ -224,7 +155,7 @@ if {[dict size $slow_clock]} {
 # sign-off's measure of the same register (73.3 against 67.8 ps in signoff-4), so 45 ps stands
 # for about 42 ps against sign-off's 50.
 set port_bound 45.0
-if {[sta::worst_slack -min] >= 0.0 && $port_skew <= $port_bound} {
+if {![dict size $slow_clock] && [sta::worst_slack -min] >= 0.0 && $port_skew <= $port_bound} {
     source [file join [file dirname [info script]] eco_vt.tcl]
     if {$slew_misses > 0} {
         set swapped [flow::vt_swap_slew [expr {min(2.0, [sta::worst_slack -min])}]]
@@ -255,6 +186,48 @@ global_route -start_incremental
 set placed {}
 foreach inst [[flow::block] getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Clock split
+# The buffers go in with the other repairs and are routed with them, so that the design is routed
+# once. Routed on their own among the kept wires in signoff-8, the split's four nets moved two
+# scan-enable nets, which then lacked access points (DRT-1231), and 86 markers were left after
+# ten iterations. Until the route, the new nets carry the incremental global route's estimate and
+# every other net its extracted parasitics.
+set split 0
+dict for {net_name iterms} $slow_clock {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + [flow::um $x]}]
+        set sum_y [expr {$sum_y + [flow::um $y]}]
+    }
+    set count [llength $iterms]
+    set name clksplit_[incr split]
+    set location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location $location \
+        -buffer_name $name -net_name ${name}_net
+    # insert_buffer may add a number to the names given, so the new net is found at a sink.
+    set old_net [[flow::block] findNet $net_name]
+    if {$old_net ne "NULL"} { $old_net setSigType CLOCK }
+    set new_net [[lindex $iterms 0] getNet]
+    if {$new_net eq "NULL" || $new_net eq "" || [$new_net getName] eq $net_name} {
+        error "eco: no buffer was inserted ahead of the sinks of $net_name"
+    }
+    $new_net setSigType CLOCK
+    set name [[flow::driver $new_net] getName]
+    puts [format "eco: %s drives %d sinks of %s over %.0f ps of slew, at %.1f %.1f um" \
+              $name $count $net_name $clock_slew_limit {*}$location]
+}
+if {$split} {
+    flow::report_clocks "split, extracted wires kept"
+    set port_skew [flow::report_port_skew "split, extracted wires kept"]
+    set slew_misses [sta::max_slew_violation_count]
+    puts "eco: $slew_misses max slew violations"
+    flow::report_slack "split"
 }
 
 # Delay chains that the extracted clock leaves late
