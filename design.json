@@ -70,7 +70,7 @@
       "+test=partial",
       "+test=idle",
       "+test=conflicts +seed=3 +verilator+rand+reset+2 +verilator+seed+118",
-      "+test=ordering +seed=5",
+      "+test=ordering +seed=5 +ring_late",
       "+test=edges +seed=7 +verilator+rand+reset+2 +verilator+seed+586",
       "+test=tall_maps +seed=11",
       "+test=resets",

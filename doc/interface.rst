@@ -478,9 +478,9 @@ one domain while the other runs.
    +----------------------------+--------------------------------------------------------+--------------------+
    | Case                       | Outcome                                                | Runs               |
    +============================+========================================================+====================+
-   | Core reset while frames    | Every frame is cleared and a partly sent proposal is   | resets, frames     |
-   | run                        | dropped, so the beats before the reset are a prefix of |                    |
-   |                            | the expected stream. Every frame whose RPN start beat  |                    |
+   | Core reset while frames    | Every frame is cleared and a partly sent proposal is   | resets, frames,    |
+   | run                        | dropped, so the beats before the reset are a prefix of | ordering           |
+   |                            | the expected stream. Every frame whose RPN start beat  | (``+ring_late``)   |
    |                            | is taken after the reset is pooled exactly. The refill |                    |
    |                            | intake keeps the beats that it has taken, except a     |                    |
    |                            | refill frame start already paired with a list. A kept  |                    |

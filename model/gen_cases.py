@@ -33,7 +33,9 @@ MODE_EXACT_B = 4
 COMMIT_RESET_FRAMES = 232
 
 # Refill beats of a 64 x 32 frame with 8 channels at which the frames run cuts
-# the frames 22, 25 and 28: beat 8, 9 and 10 of the 16-beat level-3 map
+# the frames 22, 25 and 28: beat 8, 9 and 10 of the 16-beat level-3 map. The
+# ring_late case, which the bench runs with +ring_late, cuts its frame 0 at
+# the first.
 FRAMES_CUT_IN_MAP = (72, 73, 74)
 
 
@@ -657,6 +659,17 @@ def case_frames():
     return case
 
 
+def case_ring_late():
+    case = Case("ring_late")
+    case.phase(base_writes(64, 32, 8, 4) + [(model.REG_LEVEL_SIZE_3 + k, 2047) for k in range(3)])
+    config = case.config()
+    generator = random.Random(5113)
+    for frame in range(3):
+        case.add_set(random_set(config, generator, 60))
+        case.frames.append(Frame(frame, frame, fill_cut=FRAMES_CUT_IN_MAP[0] if frame == 0 else 0))
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "throughput": case_throughput,
@@ -670,6 +683,7 @@ CASE_BUILDERS = {
     "commits": case_commits,
     "latency": case_latency,
     "frames": case_frames,
+    "ring_late": case_ring_late,
 }
 
 
@@ -751,6 +765,14 @@ def check_case(case, results):
         for index, frame in enumerate((22, 25, 28)):
             assert case.frames[frame].fill_cut == level_3_first + 8 + index
             assert level_3_first < case.frames[frame].fill_cut < level_3_first + level_3_beats
+    if case.name == "ring_late":
+        level_3_first = config.map_width(2) * config.map_height(2) // 2
+        level_3_beats = config.map_width(3) * config.map_height(3) // 2
+        assert len(case.frames) == 3
+        assert case.frames[0].fill_cut == level_3_first + 8 < level_3_first + level_3_beats
+        for frame in results:
+            assert len(frame[0].proposals) == 4
+            assert {p[1] for p in frame[0].proposals} == {2}
     if case.name in ("commits", "resets"):
         for index, frame in enumerate(results):
             if case.frames[index].mode == MODE_EITHER:

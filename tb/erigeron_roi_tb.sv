@@ -55,6 +55,11 @@ module erigeron_roi_tb;
   localparam int CUT_FIRST_BEAT     = 8;
   localparam int CUT_LEVEL_3_FIRST  = 64;
 
+  // Power-up with +ring_late: rst_n rises after the fifth rising edge of
+  // ring_clk with ring_rst_n low, and ring_rst_n at the eighth
+  localparam int RING_LATE_CORE_EDGE = 5;
+  localparam int RING_LATE_RING_EDGE = 8;
+
   // Core resets against the status handshake in the commits run
   localparam int STATUS_PHASES      = 40;
   localparam int STATUS_DELAYS      = 15;
@@ -123,6 +128,8 @@ module erigeron_roi_tb;
   bit          power_up_done;
   int          power_up_core_low;
   int          power_up_ring_low;
+  real         power_up_core_ns;
+  real         power_up_ring_ns;
 
   always @(posedge clk) begin
     if (!power_up_done && rst_n === 1'b1) begin
@@ -232,6 +239,10 @@ module erigeron_roi_tb;
   string       case_folder;
   int          seed;
 
+  // +ring_late releases ring_rst_n after rst_n at power-up and, once the run
+  // has passed its own checks, runs the cut part of the ring_late case.
+  bit          ring_late;
+
   // Bad cases of the run's own reset checks, run by hand with +fault=sink_idle
   // (pool_tready low after a core reset) or +fault=ring_early (a ring byte in
   // the fourth cycle after a ring reset). No registered run sets it.
@@ -339,8 +350,8 @@ module erigeron_roi_tb;
     return int'(segment_words[2 * frame + variant][47:32]);
   endfunction
 
-  task automatic load_case();
-    case_folder = {"tests/cases/", test_name, "/"};
+  task automatic load_case(input string name);
+    case_folder = {"tests/cases/", name, "/"};
     $readmemh({case_folder, "run.hex"}, header_words);
     $readmemh({case_folder, "config.hex"}, config_words);
     $readmemh({case_folder, "frames.hex"}, frame_words);
@@ -357,7 +368,7 @@ module erigeron_roi_tb;
     anchor_count  = int'(header_words[7]);
     if ($isunknown(header_words[0]) || frame_count > FRAMES_MAX || expect_count > EXPECT_MAX
         || rpn_count > RPN_MAX || config_count > CONFIG_MAX)
-      fail($sformatf("case files of run %s are missing or too large", test_name));
+      fail($sformatf("case files of %s are missing or too large", name));
     for (int set = 0; set < 256; set++)
       set_first[set] = rpn_count;
     for (int entry = rpn_count - 1; entry >= 0; entry--)
@@ -727,6 +738,7 @@ module erigeron_roi_tb;
   longint      core_release_ring;
   bit          rpn_remainder;
   bit          fill_remainder;
+  int          core_resets;
 
   always @(posedge clk)
     pool_tready <= (pool_ready_percent >= 100) || chance(pool_random, pool_ready_percent);
@@ -1134,6 +1146,7 @@ module erigeron_roi_tb;
     in_core_reset      = 1'b1;
     ring_reset_in_core = 1'b0;
     core_reset_request = 1'b1;
+    core_resets        = core_resets + 1;
     core_fall_ns       = $realtime + period_ns / 2.0;
     if (fault_name == "sink_idle")
       pool_ready_percent = 0;
@@ -1713,6 +1726,44 @@ module erigeron_roi_tb;
                      status));
   endtask
 
+  // The power-up has released ring_rst_n after rst_n, so its core reset
+  // ended while the ring reset still acted. The run's own frames are done,
+  // and the core reset of the cut part must be the first since the power-up.
+  // Sources and checker start again on the frames of the ring_late case, and
+  // FIGURE cycles stays that of the run's own frames.
+  task automatic run_ring_late();
+    longint own_last_cycle;
+    $display("power-up: rst_n released at %0.1f ns, ring_rst_n at %0.1f ns", power_up_core_ns, power_up_ring_ns);
+    if (power_up_ring_ns <= power_up_core_ns)
+      fail("ring_rst_n was not released after rst_n at power-up");
+    if (core_resets != 0)
+      fail($sformatf("%0d core resets before the cut part of the ring_late case, which needs the first one", core_resets));
+    own_last_cycle = pool_last_cycle;
+
+    // ring_late case
+    rpn_released  = 0;
+    fill_released = 0;
+    load_case("ring_late");
+    rpn_next  = 0;
+    fill_next = 0;
+    for (int frame = 0; frame < FRAMES_MAX; frame++) begin
+      rpn_not_before[frame]   = 0;
+      rpn_start_cycle[frame]  = -1;
+      fill_start_cycle[frame] = -1;
+      frame_end_cycle[frame]  = -1;
+      frame_variant[frame]    = -1;
+    end
+    restart_tracks(0, 1'b0);
+    rpn_gap_percent    = 0;
+    fill_gap_percent   = 0;
+    pool_ready_percent = 100;
+    write_phase(0);
+    commit(1'b1, 0);
+
+    cut_in_map_reset(0, CUT_FIRST_BEAT);
+    pool_last_cycle = own_last_cycle;
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1744,6 +1795,7 @@ module erigeron_roi_tb;
     ring_checking      = 1'b0;
     in_core_reset      = 1'b0;
     frames_at_reset    = 0;
+    core_resets        = 0;
     core_fall_ns       = 0.0;
     core_release_ns    = 0.0;
     core_release_ring  = 0;
@@ -1805,6 +1857,8 @@ module erigeron_roi_tb;
       frame_variant[frame]    = -1;
     end
     reset_register_model();
+    power_up_core_ns   = 0.0;
+    power_up_ring_ns   = 0.0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1812,11 +1866,12 @@ module erigeron_roi_tb;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("fault=%s", fault_name))
       fault_name = "";
+    ring_late = $test$plusargs("ring_late");
     rpn_random  = 32'h1234_5678 ^ seed;
     fill_random = 32'h2345_6789 ^ (seed << 3);
     pool_random = 32'h3456_789A ^ (seed << 7);
     ring_random = 32'h4567_89AB ^ (seed << 11);
-    load_case();
+    load_case(test_name);
     restart_tracks(0, 1'b0);
     $display("FIGURE slot_channels %0d", SLOT_CHANNELS);
 
@@ -1833,14 +1888,30 @@ module erigeron_roi_tb;
     endcase
 
     // reset both domains
-    repeat (RESET_CYCLES) @(posedge ring_clk);
-    @(negedge ring_clk);
-    ring_reset_request = 1'b0;
-    @(posedge ring_clk);
-    ring_allowed_cycle = ring_cycle + 4;
-    @(negedge clk);
-    core_reset_request = 1'b0;
-    @(posedge clk);
+    if (ring_late) begin
+      repeat (RING_LATE_CORE_EDGE) @(posedge ring_clk);
+      @(negedge clk);
+      core_reset_request = 1'b0;
+      @(posedge clk);
+      power_up_core_ns = $realtime;
+      repeat (RING_LATE_RING_EDGE - RING_LATE_CORE_EDGE - 1) @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_reset_request = 1'b0;
+      @(posedge ring_clk);
+      power_up_ring_ns   = $realtime;
+      ring_allowed_cycle = ring_cycle + 4;
+    end else begin
+      repeat (RESET_CYCLES) @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_reset_request = 1'b0;
+      @(posedge ring_clk);
+      power_up_ring_ns   = $realtime;
+      ring_allowed_cycle = ring_cycle + 4;
+      @(negedge clk);
+      core_reset_request = 1'b0;
+      @(posedge clk);
+      power_up_core_ns = $realtime;
+    end
     checking      = 1'b1;
     ring_checking = 1'b1;
     write_phase(0);
@@ -1861,6 +1932,8 @@ module erigeron_roi_tb;
       "frames":     run_frames();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
+    if (ring_late && !failed)
+      run_ring_late();
 
     if (!failed && list_misses > 0)
       fail($sformatf("%0d refill beats were taken before a list for their frame could be loaded", list_misses));
