@@ -85,6 +85,7 @@ module roi_fill_intake
   logic                 take_allow;
   logic                 ready_next;
   logic                 buffer_defined;
+  logic                 buffer_clear;
   logic                 head_paired;
   logic                 reset_drop;
 
@@ -98,12 +99,18 @@ module roi_fill_intake
   // pairing state has already judged is dropped, in the first reset cycle,
   // together with the rest of its frame by the discard state after the reset.
   // Power-up leaves the buffer undefined, so a ring reset during a core reset
-  // empties it instead.
+  // empties it instead. The flag is set outside every core reset and cleared
+  // once the ring reset is seen inside one, so it describes the present reset
+  // only, whatever the order in which the two resets were released before.
   always_ff @(posedge clk) begin
-    if (reset_q) begin
-      buffer_defined <= ~ring_reset_core;
+    if (!reset_q) begin
+      buffer_defined <= 1'b1;
+    end else if (ring_reset_core) begin
+      buffer_defined <= 1'b0;
     end
   end
+
+  assign buffer_clear = reset_q && (ring_reset_core || !buffer_defined);
 
   assign reset_drop = head_paired && (head_valid || push);
 
@@ -163,7 +170,7 @@ module roi_fill_intake
 
   // Port side on the free clock
   always_ff @(posedge clk) begin
-    if (reset_q && !buffer_defined) begin
+    if (buffer_clear) begin
       write_pointer <= '0;
       write_wrap    <= 1'b0;
     end else if (push) begin
@@ -216,7 +223,7 @@ module roi_fill_intake
 
   // Consumer side on core_clk
   always_ff @(posedge core_clk) begin
-    if (reset_q && !buffer_defined) begin
+    if (buffer_clear) begin
       read_pointer <= '0;
       read_wrap    <= 1'b0;
     end else if (reset_q ? reset_drop : pop) begin
