@@ -619,15 +619,20 @@ time is refused and shows as WRITE_REFUSED.
 ==============
 
 The open items of the block are listed in the section "Closed and open" of the
-Erigeron-ROI readme. The release run signoff-7 passed every sign-off check,
-among them hold, clock slew (40.8 ps) and port-register skew (22.6 ps), and
-meets the partial-load power ratio (section 6.1). Release 1.1 is not tagged.
-Two rows of ``signoff/pending`` stand. No uninterrupted ``make signoff`` from
-a clean checkout has ended within 5 hours (signoff-7 took 6 h 41 min from an
-empty build folder, with its ECO stage started twice), and the ECO route of
-the changed nets only has ended clean in one run (signoff-7). The items of the
-readme that bear on integration are these:
+Erigeron-ROI readme. The views in ``views/`` are those of release 1.1's
+layout, run signoff-7, which passed every sign-off check, among them hold,
+clock slew (40.8 ps) and port-register skew (22.6 ps), and meets the
+partial-load power ratio (section 6.1). Release 1.1 is not tagged. Three
+rows of ``signoff/pending`` stand: no uninterrupted ``make signoff`` from a
+clean checkout has ended within 5 hours, the ECO route of the changed nets
+only has ended clean in one run (signoff-7), and release 1.2's layout is not
+signed off. The items of the readme that bear on integration are these:
 
+- The refill intake of release 1.1's RTL, whose layout the views describe,
+  loses a refill frame whose start was taken inside a map when a core reset
+  comes before its list is loaded. The repaired intake, as given in the
+  interface description, sections 5.3, 5.4 and 6, is release 1.2's RTL, and
+  its layout is not signed off yet.
 - The views stage's own timing of the shift-mode SDC at FF gives hold
   -2.1 ps on three paths from input ports, where sign-off's ``slack`` reads
   +6.4 ps in shift mode. A one-corner session at FF reads the same, so the
@@ -639,7 +644,3 @@ readme that bear on integration are these:
 - The gate-level latency run (section 5.4) has not run on the netlist of
   signoff-7.
 - The hand-off SDC holds one reference register per mode (section 5.1).
-- The refill intake of this layout's RTL loses a refill frame whose start
-  was taken inside a map when a core reset comes before its list is loaded.
-  The repaired intake, as given in the interface description, sections 5.3,
-  5.4 and 6, is not in this layout.

@@ -182,16 +182,17 @@ Erigeron-ROI release 1.2
 8. What changes from 1.1
 ========================
 
-Release 1.2 is the RTL on ``main``. Its layout, run signoff-8, routed clean
-and stopped in its ECO stage (extracted setup -69.0 ps and hold -49.7 ps,
-record ``signoff_8.rst``, section 3); it is not signed off yet.
+Release 1.2 is the RTL on ``main`` (records ``repair_2.rst`` and
+``repair_3.rst``). Its layout, run signoff-9, is not signed off yet.
 
 - The refill intake keeps the beats that it has taken across a core reset,
   except a refill frame start already paired with a list, so a core reset
   keeps a refill frame start taken but not yet paired (interface
   description, sections 5.3, 5.4 and 6). A core reset during which a ring
-  reset acts, as at power-up, empties the intake. The ring reset reaches
-  ``clk`` through the new synchronizer ``u_cfg_regs.u_sync_ring_reset``.
+  reset acts, as at power-up, empties the intake, and a core reset alone
+  keeps it whatever the order in which the two resets were released at
+  power-up. The ring reset reaches ``clk``
+  through the new synchronizer ``u_cfg_regs.u_sync_ring_reset``.
 - The assertion bookkeeping of the copy handshake starts at the ring reset,
   on both clocks, so that its counts agree from power-up on. Synthesis drops
   it.

@@ -219,8 +219,11 @@ DRC report was not read.
 ===========
 
 The ECO with the clock split, the final stage, the views, the sign-off run
-and the own checks of this layout have not run to an end. Until they pass,
-the signed-off layout and the committed views are release 1.1's (signoff-7).
+and the own checks of this layout have not run to an end, and the run is not
+carried on: its RTL lacks repair 3 (record ``repair_3.rst``), and its build
+folder was lost with the machine that held it. Run signoff-9 builds the
+layout of the repaired RTL from synthesis, with the clock split moved into
+the ECO's repair step and routed with the other repairs (commit e06e919).
 
 5. The views stage's shift-mode hold reading
 ============================================
