@@ -62,4 +62,6 @@ utilization. A dash marks a figure that the stage does not give.
    signoff-8   efcd400      clock      -1.9          -1.9       -55.2       -         -      -                ``signoff_8.rst``
    signoff-8   efcd400      global     +0.4          0          +12.0       0         -      -                ``signoff_8.rst``
    signoff-8   efcd400      route      -69.0         -          -49.7       -         0      -                ``signoff_8.rst``
+   signoff-9   f9ccecb      clock      -34.2         -121       -3.0        -         -      -                ``signoff_9.rst``
+   signoff-9   f9ccecb      global     -19.4         -50        +6.3        0         -      18,365 (54%)     ``signoff_9.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================
