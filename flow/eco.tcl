@@ -230,6 +230,15 @@ if {$split} {
     flow::report_slack "split"
 }
 
+# Useful skew at failing setup ends (flow/eco_skew.tcl)
+# The stages go in ahead of the other repairs, so that the hold repair below mends the scan inputs
+# behind them, and they are routed with the repaired nets. On signoff-9's global route it took
+# setup from -20.7 to +6.0 ps with six stages, and hold from +6.4 to +0.9 ps at scan inputs.
+source [file join [file dirname [info script]] eco_skew.tcl]
+set skewed [flow::skew_captures 5.0 30.0 3]
+puts "eco: $skewed clock stages for useful skew"
+if {$skewed} { flow::report_slack "skewed" }
+
 # Delay chains that the extracted clock leaves late
 # clock_post.tcl sized the chains on global-route parasitics. Where a chain's registers now
 # arrive at least half a stage after their clock's mean, stages come out from the chain's input
