@@ -71,8 +71,42 @@ The same session with M4 and M5 costed at 0.16 fF/um, as wire without the
 clock rule extracts, reads no clock sink over 150 ps of slew (the highest
 on the estimate is 120.8 ps, a lane gate of the crossbar), setup -51.9 ps,
 hold -13.2 ps and port skew 41.1 ps, so the slow clock net of signoff-8 is
-not expected here. The detailed route was started as it stood, since the
-ECO repairs setup by resizing and SLVT swaps on the extracted route.
+not expected here. The detailed route was started as it stood (make went
+on to it at once).
+
+Useful skew for the ECO
+-----------------------
+
+Resizing and SLVT swaps cannot recover a chain that is all SLVT already, so
+the ECO stage gains a step (``flow/eco_skew.tcl``, commit 833845d) that puts
+BUFx2 stages ahead of the clock pins of failing registers, grouped by clock
+net, while each register keeps 30 ps of hold slack at its data input and of
+setup slack at its outputs. Scan inputs are left to the hold repair that
+follows. The same session on a copy of the global-route database, with the
+incremental global route started as in the ECO, gave:
+
+.. code-block:: text
+
+   BEFORE wns -20.679458228509052 whs 6.392997268244195 tns -154.57846175997238
+   eco: clkskew_119198 delays the clock of 5 registers on clknet_4_12_0_u_sample_gen.clk_setup, worst setup among them now 2.6 ps
+   eco: clkskew_219199 delays the clock of 1 registers on clknet_4_12_0_u_sample_gen.clk_setup, worst setup among them now 19.2 ps
+   eco: clkskew_319200 delays the clock of 8 registers on clknet_4_9_0_u_sample_gen.clk_setup, worst setup among them now 13.9 ps
+   eco: clkskew_419201 delays the clock of 1 registers on clknet_2_1__leaf_u_lerp_slot_1.g_lane[7].clk_product, worst setup among them now 11.6 ps
+   eco: clkskew_519202 delays the clock of 1 registers on clknet_4_8_0_u_sample_gen.clk_setup, worst setup among them now 14.4 ps
+   eco: clkskew_619203 delays the clock of 1 registers on clknet_2_2__leaf_u_lerp_slot_0.g_lane[6].clk_product, worst setup among them now 16.5 ps
+   AFTER wns 6.016520639089478 whs 0.9316714104125909 tns 0.0
+
+The hold slack of the delayed operand registers at D did not change
+(``operand[12]`` 52.1 to 52.3 ps), since their shortest path to D is their
+own enable feedback, whose launch moves with the capture. The new worst hold
+of +0.9 ps is at scan inputs. In that session ``insert_buffer`` stopped the
+program (signal 8 in ``dpl::Opendp::pointOffMacro``) until the placer had
+been set up by a filler placement and its removal, as the ECO's
+``remove_fillers`` does on the routed database.
+
+The clone took ``main`` at 833845d during the detailed route, and a script
+stopped ``make signoff`` once the route stage had ended and started it
+again, so that the ECO stage is keyed by the new list of its inputs.
 
 2. Detailed route
 =================

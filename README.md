@@ -103,11 +103,14 @@ Open:
   passes, the signed-off layout and the committed views are release 1.1's,
   whose RTL has the three defects above, and the pending row `release_1_1`
   stands.
-- The ECO stage now buffers a clock net whose sinks read over 200 ps of slew
-  on the extracted route, with the other repairs and in the same route (in
-  signoff-8 a net without the clock rule left the proposal sequencer's unit
-  gate at 295 ps and setup at -69.0 ps). That step has not yet ended in any
-  run.
+- Two ECO steps have not yet ended in any run on a routed database. One
+  buffers a clock net whose sinks read over 200 ps of slew on the extracted
+  route (in signoff-8 a net without the clock rule left the proposal
+  sequencer's unit gate at 295 ps and setup at -69.0 ps). The other delays
+  the clock of registers whose setup fails while their hold and their
+  outputs leave room (`flow/eco_skew.tcl`; on signoff-9's global route,
+  setup -20.7 to +6.0 ps with six stages, in a session of its own). Both go
+  in with the other repairs and are routed with them.
 - No uninterrupted `make signoff` from a clean checkout has ended within the
   5 hours that it must fit in (pending row `make_signoff_time`). signoff-7
   took 24,065 s from an empty build folder; its clock stage (4,657 s, mostly
