@@ -85,12 +85,14 @@ module roi_sample_gen
   assign proposal_ready = (setup_step == 3'd0) & ~next_valid;
   assign accept         = proposal_valid & proposal_ready;
 
-  box_t       command_box;
-  logic [1:0] command_level;
-  logic [4:0] command_slot;
-  logic       command_group_first;
-  logic [3:0] command_lanes;
-  logic       clk_command;
+  box_t        command_box;
+  logic [13:0] extent_x;
+  logic [13:0] extent_y;
+  logic [1:0]  command_level;
+  logic [4:0]  command_slot;
+  logic        command_group_first;
+  logic [3:0]  command_lanes;
+  logic        clk_command;
 
   roi_clock_gate u_gate_command (
     .clk       (clk_unit),
@@ -99,8 +101,12 @@ module roi_sample_gen
     .gated_clk (clk_command)
   );
 
+  // Box extents are taken with the box, because the compare and subtract
+  // behind them do not fit in the cycle from command_box to operand.
   always_ff @(posedge clk_command) begin
     command_box         <= proposal_box;
+    extent_x            <= (proposal_box.x2 >= proposal_box.x1) ? 14'(proposal_box.x2 - proposal_box.x1) : 14'd0;
+    extent_y            <= (proposal_box.y2 >= proposal_box.y1) ? 14'(proposal_box.y2 - proposal_box.y1) : 14'd0;
     command_level       <= proposal_level;
     command_slot        <= proposal_slot;
     command_group_first <= proposal_group_first;
@@ -132,8 +138,6 @@ module roi_sample_gen
   // ==========================================================================
 
   // 4681 = 2^12 + 2^9 + 2^6 + 2^3 + 1 is 2^16 / 14 rounded down.
-  logic [13:0]              extent_x;
-  logic [13:0]              extent_y;
   coord_t                   start_x;
   coord_t                   start_y;
   logic [13:0]              operand;
@@ -142,8 +146,6 @@ module roi_sample_gen
   logic [PRODUCT_WIDTH-1:0] product;
   logic [PITCH_WIDTH-1:0]   product_pitch;
 
-  assign extent_x      = (command_box.x2 >= command_box.x1) ? 14'(command_box.x2 - command_box.x1) : 14'd0;
-  assign extent_y      = (command_box.y2 >= command_box.y1) ? 14'(command_box.y2 - command_box.y1) : 14'd0;
   assign start_x       = (coord_t'(command_box.x1[13:0]) << (3'd5 - 3'(command_level))) - coord_t'(512);
   assign start_y       = (coord_t'(command_box.y1[13:0]) << (3'd5 - 3'(command_level))) - coord_t'(512);
   assign product       = partial_high + partial_low;
