@@ -3,6 +3,7 @@
   "files": [
     "rtl/roi_pkg.sv",
     "rtl/roi_clock_gate.sv",
+    "rtl/roi_macro_clock_gate.sv",
     "rtl/roi_sync.sv",
     "rtl/roi_reset_sync.sv",
     "rtl/roi_regfile_64x64.sv",

@@ -17,7 +17,7 @@ module roi_sram_256x64 (
   // pin toggles only with the chip enable.
   logic ram_clk;
 
-  roi_clock_gate u_gate_ram (
+  roi_macro_clock_gate u_gate_ram (
     .clk       (clk),
     .enable    (enable),
     .scan_en   (scan_en),
