@@ -408,6 +408,7 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 lappend route_args -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+set repair_route_args $route_args
 
 # Only the changed nets, when FLOW_ECO_ROUTE is incremental (flow/eco_incremental.tcl)
 set reason "the whole design is the stage's default"
@@ -464,6 +465,19 @@ read_sdc $::env(FLOW_SDC_FILE)
 flow::report_slack "repaired"
 flow::report_clocks "repaired, extracted"
 flow::report_port_skew "repaired, extracted"
+
+# Hold that the route left is repaired among the routed wires (flow/eco_hold.tcl): on
+# signoff-9's ECO database, 40 hold buffers and a route of their 74 nets took hold from -21.1 to
+# +5.3 ps in a session of its own.
+if {[sta::worst_slack -min] < 0.0} {
+    source [file join [file dirname [info script]] eco_hold.tcl]
+    set changed [flow::repair_routed_hold $repair_route_args]
+    puts "eco: $changed cells added or moved by the hold repair on the routed wires"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    flow::extract $::env(RESULTS_DIR)/5_4_eco_hold.spef $::env(RESULTS_DIR)/5_route.odb
+    read_sdc $::env(FLOW_SDC_FILE)
+    flow::report_slack "hold repaired"
+}
 
 # Setup that the route left is repaired by threshold-voltage swaps on the routed wires
 # (flow/eco_vt.tcl): eco-5's route took setup from +5.6 ps on the repair's estimates to -3.9 ps

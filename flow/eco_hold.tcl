@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------------
+# eco_hold.tcl    hold repair on the routed wires, sourced by eco.tcl
+# ----------------------------------------------------------------------------
+
+# The route that follows the repairs moves wires, so hold can come out below the repair's
+# margin. In signoff-9 the whole-design route of the ECO left -21.1 ps on 8 ends (at
+# u_sample_gen.locate_lanes[2] and at the write data of bank 3), where the repair had left
+# +10.0 ps on its estimate. Hold is then repaired once more among the routed wires, and only the
+# nets of the new and moved cells are routed again (flow/eco_incremental.tcl). A route that does
+# not end clean stops the stage, since another whole-design route would move the wires again.
+#
+# route_args  the route stage's detailed_route arguments
+# Returns the number of cells added or moved.
+set ::flow::script_dir [file dirname [file normalize [info script]]]
+
+proc flow::repair_routed_hold {route_args} {
+    uplevel #0 [list source [file join $::flow::script_dir eco_incremental.tcl]]
+    remove_fillers
+    uplevel #0 [list source [file join $::flow::script_dir grt_layers.tcl]]
+    global_route -start_incremental
+    set placed {}
+    foreach inst [[flow::block] getInsts] {
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    set_dont_use $::env(DONT_USE_CELLS)
+    set ::env(HOLD_SLACK_MARGIN) 5
+    set ::env(SETUP_SLACK_MARGIN) 0
+    repair_timing_helper -hold
+
+    set changed 0
+    foreach inst [[flow::block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        } else {
+            incr changed
+        }
+    }
+    detailed_placement
+    foreach inst [[flow::block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $placed [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    global_route -end_incremental
+
+    set reason [flow::route_incremental $placed {} $route_args]
+    if {$reason ne ""} { error "eco: the route of the hold repair on the routed wires did not end clean ($reason)" }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    return $changed
+}
