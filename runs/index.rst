@@ -64,4 +64,6 @@ utilization. A dash marks a figure that the stage does not give.
    signoff-8   efcd400      route      -69.0         -          -49.7       -         0      -                ``signoff_8.rst``
    signoff-9   f9ccecb      clock      -34.2         -121       -3.0        -         -      -                ``signoff_9.rst``
    signoff-9   f9ccecb      global     -19.4         -50        +6.3        0         -      18,365 (54%)     ``signoff_9.rst``
+   signoff-9   f9ccecb      route      -107.8        -          -4.7        -         0      -                ``signoff_9.rst``
+   signoff-9   833845d      sign-off   -66.4         -718       -21.1       -         0      13,372           ``signoff_9.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================

@@ -111,4 +111,115 @@ again, so that the ECO stage is keyed by the new list of its inputs.
 2. Detailed route
 =================
 
-The detailed route started at 19:51 on 14 threads.
+The detailed route took 3,567 s on 14 threads (peak 35.8 GB) and ended clean
+with no antenna violation. Markers by iteration were 24,847 / 2,841 / 1,527
+/ 36 / 4 / 4 / 0, and the routed wire is 568,459 um (signoff-8: 11,050 s and
+582,686 um, signoff-7: 10,436 s and 488,481 um). Nothing else ran on the
+machine beside it but the short analysis sessions of section 1.
+
+3. ECO
+======
+
+The ECO stage started at 20:48. On the extracted route it read:
+
+.. code-block:: text
+
+   eco: routed, extracted clk, 10929 registers, mean 554.3 ps, min 476.3, max 719.9
+   eco: routed, extracted ring_clk, 803 registers, mean 207.8 ps, min 131.5, max 241.3
+   port skew: routed, extracted clk, mean 554.3 ps over 10929 registers, 623 port registers, worst 38.8 ps (u_pool_out.pool_tdata[27]$_DFF_P_), 0 over 50 ps
+   port skew: routed, extracted ring_clk, mean 207.8 ps over 803 registers, 153 port registers, worst 35.5 ps (u_cfg_regs.working_enable$_SDFFE_PP0P_), 0 over 50 ps
+   eco: 35 max slew violations
+   eco: routed setup -107.8 ps (59 ends), hold -4.7 ps (33 ends)
+   eco: no clock sink over 200.0 ps of slew
+
+The clock mean is within 1% of its global-route estimate (550.5 ps), so the
+slow clock net of signoff-8 did not recur and the clock split did not act.
+Setup came out 87 ps worse than on the global route. The useful-skew step
+put in 43 stages (three each on the sample generator's three operand clock
+nets, two or one elsewhere in the NMS overlap unit and the lerp slots) and
+left setup at -55.4 ps on 19 ends and hold at -17.4 ps on 30. The setup
+repair then resized 18 cells and swapped pins on 7 (worst +4.4 ps on its
+estimate), and the hold repair put in 288 buffers (+10.0 ps).
+
+The route of the 775 changed nets among the kept wires restarted once on
+DRT-1231 (``u_bank_regs_6.read_data[31]``, whose net was taken out) and left
+40 markers after ten iterations, so the stage routed the whole design again
+(99,732 nets, clean). On that route:
+
+.. code-block:: text
+
+   eco: repaired setup -66.4 ps (19 ends), hold -21.1 ps (8 ends)
+   eco: repaired, extracted clk, 10929 registers, mean 577.6 ps, min 489.4, max 749.8
+   port skew: repaired, extracted clk, mean 577.6 ps over 10929 registers, 623 port registers, worst 40.2 ps (u_pool_out.pool_tdata[27]$_DFF_P_), 0 over 50 ps
+   eco: 0 data-path cells swapped to their SLVT twins on the routed wires
+
+The stage took 3,262 s (peak 36 GB) and the final stage 200 s. The 14
+operand registers of the sample generator fail setup by 36.8 to 66.4 ps,
+each from ``u_sample_gen.command_box[32]``. On the extracted route the
+buffer at the head of that path drives 32.9 fF where the global route gave
+8.1 fF, and the data path takes 960 ps against 845 ps. The compare of
+``x2 >= x1`` and the subtract behind the extent are 16-bit ripple chains of
+``MAJx2`` cells, so neither skew nor sizing makes up the cycle. The RTL now
+registers the extents with the command box (commit 84eb385), which takes
+that path out of the cycle, so the next layout starts from that RTL.
+
+4. Sign-off
+===========
+
+``make signoff`` stopped once at its power-sources check, because the
+committed bump feed points were of an earlier grid (this layout's die is
+263.952 x 134.460 um). The feed points of this grid, written by
+``flow/bumps.tcl``, were put in the clone and committed (8825d16), and
+``make signoff`` was started again; every stage stood. The views were copied
+into the clone's ``views/`` once the views stage had written them, so that
+``rebuilt`` compares the views of this layout.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 195 s
+           fail slew/func/SS: 2 pins over; worst u_bank_7.u_gate_ram.u_icg/GCLK 0.3386 ns (at most 0.32), u_bank_6.u_gate_ram.u_icg/GCLK 0.3312 ns (at most 0.32)
+   FAIL  slack        29 of 36 items passed, 196 s
+           fail setup/func/SS: -0.066407 ns (at least 0), u_sample_gen.command_box[32]$_DFF_P_/QN to u_sample_gen.operand[11]$_DFFE_PP_/D; 19 of 24512 endpoints miss, by 0.7175 ns in all
+           fail hold/func/SS: -0.011267 ns (at least 0), u_bank_regs_3.ram_write_data[49]$_DFF_P_/QN to u_bank_3.u_ram/wd_in[49]; 5 of 24507 endpoints miss, by 0.0227 ns in all
+           fail hold/func/FF: -0.021114 ns (at least 0), u_sample_gen.lanes[2]$_DFF_P_/QN to u_sample_gen.locate_lanes[2]$_DFF_P_/D; 5 of 24507 endpoints miss, by 0.05045 ns in all
+   SIGNOFF FAIL erigeron_roi (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, levels, faults, record
+
+Every other check passes, among them clocks (port skew and clock slew),
+equiv, crossings, gatesim (24 of 24), bench, coverage, mutants, IR, DRC, LVS
+and routing. ``lock`` had no lock folder to compare in the clone, and ``record``
+wrote its 21 figures to the clone's ``runs/signoff.csv`` without comparing
+them. The two slew misses are the clock pins of the
+SRAMs of banks 6 and 7, each driven alone by its ``ICGx1`` write gate,
+which no ECO step sizes, since synthesis bars the ``ICG*`` cells.
+
+
+The own checks of the same ``make signoff`` pass on the final database: cell
+mix (gated flops 99.45%, SLVT cells 8.08%), the four-state run after reset,
+the power ratios (idle 5.8% and partial load 41.2% of full-load
+standard-cell power, 0.963, 6.791 and 16.475 mW) and the scan shift (16
+chains, 11,732 of 11,732 flops). Sign-off's record has cell area
+13,372.2 um2, die 35,491 um2, 567,428 um of wire and 62.018 mW at full load.
+``runs/signoff.csv`` keeps the record of signoff-7, whose layout is the
+signed-off one. ``doc/layout_routed_signoff9.png`` is this run's final GDS,
+drawn by ``scripts/gds_picture.py`` at 2000 pixels.
+
+5. What follows
+===============
+
+The layout is not carried on. Three changes follow from it, each tried on
+this run's databases in a session of its own:
+
+.. table:: Changes after signoff-9
+
+   ====================================  =================================  ==========================================
+   Miss                                  Change                             Trial on signoff-9's databases
+   ====================================  =================================  ==========================================
+   setup -66.4 ps, sample generator      extents registered with the box    none (RTL; ``make verify`` passes)
+                                         (84eb385)
+   hold -21.1 ps after the ECO's route   hold repair on the routed wires,   40 buffers, 74 nets routed clean,
+                                         ``flow/eco_hold.tcl`` (132539c)    hold -21.1 to +5.3 ps
+   SRAM clock slew 339 ps (limit 320)    ``ICGx2`` for the bank SRAM        158 to 175 ps with the cell swapped
+                                         clock gate (ff2c884)
+   ====================================  =================================  ==========================================
+
+Run signoff-10 builds the layout of that RTL and flow.

@@ -14,8 +14,9 @@ release 1.1, M2 to M7 (M2 blue, M3 green, M4 yellow, M5 orange, M6 red, M7
 violet), written by `scripts/gds_picture.py`: the eight banks in the middle
 with the read data crossing them on M5 and M6, proposal logic west, lerp
 slots east. `doc/layout_routed.png` is the same view of release 1.0
-(signoff-3), `doc/layout.png` the placement of run place-4 by unit, and
-`doc/ir_map.png` the static drop of run signoff-1.
+(signoff-3), `doc/layout_routed_signoff9.png` of run signoff-9 (release
+1.2's RTL of f9ccecb, not signed off), `doc/layout.png` the placement of run
+place-4 by unit, and `doc/ir_map.png` the static drop of run signoff-1.
 
 ## Status
 
@@ -27,7 +28,7 @@ run records in `runs/`.
 |---|---|---|---|
 | 1.0 (tag `v1.0`, commit e1d27e5) | 5471e3c | signoff-3 | **SIGNOFF PASS**; the partial-load power target missed (46.5% against 45%) |
 | 1.1 (commit b046967, not tagged) | b046967 | signoff-7 | **SIGNOFF PASS**, 29 checks; `views/` holds its hand-off views |
-| 1.2 (`main`) | f9ccecb | signoff-9 | not signed off; the layout is being built (record `runs/signoff_9.rst`) |
+| 1.2 (`main`) | ff2c884 | signoff-9 (RTL of f9ccecb), signoff-10 | signoff-9: **SIGNOFF FAIL** on slack and electrical (26 checks pass); signoff-10 not finished |
 
 Release 1.2 repairs three defects of release 1.1's RTL, each after a bench
 test that failed on it (records `runs/repair_2.rst` and
@@ -37,10 +38,12 @@ already paired with a list, and empties its buffer only at a core reset
 during which a ring reset acts, whatever the order in which the resets were
 released before (interface description, sections 5.3, 5.4 and 6). The third
 is in the copy-handshake assertions, whose bookkeeping now starts at the
-reset. `make verify` passes on it (commit 160a466: bench 16 of 16, coverage,
-mutants). An earlier layout, run signoff-8 of commit efcd400, lacks the
-second intake repair and stopped in its ECO stage (record
-`runs/signoff_8.rst`); it is not carried on.
+reset. Two later RTL changes serve timing and slew only: the sample
+generator registers its box extents with the command box (84eb385), and the
+bank SRAMs' clock gates are ICGx2 cells (ff2c884). `make verify` passes on
+the RTL of ff2c884 (bench 16 of 16, coverage, mutants). An earlier layout,
+run signoff-8 of commit efcd400, lacks the second intake repair and stopped
+in its ECO stage (record `runs/signoff_8.rst`); it is not carried on.
 
 ## Targets
 
@@ -98,26 +101,33 @@ Closed:
 Open:
 
 - Release 1.2's layout is not signed off. Run signoff-9 (`make signoff` in a
-  clean clone whose RTL equals commit f9ccecb's) builds it from synthesis
-  (record `runs/signoff_9.rst`). Until it
-  passes, the signed-off layout and the committed views are release 1.1's,
-  whose RTL has the three defects above, and the pending row `release_1_1`
-  stands.
-- Two ECO steps have not yet ended in any run on a routed database. One
-  buffers a clock net whose sinks read over 200 ps of slew on the extracted
-  route (in signoff-8 a net without the clock rule left the proposal
-  sequencer's unit gate at 295 ps and setup at -69.0 ps). The other delays
-  the clock of registers whose setup fails while their hold and their
-  outputs leave room (`flow/eco_skew.tcl`; on signoff-9's global route,
-  setup -20.7 to +6.0 ps with six stages, in a session of its own). Both go
-  in with the other repairs and are routed with them.
+  clean clone, RTL of f9ccecb; record `runs/signoff_9.rst`) ended
+  **SIGNOFF FAIL**: setup -66.4 ps on the sample generator's 14 operand
+  registers (a 16-bit ripple compare in the cycle from the command box),
+  hold -21.1 ps on 8 ends left by the ECO's whole-design route, and the
+  clock pins of two bank SRAMs at 339 and 331 ps of slew against 320. The
+  other 26 checks pass, with the own checks (idle 5.8% and partial load
+  41.2% of full-load power, scan shift of 11,732 flops). The RTL and flow
+  now carry a change for each miss, and run signoff-10 builds their layout
+  (not finished). Until a layout passes, the signed-off layout and the
+  committed views are release 1.1's, whose RTL has the three defects above,
+  and the pending row `release_1_1` stands.
+- The ECO steps added for signoff-9 have run only partly. The clock split
+  (a buffer for a clock net whose sinks read over 200 ps of slew) found no
+  such net in signoff-9. The useful-skew step (`flow/eco_skew.tcl`) put in 43
+  stages there but could not make up the ripple compare. The hold repair on
+  the routed wires (`flow/eco_hold.tcl`) took signoff-9's hold from -21.1 to
+  +5.3 ps in a session of its own, not yet inside a `make signoff`.
 - No uninterrupted `make signoff` from a clean checkout has ended within the
   5 hours that it must fit in (pending row `make_signoff_time`). signoff-7
-  took 24,065 s from an empty build folder; its clock stage (4,657 s, mostly
-  hold repair) and detailed route (10,436 s) take most of it.
+  took 24,065 s from an empty build folder. signoff-9 took 11,806 s from
+  synthesis to the final stage (clock stage 3,717 s, detailed route 3,567 s,
+  ECO 3,262 s with a whole-design route), views 440 s and the sign-off run
+  about 21 min, but make was started three times and the run failed.
 - The ECO route of the changed nets only ended clean at its first start once
-  (signoff-7, 500 nets); on release 1.0's route it had not (record eco-4).
-  A route that does not end clean falls back to a route of the whole design
+  (signoff-7, 500 nets); on release 1.0's route it had not (record eco-4),
+  and in signoff-9 it left 40 markers on 775 nets. A route that does not end
+  clean falls back to a route of the whole design, clean in signoff-9
   (pending row `eco_incremental`).
 - The flow's own reading of the shift-mode SDC of the views at FF gives hold
   -2.1 ps on 3 paths from input ports, where sign-off's `slack` reads
