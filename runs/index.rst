@@ -66,4 +66,6 @@ utilization. A dash marks a figure that the stage does not give.
    signoff-9   f9ccecb      global     -19.4         -50        +6.3        0         -      18,365 (54%)     ``signoff_9.rst``
    signoff-9   f9ccecb      route      -107.8        -          -4.7        -         0      -                ``signoff_9.rst``
    signoff-9   833845d      sign-off   -66.4         -718       -21.1       -         0      13,372           ``signoff_9.rst``
+   signoff-10  ff2c884      clock      +2.9          0          -44.3       -         -      -                ``signoff_10.rst``
+   signoff-10  ff2c884      global     +10.0         0          +2.2        0         -      18,215 (54%)     ``signoff_10.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================

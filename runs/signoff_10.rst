@@ -31,6 +31,12 @@ again from synthesis at 22:42.
    floorplan           28  0.9 GB   die 263.088 x 133.920 um
    grid                 9  0.6 GB
    placement          286  1.7 GB   design area 18,215 um2, 54% utilization
+   clock tree       2,226  3.0 GB   83 leaf buffers on 73 nets; setup repair of 1,047 ends to
+                                    +2.9 ps (400 buffers); hold repair of 3,051 ends left
+                                    -44.3 ps on one scan input (RSZ-0064, 120 hold buffers)
+   global route       627  3.1 GB   no overflow (M2 48.2% used), 705,139 um; setup repair of 94
+                                    ends to +10.0 ps (53 buffers, 91 resized); hold +2.2 ps (9
+                                    hold buffers); port skew 27.1 ps (clk), 35.5 ps (ring_clk)
    ============  ========  =======  ==============================================================
 
 On the placed database with placement parasitics and ideal clocks (a
@@ -42,3 +48,25 @@ clocked through the command gate, whose registers in signoff-9 took their
 clock late (``command_box[32]`` at 598.8 ps against a clock mean of
 554.3 ps on the extracted route), so the clock tree may give this path time
 back. It is read again at the clock stage.
+
+.. code-block:: text
+
+   clock: 83 leaf buffers on 73 clock nets with registers over 25.0 um from their driver
+   scan: 16 chains walked leaf by leaf, latest first, hops between clock leaves 8779 before, 1973 after, 0 buffers swept
+   clock: clk balanced, global-route parasitics, 10949 registers, mean 542.5 ps, min 478.5, max 676.2
+   clock: ring_clk balanced, global-route parasitics, 803 registers, mean 207.1 ps, min 134.5, max 270.4
+   port skew: global route clk, mean 557.1 ps over 10949 registers, 620 port registers, worst 27.1 ps (u_pool_out.read_pointer[0]$_SDFFE_PP0P_), 0 over 50 ps
+   port skew: global route ring_clk, mean 206.9 ps over 803 registers, 155 port registers, worst 35.5 ps (u_cfg_regs.copy_state[0]$_SDFFE_PP0P_), 0 over 50 ps
+
+The setup repair of the clock stage closed the extent paths with the rest
+(+2.9 ps over all ends), and the global route meets setup with its 10 ps
+margin, where signoff-9's read -19.4 ps.
+
+2. Not done
+===========
+
+The detailed route started at about 23:50. The session that ran this record
+ended before it, so the route and every later stage have not run. The
+stages up to the global route are keyed by content in the clone's build
+folder and stand if it is kept. The clone takes ``main`` before the ECO.
+

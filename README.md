@@ -28,7 +28,11 @@ run records in `runs/`.
 |---|---|---|---|
 | 1.0 (tag `v1.0`, commit e1d27e5) | 5471e3c | signoff-3 | **SIGNOFF PASS**; the partial-load power target missed (46.5% against 45%) |
 | 1.1 (commit b046967, not tagged) | b046967 | signoff-7 | **SIGNOFF PASS**, 29 checks; `views/` holds its hand-off views |
-| 1.2 (`main`) | ff2c884 | signoff-9 (RTL of f9ccecb), signoff-10 | signoff-9: **SIGNOFF FAIL** on slack and electrical (26 checks pass); signoff-10 not finished |
+| 1.2 (`main`) | ff2c884 | signoff-9 (RTL of f9ccecb), signoff-10 | signoff-9: **SIGNOFF FAIL** on slack and electrical (26 checks pass); signoff-10 reached its global route (setup +10.0 ps, hold +2.2 ps, no overflow) |
+
+Every figure in this readme names its run. Run signoff-9 used the RTL of
+f9ccecb and the flow of 833845d; run signoff-10 uses the RTL of ff2c884 and
+the flow of 132539c.
 
 Release 1.2 repairs three defects of release 1.1's RTL, each after a bench
 test that failed on it (records `runs/repair_2.rst` and
@@ -108,8 +112,10 @@ Open:
   clock pins of two bank SRAMs at 339 and 331 ps of slew against 320. The
   other 26 checks pass, with the own checks (idle 5.8% and partial load
   41.2% of full-load power, scan shift of 11,732 flops). The RTL and flow
-  now carry a change for each miss, and run signoff-10 builds their layout
-  (not finished). Until a layout passes, the signed-off layout and the
+  now carry a change for each miss. Run signoff-10 (record
+  `runs/signoff_10.rst`) builds their layout. It has reached its global route,
+  with setup +10.0 ps, hold +2.2 ps, port skew 27.1 ps and no overflow, and
+  has not been routed yet. Until a layout passes, the signed-off layout and the
   committed views are release 1.1's, whose RTL has the three defects above,
   and the pending row `release_1_1` stands.
 - The ECO steps added for signoff-9 have run only partly. The clock split
