@@ -67,10 +67,11 @@ Each unit is one module in one file, and every name starts with ``roi_``.
 
 SRAMs, clock gates and synchronizers sit behind the wrappers
 ``roi_sram_256x64``, ``roi_regfile_64x64``, ``roi_clock_gate``,
-``roi_macro_clock_gate``, ``roi_sync`` and ``roi_reset_sync``. The bank
-SRAM's clock pin is driven by ``roi_macro_clock_gate``, an ICG one size up
-from that of ``roi_clock_gate``, because the smaller cell drives that pin at
-about the 320 ps slew limit at SS.
+``roi_macro_clock_gate``, ``roi_sync`` and ``roi_reset_sync``. Every
+macro clock pin (the bank SRAMs' and both ports of each register file) is
+driven by ``roi_macro_clock_gate``, an ICG one size up from that of
+``roi_clock_gate``, because the smaller cell drives such a pin at about the
+320 ps slew limit at SS.
 
 The sizing parameter is ``SLOT_CHANNELS`` in ``roi_pkg``, the number of
 channels that one sample slot interpolates per cycle. It is 8, which gives one

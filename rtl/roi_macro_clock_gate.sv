@@ -1,10 +1,10 @@
 // ----------------------------------------------------------------------------
-// roi_macro_clock_gate.sv    clock gate wrapper for an SRAM clock pin
+// roi_macro_clock_gate.sv    clock gate wrapper for a macro clock pin
 // ----------------------------------------------------------------------------
 
-// An ICGx1 drives the bank SRAM's clock pin at 310 to 340 ps of slew at SS
-// even from a few microns away, against a limit of 320 ps, so the gate of a
-// macro clock is the next size up.
+// An ICGx1 drives a bank SRAM's or a register file's clock pin at 310 to
+// 360 ps of slew at SS even from a few microns away, against a limit of
+// 320 ps, so the gate of a macro clock is the next size up.
 module roi_macro_clock_gate (
   input  logic clk,
   input  logic enable,

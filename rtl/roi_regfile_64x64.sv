@@ -15,18 +15,19 @@ module roi_regfile_64x64 (
 
   // Port clock gates
   // Each port samples its pins only on an enabled edge and the read port holds its data, so
-  // each port clock toggles only with its own enable.
+  // each port clock toggles only with its own enable. Each gate drives a macro clock pin, so it
+  // is the macro clock gate (roi_macro_clock_gate).
   logic read_clk;
   logic write_clk;
 
-  roi_clock_gate u_gate_read (
+  roi_macro_clock_gate u_gate_read (
     .clk       (clk),
     .enable    (read_enable),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
 
-  roi_clock_gate u_gate_write (
+  roi_macro_clock_gate u_gate_write (
     .clk       (clk),
     .enable    (write_enable),
     .scan_en   (scan_en),
