@@ -466,17 +466,17 @@ flow::report_slack "repaired"
 flow::report_clocks "repaired, extracted"
 flow::report_port_skew "repaired, extracted"
 
-# Hold that the route left is repaired among the routed wires (flow/eco_hold.tcl): on
-# signoff-9's ECO database, 40 hold buffers and a route of their 74 nets took hold from -21.1 to
-# +5.3 ps in a session of its own.
-if {[sta::worst_slack -min] < 0.0} {
-    source [file join [file dirname [info script]] eco_hold.tcl]
-    set changed [flow::repair_routed_hold $repair_route_args]
-    puts "eco: $changed cells added or moved by the hold repair on the routed wires"
+# Setup and hold that the route left are repaired among the routed wires (flow/eco_routed.tcl):
+# on signoff-9's ECO database, 40 hold buffers and a clean route of their 74 nets took hold from
+# -21.1 to +5.3 ps in a session of its own.
+if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
+    source [file join [file dirname [info script]] eco_routed.tcl]
+    set changed [flow::repair_routed $repair_route_args]
+    puts "eco: $changed cells added, resized or moved by the repair on the routed wires"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-    flow::extract $::env(RESULTS_DIR)/5_4_eco_hold.spef $::env(RESULTS_DIR)/5_route.odb
+    flow::extract $::env(RESULTS_DIR)/5_4_eco_routed.spef $::env(RESULTS_DIR)/5_route.odb
     read_sdc $::env(FLOW_SDC_FILE)
-    flow::report_slack "hold repaired"
+    flow::report_slack "repaired on the routed wires"
 }
 
 # Setup that the route left is repaired by threshold-voltage swaps on the routed wires

@@ -62,7 +62,7 @@ GRT_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/grt_layers.tcl $(FLOW_DIR)/grt_p
                    $(RESULTS)/4_cts.odb
 ROUTE_INPUTS     = $(SHARED_INPUTS) $(RESULTS)/5_1_grt.odb
 ECO_INPUTS       = $(SHARED_INPUTS) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_incremental.tcl $(FLOW_DIR)/port_skew.tcl \
-                   $(FLOW_DIR)/grt_layers.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/eco_skew.tcl $(FLOW_DIR)/eco_hold.tcl \
+                   $(FLOW_DIR)/grt_layers.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/eco_skew.tcl $(FLOW_DIR)/eco_routed.tcl \
                    $(RESULTS)/5_3_fillcell.odb
 FINAL_INPUTS     = $(SHARED_INPUTS) $(FLOW_DIR)/final_pre.tcl $(RESULTS)/5_route.odb
 VIEWS_INPUTS     = $(SHARED_INPUTS) $(PROJECT_ROOT)/constraints/shift.sdc $(FLOW_DIR)/views.tcl \

@@ -1,19 +1,22 @@
 # ----------------------------------------------------------------------------
-# eco_hold.tcl    hold repair on the routed wires, sourced by eco.tcl
+# eco_routed.tcl    setup and hold repair on the routed wires, sourced by eco.tcl
 # ----------------------------------------------------------------------------
 
-# The route that follows the repairs moves wires, so hold can come out below the repair's
-# margin. In signoff-9 the whole-design route of the ECO left -21.1 ps on 8 ends (at
-# u_sample_gen.locate_lanes[2] and at the write data of bank 3), where the repair had left
-# +10.0 ps on its estimate. Hold is then repaired once more among the routed wires, and only the
-# nets of the new and moved cells are routed again (flow/eco_incremental.tcl). A route that does
-# not end clean stops the stage, since another whole-design route would move the wires again.
+# The route that follows the repairs moves wires, so setup and hold can come out below the
+# repair's margins. In signoff-9 the whole-design route of the ECO left hold at -21.1 ps on
+# 8 ends where the repair had left +10.0 ps on its estimate; at commit 9d56fc0 it left setup at
+# -15.2 ps on 16 ends at sign-off (lerp slot 0's products), which the threshold-voltage swaps of
+# the worst path did not mend. So both are repaired once more among the routed wires: setup by
+# sizing and swaps (no buffering or cloning, as in the stage's first repair), then hold by
+# buffers at the load pins. Only the nets of the new, resized and moved cells are routed again
+# (flow/eco_incremental.tcl). A route that does not end clean stops the stage, since another
+# whole-design route would move the wires again.
 #
 # route_args  the route stage's detailed_route arguments
-# Returns the number of cells added or moved.
+# Returns the number of cells added, resized or moved.
 set ::flow::script_dir [file dirname [file normalize [info script]]]
 
-proc flow::repair_routed_hold {route_args} {
+proc flow::repair_routed {route_args} {
     uplevel #0 [list source [file join $::flow::script_dir eco_incremental.tcl]]
     remove_fillers
     uplevel #0 [list source [file join $::flow::script_dir grt_layers.tcl]]
@@ -25,8 +28,14 @@ proc flow::repair_routed_hold {route_args} {
 
     set_dont_use $::env(DONT_USE_CELLS)
     set ::env(HOLD_SLACK_MARGIN) 5
-    set ::env(SETUP_SLACK_MARGIN) 0
-    repair_timing_helper -hold
+    set ::env(SETUP_SLACK_MARGIN) 5
+    if {[sta::worst_slack -max] < 0.0} {
+        repair_timing_helper -setup -skip_buffering -skip_gate_cloning
+    }
+    if {[sta::worst_slack -min] < 0.0} {
+        set ::env(SETUP_SLACK_MARGIN) 0
+        repair_timing_helper -hold
+    }
 
     set changed 0
     foreach inst [[flow::block] getInsts] {
@@ -46,7 +55,7 @@ proc flow::repair_routed_hold {route_args} {
     global_route -end_incremental
 
     set reason [flow::route_incremental $placed {} $route_args]
-    if {$reason ne ""} { error "eco: the route of the hold repair on the routed wires did not end clean ($reason)" }
+    if {$reason ne ""} { error "eco: the route of the repair on the routed wires did not end clean ($reason)" }
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement
