@@ -73,6 +73,15 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
     lappend chains [list $index $clock $flops]
 }
 
+# Loads of a net: input pins and ports
+proc flow::load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
 # A net left without loads loses its driving buffer, and so on upstream
 proc flow::sweep_buffers {net} {
     foreach iterm [$net getITerms] {
@@ -229,15 +238,20 @@ foreach chain $chains {
         set previous [[$flop findITerm QN] getNet]
         if {$previous eq "NULL"} { error "scan: [$flop getName] has no net on QN" }
     }
-    # The scan_out tap, the port or the buffer that leads to it, moves from the old last flop's
-    # output to the new one's.
+    # The scan_out tap moves from the old last flop's output to the new one's. The path from the
+    # old last flop to scan_out may run through buffers that also drive the flop's functional
+    # loads (placement's repair shares them), so the tap is cut at the net nearest scan_out
+    # that has any other load, and every load but the path's own stays where it was.
     set new_last [lindex $order end]
     if {$new_last ne $old_last} {
         set tap [[flow::block] findBTerm "scan_out\[$index\]"]
         if {$tap eq "NULL"} { error "scan: no port scan_out\[$index\]" }
         set net [$tap getNet]
         set old_output [[$old_last findITerm QN] getNet]
-        while {$net ne $old_output} {
+        set cut ""
+        while 1 {
+            if {$cut eq "" && ($net eq $old_output || [flow::load_count $net] > 1)} { set cut $tap }
+            if {$net eq $old_output} break
             set driver ""
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -248,10 +262,9 @@ foreach chain $chains {
             set tap [$driver findITerm A]
             set net [$tap getNet]
         }
-        $tap disconnect
-        $tap connect [[$new_last findITerm QN] getNet]
+        $cut disconnect
+        $cut connect [[$new_last findITerm QN] getNet]
     }
-
     foreach net $old_nets { incr swept [flow::sweep_buffers $net] }
     lappend rewritten [list $index $clock $order]
 }
