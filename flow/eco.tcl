@@ -411,9 +411,9 @@ lappend route_args -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 set repair_route_args $route_args
 
 # Only the changed nets, when FLOW_ECO_ROUTE is incremental (flow/eco_incremental.tcl)
+source [file join [file dirname [info script]] eco_incremental.tcl]
 set reason "the whole design is the stage's default"
 if {[info exists ::env(FLOW_ECO_ROUTE)] && $::env(FLOW_ECO_ROUTE) eq "incremental"} {
-    source [file join [file dirname [info script]] eco_incremental.tcl]
     set reason [flow::route_incremental $placed $trimmed_nets $route_args]
     if {$reason ne ""} { puts "eco: incremental route failed ($reason), the whole design is routed again" }
 }
@@ -427,28 +427,10 @@ if {[info exists ::env(FLOW_ECO_ROUTE)] && $::env(FLOW_ECO_ROUTE) eq "incrementa
 # every signal wire goes, and every net is routed again on the guides of this stage's global
 # route, which has the layer settings of the route stage.
 if {$reason ne ""} {
-    set destroyed 0
-    foreach net [[flow::block] getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-    puts "eco: [llength $changed] new or resized cells, the wires of all $destroyed routed nets taken out"
-    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-    detailed_route {*}$route_args
+    puts "eco: [llength $changed] new or resized cells"
+    flow::route_whole $route_args
 }
-if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-    set antenna_rounds 1
-    if {[repair_antennas]} { detailed_route {*}$route_args }
-    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-        repair_antennas
-        detailed_route {*}$route_args
-        incr antenna_rounds
-    }
-}
+flow::route_antennas $route_args
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)

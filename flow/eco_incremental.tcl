@@ -84,3 +84,33 @@ proc flow::route_incremental {placed trimmed_nets route_args} {
     if {$reason eq ""} { puts "eco: incremental route clean after [expr {$tries + 1}] starts" }
     return $reason
 }
+
+# Every signal wire taken out and the whole design routed again, on the guides of the stage's
+# global route
+proc flow::route_whole {route_args} {
+    set destroyed 0
+    foreach net [[flow::block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "eco: the wires of all $destroyed routed nets taken out"
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    detailed_route {*}$route_args
+}
+
+# Antenna repair as the route stage does it
+proc flow::route_antennas {route_args} {
+    if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+        set antenna_rounds 1
+        if {[repair_antennas]} { detailed_route {*}$route_args }
+        while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+            repair_antennas
+            detailed_route {*}$route_args
+            incr antenna_rounds
+        }
+    }
+}

@@ -9,8 +9,8 @@
 # the worst path did not mend. So both are repaired once more among the routed wires: setup by
 # sizing and swaps (no buffering or cloning, as in the stage's first repair), then hold by
 # buffers at the load pins. Only the nets of the new, resized and moved cells are routed again
-# (flow/eco_incremental.tcl). A route that does not end clean stops the stage, since another
-# whole-design route would move the wires again.
+# (flow/eco_incremental.tcl). A route that does not end clean falls back to a route of the whole
+# design, as the stage's first route does, although that moves every wire again.
 #
 # route_args  the route stage's detailed_route arguments
 # Returns the number of cells added, resized or moved.
@@ -55,7 +55,12 @@ proc flow::repair_routed {route_args} {
     global_route -end_incremental
 
     set reason [flow::route_incremental $placed {} $route_args]
-    if {$reason ne ""} { error "eco: the route of the repair on the routed wires did not end clean ($reason)" }
+    if {$reason ne ""} {
+        puts "eco: the route of the repair on the routed wires did not end clean ($reason), the whole design is routed again"
+        flow::route_whole $route_args
+    }
+    flow::route_antennas $route_args
+    check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_routed_antennas.log
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement

@@ -62,11 +62,40 @@ The setup repair of the clock stage closed the extent paths with the rest
 (+2.9 ps over all ends), and the global route meets setup with its 10 ps
 margin, where signoff-9's read -19.4 ps.
 
-2. Not done
-===========
+2. The rest of the run
+======================
 
-The detailed route started at about 23:50. The session that ran this record
-ended before it, so the route and every later stage have not run. The
-stages up to the global route are keyed by content in the clone's build
-folder and stand if it is kept. The clone takes ``main`` before the ECO.
+The session that ran this record ended during the detailed route, and its
+build folder was lost with the machine, so the route and every later stage
+of this run were not carried on. A ``make signoff`` of commit 9d56fc0 (this
+run's RTL and flow, with later documents only) from a clean checkout, run to
+the end on two other machines, ended SIGNOFF FAIL on three checks. The
+figures below are that run's report as it was passed on; they were not
+reproduced here.
 
+.. code-block:: text
+
+   equiv:registers: 3 of 11773 registers' next states differ from the synthesised netlist:
+     u_nms.u_iou.area_sum_5[26], [27], [28]
+   electrical:slew/func/SS and slew/shift/SS: 2 pins over; worst
+     u_kept_store.u_gate_read.u_icg/GCLK 0.3591 ns, u_kept_store.u_gate_write.u_icg/GCLK 0.3506 ns (at most 0.32)
+   slack:setup/func/SS: -0.015178 ns, u_crossbar.slot_neighbor[138] to
+     u_lerp_slot_0.g_lane[1].bottom_product[15]; 16 of 24552 endpoints miss, by 0.1578 ns in all
+
+Causes, and the run that carries each mend (record ``signoff_11.rst``):
+
+- equiv: the clock stage's scan restitch moved the scan-out tap of each chain
+  whose last flop changed by moving the input of the buffer next to the old
+  last flop. Where placement's repair had given that buffer the flop's
+  functional loads as well, they moved with it to the new last flop. On
+  signoff-11's placed database the old step left 10 registers differing
+  (``u_nms.u_iou.area_sum_5[24:28]`` and ``threshold_i_5[27:31]``; the
+  gates behind ``area_a_4[24]`` read a sorter key instead) and the mended
+  step none (sign-off's ``equiv`` on each).
+- electrical: the register files' port clock gates were ICGx1 cells driving
+  the macros' clock pins; they are now the macro clock gate (ICGx2).
+- slack: that run's flow log was not seen here. After the ECO's route, the
+  flow's only setup step was then the SLVT swaps of the worst path, which
+  end when that path has no cell left to swap. Setup is now also repaired by
+  sizing on the routed wires, with a route of the changed nets
+  (``flow/eco_routed.tcl``).
