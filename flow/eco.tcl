@@ -448,17 +448,19 @@ flow::report_slack "repaired"
 flow::report_clocks "repaired, extracted"
 flow::report_port_skew "repaired, extracted"
 
-# Setup and hold that the route left are repaired among the routed wires (flow/eco_routed.tcl):
-# on signoff-9's ECO database, 40 hold buffers and a clean route of their 74 nets took hold from
-# -21.1 to +5.3 ps in a session of its own.
-if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
-    source [file join [file dirname [info script]] eco_routed.tcl]
+# Setup and hold that the route left are repaired among the routed wires (flow/eco_routed.tcl),
+# in two rounds at most, since each round's route moves its own nets again: on signoff-9's ECO
+# database, 40 hold buffers and a clean route of their 74 nets took hold from -21.1 to +5.3 ps
+# in a session of its own.
+source [file join [file dirname [info script]] eco_routed.tcl]
+for {set round 1} {$round <= 2} {incr round} {
+    if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0} break
     set changed [flow::repair_routed $repair_route_args]
-    puts "eco: $changed cells added, resized or moved by the repair on the routed wires"
+    puts "eco: round $round of the repair on the routed wires, $changed cells added, resized or moved"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-    flow::extract $::env(RESULTS_DIR)/5_4_eco_routed.spef $::env(RESULTS_DIR)/5_route.odb
+    flow::extract $::env(RESULTS_DIR)/5_4_eco_routed_$round.spef $::env(RESULTS_DIR)/5_route.odb
     read_sdc $::env(FLOW_SDC_FILE)
-    flow::report_slack "repaired on the routed wires"
+    flow::report_slack "repaired on the routed wires, round $round"
 }
 
 # Setup that the route left is repaired by threshold-voltage swaps on the routed wires

@@ -3,10 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # The route that follows the repairs moves wires, so setup and hold can come out below the
-# repair's margins. In signoff-9 the whole-design route of the ECO left hold at -21.1 ps on
-# 8 ends where the repair had left +10.0 ps on its estimate; at commit 9d56fc0 it left setup at
-# -15.2 ps on 16 ends at sign-off (lerp slot 0's products), which the threshold-voltage swaps of
-# the worst path did not mend. So both are repaired once more among the routed wires: setup by
+# repair's margins: in signoff-9, hold read -21.1 ps on the extracted route where the repair's
+# estimate had read +10.0 ps. Both are repaired once more among the routed wires: setup by
 # sizing and swaps (no buffering or cloning, as in the stage's first repair), then hold by
 # buffers at the load pins. Only the nets of the new, resized and moved cells are routed again
 # (flow/eco_incremental.tcl). A route that does not end clean falls back to a route of the whole
