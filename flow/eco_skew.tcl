@@ -11,7 +11,8 @@
 #
 # The registers that fail on one clock net get a BUFx2 at the centre of their clock pins, one
 # stage at a time, as long as every register behind the stage still has stage_room of hold slack
-# at its data input and of setup slack at its outputs. The scan input is left to the hold repair
+# at its data input and of setup slack at its outputs. Each further stage goes behind the last,
+# for registers behind that one. The scan input is left to the hold repair
 # that follows, whose buffers there lie on shift paths only. The stages are named clkskew_*, so that the
 # delay-chain trim of eco.tcl, which follows clkdelay_* stages, leaves them alone.
 #
@@ -85,6 +86,10 @@ proc flow::skew_captures {margin stage_room max_stages} {
             }
             puts [format "eco: %s delays the clock of %d registers on %s, worst setup among them now %.1f ps" \
                       [[flow::driver $new_net] getName] $count $net_name $worst]
+            # The next stage goes behind this one, so it takes only registers on the new net. A
+            # register of the group left out here can fail by now, since the delayed registers
+            # launch into it, but its clock pin is still on the net ahead of the stage.
+            set registers $chosen
         }
     }
     return $inserted
