@@ -42,10 +42,11 @@ already paired with a list, and empties its buffer only at a core reset
 during which a ring reset acts, whatever the order in which the resets were
 released before (interface description, sections 5.3, 5.4 and 6). The third
 is in the copy-handshake assertions, whose bookkeeping now starts at the
-reset. Two later RTL changes serve timing and slew only: the sample
-generator registers its box extents with the command box (84eb385), and the
-bank SRAMs' clock gates are ICGx2 cells (ff2c884). `make verify` passes on
-the RTL of ff2c884 (bench 16 of 16, coverage, mutants). An earlier layout,
+reset. Three later RTL changes serve timing and slew only: the sample
+generator registers its box extents with the command box (84eb385), the
+bank SRAMs' clock gates are ICGx2 cells (ff2c884), and so are the port clock
+gates of both register files (ef2b4e6). `make verify` passes on the RTL of
+ef2b4e6 (bench 16 of 16, coverage, mutants). An earlier layout,
 run signoff-8 of commit efcd400, lacks the second intake repair and stopped
 in its ECO stage (record `runs/signoff_8.rst`); it is not carried on.
 
