@@ -68,4 +68,8 @@ utilization. A dash marks a figure that the stage does not give.
    signoff-9   833845d      sign-off   -66.4         -718       -21.1       -         0      13,372           ``signoff_9.rst``
    signoff-10  ff2c884      clock      +2.9          0          -44.3       -         -      -                ``signoff_10.rst``
    signoff-10  ff2c884      global     +10.0         0          +2.2        0         -      18,215 (54%)     ``signoff_10.rst``
+   signoff-10  9d56fc0      sign-off   -15.2         -158       -           -         -      -                ``signoff_10.rst``
+   signoff-11  ef2b4e6      clock      -6.9          -7         -19.6       -         -      -                ``signoff_11.rst``
+   signoff-11  ef2b4e6      global     -13.1         -17        +12.0       0         -      18,215 (54%)     ``signoff_11.rst``
+   signoff-11  ef2b4e6      route      -25.3         -          -6.0        -         0      -                ``signoff_11.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================

@@ -72,3 +72,20 @@ was still ahead of the first stage, and insert_buffer stopped with
 ODB-1200. Commit d5f5694 lets a further stage take only registers behind
 the last one, and ``make signoff`` was started again at 08:23; the stages up
 to the route stand.
+
+The second start (commit d5f5694):
+
+- Useful skew: 72 stages. The flow's report right after them read setup
+  -1,070.7 ps on 9 ends. The setup repair that followed, in the same
+  session, began at -23.4 ps on 31 ends (with EST-0027: no estimated
+  parasitics, wire load models used). The cause of the first reading was
+  not traced.
+- Repair, on estimates: the setup repair ended at +5.0 ps (16 resized,
+  2 pin swaps), and the hold repair at +10.0 ps with 416 hold buffers.
+  Slew: 6 drivers were swapped to SLVT, leaving no slew violation.
+- Route of the changed nets: 509 new or resized cells, 1,032 nets, and two
+  restarts on DRT-1231 at scan-enable pins. It left 481 markers after ten
+  iterations: 274 shorts, 164 end-of-line keep-outs and 43 others, many
+  of them on M2 and M3 at the west edge among the ``fill_tdata`` input
+  pins. The stage then took out all 96,193 routed nets' wires and routed
+  the whole design again, starting at 08:50.

@@ -28,11 +28,13 @@ run records in `runs/`.
 |---|---|---|---|
 | 1.0 (tag `v1.0`, commit e1d27e5) | 5471e3c | signoff-3 | **SIGNOFF PASS**; the partial-load power target missed (46.5% against 45%) |
 | 1.1 (commit b046967, not tagged) | b046967 | signoff-7 | **SIGNOFF PASS**, 29 checks; `views/` holds its hand-off views |
-| 1.2 (`main`) | ff2c884 | signoff-9 (RTL of f9ccecb), signoff-10 | signoff-9: **SIGNOFF FAIL** on slack and electrical (26 checks pass); signoff-10 reached its global route (setup +10.0 ps, hold +2.2 ps, no overflow) |
+| 1.2 (`main`) | ef2b4e6 | signoff-9 (RTL of f9ccecb), signoff-10 (RTL of ff2c884), signoff-11 | signoff-9: **SIGNOFF FAIL** on slack and electrical; signoff-10's commit 9d56fc0: **SIGNOFF FAIL** on equiv, electrical and slack; signoff-11: running, no verdict yet |
 
 Every figure in this readme names its run. Run signoff-9 used the RTL of
-f9ccecb and the flow of 833845d; run signoff-10 uses the RTL of ff2c884 and
-the flow of 132539c.
+f9ccecb and the flow of 833845d. A `make signoff` of commit 9d56fc0 (signoff-10's RTL of
+ff2c884 and flow of 132539c) was run to its end on two other machines; its
+figures are quoted from that run's report in `runs/signoff_10.rst`. Run
+signoff-11 uses the RTL of ef2b4e6 and the flow of d5f5694.
 
 Release 1.2 repairs three defects of release 1.1's RTL, each after a bench
 test that failed on it (records `runs/repair_2.rst` and
@@ -105,26 +107,33 @@ Closed:
 
 Open:
 
-- Release 1.2's layout is not signed off. Run signoff-9 (`make signoff` in a
-  clean clone, RTL of f9ccecb; record `runs/signoff_9.rst`) ended
-  **SIGNOFF FAIL**: setup -66.4 ps on the sample generator's 14 operand
-  registers (a 16-bit ripple compare in the cycle from the command box),
-  hold -21.1 ps on 8 ends left by the ECO's whole-design route, and the
-  clock pins of two bank SRAMs at 339 and 331 ps of slew against 320. The
-  other 26 checks pass, with the own checks (idle 5.8% and partial load
-  41.2% of full-load power, scan shift of 11,732 flops). The RTL and flow
-  now carry a change for each miss. Run signoff-10 (record
-  `runs/signoff_10.rst`) builds their layout. It has reached its global route,
-  with setup +10.0 ps, hold +2.2 ps, port skew 27.1 ps and no overflow, and
-  has not been routed yet. Until a layout passes, the signed-off layout and the
-  committed views are release 1.1's, whose RTL has the three defects above,
-  and the pending row `release_1_1` stands.
+- Release 1.2's layout is not signed off. Run signoff-9 (RTL of f9ccecb;
+  record `runs/signoff_9.rst`) ended **SIGNOFF FAIL** on setup (-66.4 ps),
+  hold (-21.1 ps) and the bank SRAMs' clock slew (339 ps against 320). The
+  `make signoff` of commit 9d56fc0 ended **SIGNOFF FAIL** on three checks
+  (`runs/signoff_10.rst`, section 2):
+  - equiv: 3 registers of `u_nms.u_iou.area_sum_5`. The scan restitch had
+    moved a shared buffer's functional loads with a chain's scan-out tap.
+  - electrical: the register files' clock gates at 359 and 351 ps of slew.
+  - slack: setup -15.2 ps on 16 ends, left after the ECO's route.
+
+  The flow and RTL now carry a mend for each. Run signoff-11 (record
+  `runs/signoff_11.rst`) builds their layout:
+  - Its clock stage passes sign-off's `equiv`.
+  - Its route is clean.
+  - Its ECO is routing the whole design again, after the route of its
+    509 changed cells left 481 markers.
+
+  Until a layout passes, the signed-off layout and the committed views are
+  release 1.1's, whose RTL has the three defects above, and the pending row
+  `release_1_1` stands.
 - The ECO steps added for signoff-9 have run only partly. The clock split
   (a buffer for a clock net whose sinks read over 200 ps of slew) found no
-  such net in signoff-9. The useful-skew step (`flow/eco_skew.tcl`) put in 43
-  stages there but could not make up the ripple compare. The hold repair on
-  the routed wires (`flow/eco_hold.tcl`) took signoff-9's hold from -21.1 to
-  +5.3 ps in a session of its own, not yet inside a `make signoff`.
+  such net in signoff-9 or signoff-11. The useful-skew step
+  (`flow/eco_skew.tcl`) put in 43 stages in signoff-9 and 72 in signoff-11.
+  The repair on the routed wires (`flow/eco_routed.tcl`) took signoff-9's
+  hold from -21.1 to +5.3 ps in a session of its own (hold only, as it then
+  was). It has not yet ended inside a `make signoff`.
 - No uninterrupted `make signoff` from a clean checkout has ended within the
   5 hours that it must fit in (pending row `make_signoff_time`). signoff-7
   took 24,065 s from an empty build folder. signoff-9 took 11,806 s from
