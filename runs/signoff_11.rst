@@ -89,3 +89,64 @@ The second start (commit d5f5694):
   of them on M2 and M3 at the west edge among the ``fill_tdata`` input
   pins. The stage then took out all 96,193 routed nets' wires and routed
   the whole design again, starting at 08:50.
+- The whole-design route did not end clean: it reached 481 markers at its
+  fifth iteration and kept that count to its last. ``design_is_routed``
+  held, so the stage went on with those markers in the database. The flow
+  then read setup -36.7 ps on 10 ends and hold +0.7 ps, port skew 30.7 ps
+  (clk) and 35.6 ps (ring_clk).
+- Round 1 of the repair on the routed wires: 18 cells changed, 62 nets
+  routed again, again 481 markers after ten iterations, so the whole design
+  was routed again, with the same 481 markers. The flow then read setup
+  -8.4 ps on 2 ends and hold -0.3 ps on 1 end.
+- The run was stopped at 09:53, at the start of round 2. A further round
+  would have ended with the same markers, and the run could not have
+  reached the sign-off run within the session.
+
+3. The markers
+==============
+
+The markers do not come from the route stage, whose route ended with none.
+They appear with the ECO's cell changes, and the router clears none of them
+after its fourth iteration, neither in the route of the changed nets nor in
+the whole-design route.
+
+- By type: 274 shorts, 164 end-of-line keep-outs, 21 metal spacings,
+  12 end-of-line spacings, 6 cut spacings and 4 cut shorts. They lie on M2
+  (134 shorts) to M6.
+- 218 of them touch clock nets: 62 nets of the tree and 17 of the
+  useful-skew stages' nets.
+- 11 touch ``fill_tdata`` input nets. Near the west edge they sit among
+  those input pins, where
+  rows of hold buffers from the clock stage and the ECO (``hold11*`` and
+  ``hold17*``) fill every site between the decap fill.
+
+Where they come from was not settled in this session. The leads for the
+next run are:
+
+- the 416 hold buffers of the ECO's repair, placed in the gaps that the
+  locked cells leave;
+- the 72 useful-skew stages, whose clock nets have no non-default rule;
+- the check that ``design_is_routed`` makes, which passes a route that
+  still has markers.
+
+4. Sign-off checks on the ECO's database
+========================================
+
+``signoff run --only equiv,structure,electrical,slack,clocks,routing`` ran
+on the ECO's database after round 1, a copy of ``5_route.odb`` written at
+09:50, with files.odb pointing at it. No GDS or views were made from it.
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        33 of 36 items passed
+         fail setup/func/SS: -0.008414 ns, u_topk_sorter.g_group[2].new_key_q[0] to
+              u_topk_sorter.g_group[2].u_gate_entries.u_icg/ENA; 2 of 24552 endpoints miss
+         fail hold/func/FF and hold/shift/FF: -0.000313 ns, u_cfg_regs.configuration[12] to
+              u_proposal_seq.g_entry[26].floor_row[8]/SI; 1 of 24547 endpoints miss
+
+Of the three misses reported for 9d56fc0, equiv and electrical pass on this
+layout. Setup improved from -15.2 ps on 16 ends to -8.4 ps on 2 ends, and is
+still missed. A hold miss of 0.3 ps at one scan input is new.
