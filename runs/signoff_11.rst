@@ -98,9 +98,10 @@ The second start (commit d5f5694):
   routed again, again 481 markers after ten iterations, so the whole design
   was routed again, with the same 481 markers. The flow then read setup
   -8.4 ps on 2 ends and hold -0.3 ps on 1 end.
-- The run was stopped at 09:53, at the start of round 2. A further round
-  would have ended with the same markers, and the run could not have
-  reached the sign-off run within the session.
+- The run was stopped at 09:53, at the start of round 2. Round 2 with its
+  whole-design route, the final stage, the views and the sign-off run would
+  have taken about two hours more by this run's and signoff-9's stage
+  times, past the point at which this session had to land.
 
 3. The markers
 ==============
@@ -120,8 +121,11 @@ the whole-design route.
   rows of hold buffers from the clock stage and the ECO (``hold11*`` and
   ``hold17*``) fill every site between the decap fill.
 
-Where they come from was not settled in this session. The leads for the
-next run are:
+Sign-off's ``routing`` check, which checks the technology LEF's rules tile
+by tile on the database's wires, passed on the ECO's database (section 4).
+So these are the router's own markers, and not LEF rule violations. The
+kit's DRC deck was not run, since no GDS was written. Why the router keeps
+them was not settled in this session. The leads for the next run are:
 
 - the 416 hold buffers of the ECO's repair, placed in the gaps that the
   locked cells leave;
@@ -134,13 +138,16 @@ next run are:
 
 ``signoff run --only equiv,structure,electrical,slack,clocks,routing`` ran
 on the ECO's database after round 1, a copy of ``5_route.odb`` written at
-09:50, with files.odb pointing at it. No GDS or views were made from it.
+09:50, with files.odb pointing at it. No GDS or views were made from it, so
+drc, lvs, power, ir, rebuilt and the other checks were not run.
 
 .. code-block:: text
 
    PASS  structure    6 of 6 items passed
    PASS  equiv        6 of 6 items passed
    PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
    FAIL  slack        33 of 36 items passed
          fail setup/func/SS: -0.008414 ns, u_topk_sorter.g_group[2].new_key_q[0] to
               u_topk_sorter.g_group[2].u_gate_entries.u_icg/ENA; 2 of 24552 endpoints miss

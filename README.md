@@ -28,7 +28,7 @@ run records in `runs/`.
 |---|---|---|---|
 | 1.0 (tag `v1.0`, commit e1d27e5) | 5471e3c | signoff-3 | **SIGNOFF PASS**; the partial-load power target missed (46.5% against 45%) |
 | 1.1 (commit b046967, not tagged) | b046967 | signoff-7 | **SIGNOFF PASS**, 29 checks; `views/` holds its hand-off views |
-| 1.2 (`main`) | ef2b4e6 | signoff-9 (RTL of f9ccecb), signoff-10 (RTL of ff2c884), signoff-11 | signoff-9: **SIGNOFF FAIL** on slack and electrical; signoff-10's commit 9d56fc0: **SIGNOFF FAIL** on equiv, electrical and slack; signoff-11: stopped in its ECO with 481 route markers; on that database equiv and electrical pass, setup -8.4 ps and hold -0.3 ps |
+| 1.2 (`main`) | ef2b4e6 | signoff-9 (RTL of f9ccecb), signoff-10 (RTL of ff2c884), signoff-11 | signoff-9: **SIGNOFF FAIL** on slack and electrical; signoff-10's commit 9d56fc0: **SIGNOFF FAIL** on equiv, electrical and slack; signoff-11: stopped in its ECO; on that database equiv, electrical and routing pass, setup -8.4 ps and hold -0.3 ps miss |
 
 Every figure in this readme names its run. Run signoff-9 used the RTL of
 f9ccecb and the flow of 833845d. A `make signoff` of commit 9d56fc0 (signoff-10's RTL of
@@ -120,16 +120,18 @@ Open:
   The flow and RTL now carry a mend for each. Run signoff-11 (record
   `runs/signoff_11.rst`) built their layout:
   - Its route stage is clean.
-  - Its ECO's routes kept 481 markers, which appeared with the ECO's
-    changed cells (416 hold buffers, 72 useful-skew stages). The route of
-    the changed nets and the whole-design route both left them. The run
-    was stopped in the ECO, so it has no final stage, views or sign-off
-    verdict.
-  - `signoff run --only` on that ECO database: `equiv`, `structure` and
-    `electrical` pass. `slack` fails, with setup -8.4 ps on 2 ends (the
+  - Its ECO's routes kept 481 of the router's markers, which appeared with
+    the ECO's changed cells (416 hold buffers, 72 useful-skew stages). The
+    route of the changed nets and the whole-design route both left them.
+    The run was stopped in the ECO, so it has no final stage, views or
+    sign-off verdict.
+  - `signoff run --only` on that ECO database: `equiv`, `structure`,
+    `electrical`, `clocks` and `routing` pass (so the markers are not LEF
+    rule violations). `slack` fails, with setup -8.4 ps on 2 ends (the
     sorter's group 2 clock-gate enable) and hold -0.3 ps at one scan input.
-  - Why the router cannot clear those markers is not settled; the leads are
-    in the record.
+    DRC, LVS and the rest were not run, since no GDS was written.
+  - Why the router keeps those markers is not settled; the leads are in
+    the record.
 
   Until a layout passes, the signed-off layout and the committed views are
   release 1.1's, whose RTL has the three defects above, and the pending row
