@@ -183,7 +183,9 @@ Erigeron-ROI release 1.2
 ========================
 
 Release 1.2 is the RTL on ``main`` (records ``repair_2.rst`` and
-``repair_3.rst``). Its layout, run signoff-9, is not signed off yet.
+``repair_3.rst``). No layout of it is signed off yet: runs signoff-9 and
+signoff-11 and a ``make signoff`` of commit 9d56fc0 are recorded in
+``runs/``.
 
 - The refill intake keeps the beats that it has taken across a core reset,
   except a refill frame start already paired with a list, so a core reset
@@ -196,3 +198,8 @@ Release 1.2 is the RTL on ``main`` (records ``repair_2.rst`` and
 - The assertion bookkeeping of the copy handshake starts at the ring reset,
   on both clocks, so that its counts agree from power-up on. Synthesis drops
   it.
+- Timing and slew only, with the same behaviour at the ports (``make verify``
+  passes): the sample generator
+  registers its box extents with the command box, and every macro clock pin
+  (the bank SRAMs' and both ports of each register file) is driven by an
+  ICGx2 clock gate, ``roi_macro_clock_gate``.
