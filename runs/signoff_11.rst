@@ -130,6 +130,8 @@ them was not settled in this session. The leads for the next run are:
 - the 416 hold buffers of the ECO's repair, placed in the gaps that the
   locked cells leave;
 - the 72 useful-skew stages, whose clock nets have no non-default rule;
+- the guides: the ECO's whole-design route runs on the incremental global
+  route's guides, where the route stage ran on a full global route;
 - the check that ``design_is_routed`` makes, which passes a route that
   still has markers.
 
