@@ -127,8 +127,9 @@ So these are the router's own markers, and not LEF rule violations. The
 kit's DRC deck was not run, since no GDS was written. Why the router keeps
 them was not settled in this session. The leads for the next run are:
 
-- the 416 hold buffers of the ECO's repair, placed in the gaps that the
-  locked cells leave;
+- the hold buffers at the input ports: of the 644 that the global-route
+  stage (228) and the ECO (416) added, 116 lie within 10 um of the west
+  edge and 105 are driven straight by an input port;
 - the 72 useful-skew stages, whose clock nets have no non-default rule;
 - the guides: the ECO's whole-design route runs on the incremental global
   route's guides, where the route stage ran on a full global route;
