@@ -424,14 +424,16 @@ if {[info exists ::env(FLOW_ECO_ROUTE)] && $::env(FLOW_ECO_ROUTE) eq "incrementa
 # iteration (eco-1), and with the 2,050 nets whose guides ran over the changed cells routed
 # again as well, 10,063 after its first pass and 6,568 at 60% of the next (eco-2). The route
 # stage starts the whole design at about 21,000 and clears them in 7 iterations. So by default
-# every signal wire goes, and every net is routed again on the guides of this stage's global
-# route, which has the layer settings of the route stage.
+# every signal wire goes, and the whole design gets a pin access, a global route with the layer
+# settings of the route stage, and a detailed route (flow::route_whole).
 if {$reason ne ""} {
     puts "eco: [llength $changed] new or resized cells"
     flow::route_whole $route_args
 }
 flow::route_antennas $route_args
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+# design_is_routed below passes a route that still has markers, so their count is printed.
+puts "eco: [detailed_route_num_drvs] router markers after the route"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -85,8 +85,12 @@ proc flow::route_incremental {placed trimmed_nets route_args} {
     return $reason
 }
 
-# Every signal wire taken out and the whole design routed again, on the guides of the stage's
-# global route
+# Every signal wire taken out, and the whole design routed again after a fresh pin access and
+# global route, as the global-route stage does them
+# On the guides that the incremental global route leaves, the whole-design route kept 481
+# markers from its fifth iteration to its last, on nets of the new and resized cells (signoff-11's
+# ECO). The same placement, with a pin access and global route of its own, routed to no marker
+# at the fourth iteration (record of signoff-11, section 5).
 proc flow::route_whole {route_args} {
     set destroyed 0
     foreach net [[flow::block] getNets] {
@@ -98,6 +102,14 @@ proc flow::route_whole {route_args} {
         }
     }
     puts "eco: the wires of all $destroyed routed nets taken out"
+    set access_args {}
+    append_env_var access_args dbProcessNode -db_process_node 1
+    append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    pin_access {*}$access_args
+    global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
+        {*}$::env(GLOBAL_ROUTE_ARGS)
+    puts "eco: pin access and global route of the whole design done"
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     detailed_route {*}$route_args
 }

@@ -59,6 +59,7 @@ proc flow::repair_routed {route_args} {
     }
     flow::route_antennas $route_args
     check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_routed_antennas.log
+    puts "eco: [detailed_route_num_drvs] router markers after the route of the repair on the routed wires"
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement

@@ -161,11 +161,11 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 
 # The ECO stage writes 5_route.odb, which the final stage reads. With no violation left after
 # extraction it passes the routed database on unchanged.
-# FLOW_ECO_ROUTE = incremental, the default, routes only the changed nets, and the whole design if
-# that does not end clean (flow/eco_incremental.tcl); full routes the whole design at once. The
-# incremental route ended clean at its first start in signoff-7 (46 min for the stage, where the
-# whole-design route alone takes about 3 hours).
-FLOW_ECO_ROUTE ?= incremental
+# FLOW_ECO_ROUTE = full, the default, routes the whole design after a pin access and global route
+# of its own (flow/eco_incremental.tcl). incremental routes only the changed nets first, and the
+# whole design if that does not end clean: it ended clean in signoff-7 (500 nets), and not in
+# signoff-9 (40 markers) or signoff-11 (481), whose stages then routed the whole design as well.
+FLOW_ECO_ROUTE ?= full
 $(STAMPS)/eco.key: $(STAMPS)/route.done FORCE
 	$(call write_key,$(ECO_INPUTS),END,$(ROUTE_CORES) | eco route $(FLOW_ECO_ROUTE))
 $(STAMPS)/eco.done: $(STAMPS)/eco.key

@@ -192,7 +192,7 @@ Other targets:
 |---|---|
 | `make bench` | the twelve bench runs on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | layout stages, each rerun when its inputs' content changes; `flow-eco` routes only the changed nets, and the whole design if that does not end clean (`FLOW_ECO_ROUTE=full` routes the whole design at once) |
+| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | layout stages, each rerun when its inputs' content changes; `flow-eco` routes the whole design after a global route of its own (`FLOW_ECO_ROUTE=incremental` routes only the changed nets first) |
 | `make flow-views` | hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, resolved SDC per mode, pin order; each read back (`views/README.rst`) |
 | `make own-checks` | gated-flop and SLVT shares on the routed netlist of the hand-off views, and the four-state run after reset on the synthesized netlist |
 | `make signoff` | from a clean checkout through GDS and views: the whole sign-off run (recorded in `runs/signoff.csv`), the own checks, power ratios, power report and scan shift on the final layout; about 7 hours on 15 cores and 48 GB (signoff-7) |
