@@ -124,17 +124,8 @@ the whole-design route.
 Sign-off's ``routing`` check, which checks the technology LEF's rules tile
 by tile on the database's wires, passed on the ECO's database (section 4).
 So these are the router's own markers, and not LEF rule violations. The
-kit's DRC deck was not run, since no GDS was written. Why the router keeps
-them was not settled in this session. The leads for the next run are:
-
-- the hold buffers at the input ports: of the 644 that the global-route
-  stage (228) and the ECO (416) added, 116 lie within 10 um of the west
-  edge and 105 are driven straight by an input port;
-- the 72 useful-skew stages, whose clock nets have no non-default rule;
-- the guides: the ECO's whole-design route runs on the incremental global
-  route's guides, where the route stage ran on a full global route;
-- the check that ``design_is_routed`` makes, which passes a route that
-  still has markers.
+kit's DRC deck was not run, since no GDS was written. Section 5 gives
+their cause.
 
 4. Sign-off checks on the ECO's database
 ========================================
@@ -160,3 +151,29 @@ drc, lvs, power, ir, rebuilt and the other checks were not run.
 Of the three misses reported for 9d56fc0, equiv and electrical pass on this
 layout. Setup improved from -15.2 ps on 16 ends to -8.4 ps on 2 ends, and is
 still missed. A hold miss of 0.3 ps at one scan input is new.
+
+5. The markers' cause
+=====================
+
+The placement of the ECO's database (5_route.odb, after round 1) was read
+in a session of its own (``detailed_route -droute_end_iter 8`` and the route
+stage's other arguments, 14 threads), with every signal wire taken out.
+
+- Of the 481 markers, 413 lie on a net that has a pin on one of the 526
+  new or resized cells (416 hold buffers, 72 useful-skew stages, 38
+  resized cells), although only 55 lie over such a cell (within 0.3 um).
+  No new cell overlaps another, and each has its row's orientation.
+- With ``pin_access`` and a full ``global_route`` run first, as the
+  global-route stage runs them (same layer settings: no overflow,
+  697,247 um against the stage's 694,278 um), the route read 23,176
+  markers at its first iteration, then 2,280 and 11, and none at the
+  fourth. The route stage of this run read 23,323, 2,489, 1,360 and 15.
+  The ECO's whole-design route, on the guides of the incremental global
+  route, read 22,119, 2,596, 1,645, 493 and then 481 to its last.
+
+So the markers came from the guides that the incremental global route
+left for the changed nets, or from the pin access that it ran without;
+the session did not separate the two. The ECO stage now runs both before
+its whole-design route (commit 9cbd2f7, ``flow::route_whole``), and the
+whole-design route is its default. The session took 72 minutes, from
+reading the database to writing the routed one.

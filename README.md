@@ -130,8 +130,10 @@ Open:
     rule violations). `slack` fails, with setup -8.4 ps on 2 ends (the
     sorter's group 2 clock-gate enable) and hold -0.3 ps at one scan input.
     DRC, LVS and the rest were not run, since no GDS was written.
-  - Why the router keeps those markers is not settled; the leads are in
-    the record.
+  - Their cause: the ECO's whole-design route ran on the guides of the
+    incremental global route. The same placement, routed after a pin access
+    and a full global route of its own, ended with no marker at the fourth
+    iteration (record, section 5). The ECO stage does so since 9cbd2f7.
 
   Until a layout passes, the signed-off layout and the committed views are
   release 1.1's, whose RTL has the three defects above, and the pending row
