@@ -183,9 +183,9 @@ Erigeron-ROI release 1.2
 ========================
 
 Release 1.2 is the RTL on ``main`` (records ``repair_2.rst`` and
-``repair_3.rst``). No layout of it is signed off yet: runs signoff-9 and
-signoff-11 and a ``make signoff`` of commit 9d56fc0 are recorded in
-``runs/``.
+``repair_3.rst``). No layout of it is signed off yet: runs signoff-9,
+signoff-11 and signoff-12 and a ``make signoff`` of commit 9d56fc0 are
+recorded in ``runs/``.
 
 - The refill intake keeps the beats that it has taken across a core reset,
   except a refill frame start already paired with a list, so a core reset

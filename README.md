@@ -28,13 +28,13 @@ run records in `runs/`.
 |---|---|---|---|
 | 1.0 (tag `v1.0`, commit e1d27e5) | 5471e3c | signoff-3 | **SIGNOFF PASS**; the partial-load power target missed (46.5% against 45%) |
 | 1.1 (commit b046967, not tagged) | b046967 | signoff-7 | **SIGNOFF PASS**, 29 checks; `views/` holds its hand-off views |
-| 1.2 (`main`) | ef2b4e6 | signoff-9 (RTL of f9ccecb), signoff-10 (RTL of ff2c884), signoff-11 | signoff-9: **SIGNOFF FAIL** on slack and electrical; signoff-10's commit 9d56fc0: **SIGNOFF FAIL** on equiv, electrical and slack; signoff-11: stopped in its ECO; on that database equiv, electrical and routing pass, setup -8.4 ps and hold -0.3 ps miss |
+| 1.2 (`main`) | ef2b4e6 | signoff-12 (not finished) | **not signed off**: no `make signoff` of this RTL has finished. The last finished one (commit 9d56fc0, RTL of ff2c884) ended **SIGNOFF FAIL** on equiv, electrical and slack (setup -15.2 ps at SS); on signoff-11's ECO database setup misses by 8.4 ps at SS and hold by 0.3 ps at FF |
 
-Every figure in this readme names its run. Run signoff-9 used the RTL of
-f9ccecb and the flow of 833845d. A `make signoff` of commit 9d56fc0 (signoff-10's RTL of
-ff2c884 and flow of 132539c) was run to its end on two other machines; its
-figures are quoted from that run's report in `runs/signoff_10.rst`. Run
-signoff-11 uses the RTL of ef2b4e6 and the flow of d5f5694.
+Every figure in this readme names its run. A `make signoff` of commit 9d56fc0
+(RTL of ff2c884, flow of 132539c) was run to its end on two other machines;
+its figures are quoted from that run's report in `runs/signoff_10.rst`. Run
+signoff-11 used the RTL of ef2b4e6 and the flow of d5f5694, and run
+signoff-12 the same RTL with the flow of 22b6200.
 
 Release 1.2 repairs three defects of release 1.1's RTL, each after a bench
 test that failed on it (records `runs/repair_2.rst` and
@@ -107,33 +107,22 @@ Closed:
 
 Open:
 
-- Release 1.2's layout is not signed off. Run signoff-9 (RTL of f9ccecb;
-  record `runs/signoff_9.rst`) ended **SIGNOFF FAIL** on setup (-66.4 ps),
-  hold (-21.1 ps) and the bank SRAMs' clock slew (339 ps against 320). The
-  `make signoff` of commit 9d56fc0 ended **SIGNOFF FAIL** on three checks
-  (`runs/signoff_10.rst`, section 2):
-  - equiv: 3 registers of `u_nms.u_iou.area_sum_5`. The scan restitch had
-    moved a shared buffer's functional loads with a chain's scan-out tap.
-  - electrical: the register files' clock gates at 359 and 351 ps of slew.
-  - slack: setup -15.2 ps on 16 ends, left after the ECO's route.
-
-  The flow and RTL now carry a mend for each. Run signoff-11 (record
-  `runs/signoff_11.rst`) built their layout:
-  - Its route stage is clean.
-  - Its ECO's routes kept 481 of the router's markers, which appeared with
-    the ECO's changed cells (416 hold buffers, 72 useful-skew stages). The
-    route of the changed nets and the whole-design route both left them.
-    The run was stopped in the ECO, so it has no final stage, views or
-    sign-off verdict.
-  - `signoff run --only` on that ECO database: `equiv`, `structure`,
-    `electrical`, `clocks` and `routing` pass (so the markers are not LEF
-    rule violations). `slack` fails, with setup -8.4 ps on 2 ends (the
-    sorter's group 2 clock-gate enable) and hold -0.3 ps at one scan input.
-    DRC, LVS and the rest were not run, since no GDS was written.
-  - Their cause: the ECO's whole-design route ran on the guides of the
-    incremental global route. The same placement, routed after a pin access
-    and a full global route of its own, ended with no marker at the fourth
-    iteration (record, section 5). The ECO stage does so since 9cbd2f7.
+- Release 1.2's layout is not signed off.
+  - The last finished `make signoff`, of commit 9d56fc0, ended
+    **SIGNOFF FAIL** on equiv (3 registers whose loads the scan restitch
+    had moved), electrical (the register files' clock gates at 359 ps of
+    slew against 320) and slack (setup -15.2 ps on 16 ends at SS)
+    (`runs/signoff_10.rst`, section 2). The RTL and flow now carry a mend
+    for each.
+  - On signoff-11's ECO database (`runs/signoff_11.rst`, section 4),
+    `equiv`, `structure`, `electrical`, `clocks` and `routing` pass, and
+    `slack` misses: setup -8.4 ps on 2 ends at SS (the sorter's group 2
+    clock-gate enable) and hold -0.3 ps at one scan input at FF, in both
+    modes. That database still held 481 router markers; their cause and
+    mend are in the same record, section 5.
+  - Run signoff-12 (`runs/signoff_12.rst`) builds main's layout with the
+    mended ECO route. Its route stage is clean, as signoff-11's; it was
+    stopped in its ECO stage, so it has no sign-off verdict.
 
   Until a layout passes, the signed-off layout and the committed views are
   release 1.1's, whose RTL has the three defects above, and the pending row
@@ -147,15 +136,16 @@ Open:
   was). It has not yet ended inside a `make signoff`.
 - No uninterrupted `make signoff` from a clean checkout has ended within the
   5 hours that it must fit in (pending row `make_signoff_time`). signoff-7
-  took 24,065 s from an empty build folder. signoff-9 took 11,806 s from
-  synthesis to the final stage (clock stage 3,717 s, detailed route 3,567 s,
-  ECO 3,262 s with a whole-design route), views 440 s and the sign-off run
-  about 21 min, but make was started three times and the run failed.
-- The ECO route of the changed nets only ended clean at its first start once
-  (signoff-7, 500 nets); on release 1.0's route it had not (record eco-4),
-  and in signoff-9 it left 40 markers on 775 nets. A route that does not end
-  clean falls back to a route of the whole design, clean in signoff-9
-  (pending row `eco_incremental`).
+  took 24,065 s from an empty build folder. signoff-12 took 17,361 s from
+  synthesis to the end of its detailed route (clock stage 4,452 s, detailed
+  route 10,607 s), on a machine whose cores took 2.9 times signoff-11's
+  detailed-route time for the same route.
+- The ECO routes the whole design after a pin access and a global route of
+  its own (`FLOW_ECO_ROUTE=full`, the default). The route of the changed
+  nets only (`FLOW_ECO_ROUTE=incremental`) ended clean at its first start
+  once (signoff-7, 500 nets); in signoff-9 it left 40 markers on 775 nets
+  and in signoff-11 481 (pending row `eco_incremental`). The repair rounds
+  on the routed wires still route only their changed nets first.
 - The flow's own reading of the shift-mode SDC of the views at FF gives hold
   -2.1 ps on 3 paths from input ports, where sign-off's `slack` reads
   +6.4 ps in shift mode. It follows from the port budgets' reference register
@@ -197,7 +187,7 @@ Other targets:
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | layout stages, each rerun when its inputs' content changes; `flow-eco` routes the whole design after a global route of its own (`FLOW_ECO_ROUTE=incremental` routes only the changed nets first) |
 | `make flow-views` | hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, resolved SDC per mode, pin order; each read back (`views/README.rst`) |
 | `make own-checks` | gated-flop and SLVT shares on the routed netlist of the hand-off views, and the four-state run after reset on the synthesized netlist |
-| `make signoff` | from a clean checkout through GDS and views: the whole sign-off run (recorded in `runs/signoff.csv`), the own checks, power ratios, power report and scan shift on the final layout; about 7 hours on 15 cores and 48 GB (signoff-7) |
+| `make signoff` | from a clean checkout through GDS and views: the whole sign-off run (recorded in `runs/signoff.csv`), the own checks, power ratios, power report and scan shift on the final layout; about 7 hours on 15 cores and 48 GB (signoff-7); on signoff-12's machine, with 2.0 GHz cores, the stages up to the detailed route alone took 4.8 hours |
 | `make scan-shift`, `make power-ratios`, `make power-report` | own checks and the hand-off power report of the layout, which signoff does not make |
 | `make latency-gate`, `make latency-gate-bad` | bank-pin to east-port latency on the routed netlist, and its bad case (about 40 minutes each on three cores) |
 | `make flow-worst-by-unit` | worst setup and hold slack of each unit (`scripts/worst_by_unit.tcl`) |
