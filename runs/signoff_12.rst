@@ -59,7 +59,8 @@ buffering), 416 hold buffers, and 509 new or resized cells. Port skew read
 The stage then took out the wires of all 95,158 routed nets and ran a pin
 access and a global route of the whole design: no overflow, 697,238 um
 (signoff-11's route stage: 694,278 um). Its detailed route started at
-17:55. At this machine's pace (the route stage's first iteration took 44
+17:55, and its first iteration ended at 18:34 with 23,374 markers (the
+route stage's: 23,323). At this machine's pace (the route stage's first iteration took 44
 minutes) the whole-design route, the rounds of repair on the routed wires,
 the final stage, the views and the sign-off run would end after this
 session's end, and the run was stopped in the detailed route of the ECO.
