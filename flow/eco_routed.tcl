@@ -5,7 +5,7 @@
 # The route that follows the repairs moves wires, so setup and hold can come out below the
 # repair's margins: in signoff-9, hold read -21.1 ps on the extracted route where the repair's
 # estimate had read +10.0 ps. Both are repaired once more among the routed wires: setup by
-# sizing and swaps (no buffering or cloning, as in the stage's first repair), then hold by
+# sizing and swaps (no buffering, cloning or buffer removal), then hold by
 # buffers at the load pins. Only the nets of the new, resized and moved cells are routed again
 # (flow/eco_incremental.tcl). A route that does not end clean falls back to a route of the whole
 # design, as the stage's first route does, although that moves every wire again.
@@ -27,8 +27,11 @@ proc flow::repair_routed {route_args} {
     set_dont_use $::env(DONT_USE_CELLS)
     set ::env(HOLD_SLACK_MARGIN) 5
     set ::env(SETUP_SLACK_MARGIN) 5
+    # No buffer removal either: on signoff-13's ECO database the move took out 4 buffers whose
+    # nets carried extracted parasitics, setup fell from -12.4 to -81.0 ps, and openroad then
+    # stopped on signal 11 inside repair_timing.
     if {[sta::worst_slack -max] < 0.0} {
-        repair_timing_helper -setup -skip_buffering -skip_gate_cloning
+        repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
     }
     if {[sta::worst_slack -min] < 0.0} {
         set ::env(SETUP_SLACK_MARGIN) 0
