@@ -28,7 +28,7 @@ run records in `runs/`.
 |---|---|---|---|
 | 1.0 (tag `v1.0`, commit e1d27e5) | 5471e3c | signoff-3 | **SIGNOFF PASS**; the partial-load power target missed (46.5% against 45%) |
 | 1.1 (commit b046967, not tagged) | b046967 | signoff-7 | **SIGNOFF PASS**, 29 checks; `views/` holds its hand-off views |
-| 1.2 (`main`) | ef2b4e6 | signoff-12 (not finished) | **not signed off**: no `make signoff` of this RTL has finished. The last finished one (commit 9d56fc0, RTL of ff2c884) ended **SIGNOFF FAIL** on equiv, electrical and slack (setup -15.2 ps at SS); on signoff-11's ECO database setup misses by 8.4 ps at SS and hold by 0.3 ps at FF |
+| 1.2 (`main`) | ef2b4e6 | signoff-13 (not finished) | **not signed off**: no `make signoff` of this RTL has finished; signoff-13 (`runs/signoff_13.rst`) reached the route of the ECO's repair on the routed wires. The last finished one (commit 9d56fc0, RTL of ff2c884) ended **SIGNOFF FAIL** on equiv, electrical and slack (setup -15.2 ps at SS); on signoff-11's ECO database setup misses by 8.4 ps at SS and hold by 0.3 ps at FF |
 
 Every figure in this readme names its run. A `make signoff` of commit 9d56fc0
 (RTL of ff2c884, flow of 132539c) was run to its end on two other machines;
@@ -123,6 +123,11 @@ Open:
   - Run signoff-12 (`runs/signoff_12.rst`) builds main's layout with the
     mended ECO route. Its route stage is clean, as signoff-11's; it was
     stopped in its ECO stage, so it has no sign-off verdict.
+  - Run signoff-13 (`runs/signoff_13.rst`), from an empty build folder,
+    repeats it to the route, and its ECO's whole-design route ended with 0
+    markers. Its first ECO start stopped on a crash of the setup repair on
+    the routed wires (buffer removal on extracted nets), which commit
+    8ee5d51 mends; the second start has no verdict yet.
 
   Until a layout passes, the signed-off layout and the committed views are
   release 1.1's, whose RTL has the three defects above, and the pending row
