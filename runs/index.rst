@@ -77,4 +77,5 @@ utilization. A dash marks a figure that the stage does not give.
    signoff-12  ef2b4e6      route      -25.3         -          -6.0        -         0      -                ``signoff_12.rst``
    signoff-13  ef2b4e6      global     -13.1         -17        +12.0       0         -      18,215 (54%)     ``signoff_13.rst``
    signoff-13  ef2b4e6      route      -25.3         -          -6.0        -         0      -                ``signoff_13.rst``
+   signoff-13  8ee5d51      ECO        -13.2         -13        +5.0        -         0      -                ``signoff_13.rst``
    ==========  ===========  =========  ============  =========  ==========  ========  =====  ===============  ==================

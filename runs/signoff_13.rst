@@ -83,5 +83,32 @@ the same 509 cells, a whole-design route clean at its fifth iteration
 the routed wires then resized 29 cells (7 up, 22 to another threshold
 voltage) and swapped pins on 7 for setup, ending at +5.3 ps on its own
 estimate (margin 5 ps), and put in 38 hold buffers, ending at +5.0 ps: 64
-new or resized cells and 148 nets to route again. Their route was running
-when this section was written (02:17).
+new or resized cells and 148 nets to route again. Their incremental route
+ended clean at its sixth iteration (978, 42, 21, 3, 3 and 0 markers; about
+38 minutes, since every iteration walks the whole design).
+
+On the extraction after round 1, hold read +5.0 ps and setup -13.2 ps on
+one end, the enable of the sorter's group 2 clock gate
+(``u_topk_sorter.g_group[2].u_gate_entries.u_icg/ENA``), the same end that
+missed by 8.4 ps on signoff-11's ECO database: the round's repair had
+brought it to +5.3 ps on its own estimate, and the route of its nets took
+18.5 ps of that back. Round 2 swapped 5 cells to a faster threshold
+voltage and pins on 4, ending at +5.5 ps on its estimate, with 17 nets to
+route again. That route was running at 03:00, when the session that ran
+this build had to end; the run was stopped there. signoff-13 therefore
+has no figures after round 1 and no sign-off verdict.
+
+4. Time
+=======
+
+On this machine the stages up to the route took 8,814 s. The ECO's second
+start took about 50 minutes to the end of its whole-design route and 50
+more for round 1 of the repair on the routed wires, most of it in the
+incremental route of 148 nets. With round 2, the final stage, the views and
+the sign-off run still to come, a ``make signoff`` from an empty build
+folder takes about six hours here, longer than the five that it must fit in
+(pending row ``make_signoff_time``).
+
+The build folder of this run keeps every stage up to the route, keyed by
+the content of its inputs, so a ``make signoff`` of commit 8ee5d51 or a
+later one with the same flow inputs in it starts again at the ECO.

@@ -28,7 +28,7 @@ run records in `runs/`.
 |---|---|---|---|
 | 1.0 (tag `v1.0`, commit e1d27e5) | 5471e3c | signoff-3 | **SIGNOFF PASS**; the partial-load power target missed (46.5% against 45%) |
 | 1.1 (commit b046967, not tagged) | b046967 | signoff-7 | **SIGNOFF PASS**, 29 checks; `views/` holds its hand-off views |
-| 1.2 (`main`) | ef2b4e6 | signoff-13 (not finished) | **not signed off**: no `make signoff` of this RTL has finished; signoff-13 (`runs/signoff_13.rst`) reached the route of the ECO's repair on the routed wires. The last finished one (commit 9d56fc0, RTL of ff2c884) ended **SIGNOFF FAIL** on equiv, electrical and slack (setup -15.2 ps at SS); on signoff-11's ECO database setup misses by 8.4 ps at SS and hold by 0.3 ps at FF |
+| 1.2 (`main`) | ef2b4e6 | signoff-13 (not finished) | **not signed off**: no `make signoff` of this RTL has finished; signoff-13 (`runs/signoff_13.rst`) was stopped in round 2 of the ECO's repair on the routed wires, after round 1 left setup -13.2 ps on one end at SS and hold +5.0 ps on the extracted route. The last finished one (commit 9d56fc0, RTL of ff2c884) ended **SIGNOFF FAIL** on equiv, electrical and slack (setup -15.2 ps at SS); on signoff-11's ECO database setup misses by 8.4 ps at SS and hold by 0.3 ps at FF |
 
 Every figure in this readme names its run. A `make signoff` of commit 9d56fc0
 (RTL of ff2c884, flow of 132539c) was run to its end on two other machines;
@@ -127,7 +127,9 @@ Open:
     repeats it to the route, and its ECO's whole-design route ended with 0
     markers. Its first ECO start stopped on a crash of the setup repair on
     the routed wires (buffer removal on extracted nets), which commit
-    8ee5d51 mends; the second start has no verdict yet.
+    8ee5d51 mends. The second start was stopped in round 2 of the repair
+    on the routed wires: after round 1, setup read -13.2 ps at the sorter's
+    group 2 clock-gate enable (as in signoff-11) and hold +5.0 ps.
 
   Until a layout passes, the signed-off layout and the committed views are
   release 1.1's, whose RTL has the three defects above, and the pending row
@@ -144,7 +146,9 @@ Open:
   took 24,065 s from an empty build folder. signoff-12 took 17,361 s from
   synthesis to the end of its detailed route (clock stage 4,452 s, detailed
   route 10,607 s), on a machine whose cores took 2.9 times signoff-11's
-  detailed-route time for the same route.
+  detailed-route time for the same route. signoff-13 took 8,814 s to the
+  end of its detailed route, and with the ECO, final, views and sign-off a
+  run takes about six hours on its machine.
 - The ECO routes the whole design after a pin access and a global route of
   its own (`FLOW_ECO_ROUTE=full`, the default). The route of the changed
   nets only (`FLOW_ECO_ROUTE=incremental`) ended clean at its first start
