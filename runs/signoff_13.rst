@@ -94,8 +94,9 @@ missed by 8.4 ps on signoff-11's ECO database: the round's repair had
 brought it to +5.3 ps on its own estimate, and the route of its nets took
 18.5 ps of that back. Round 2 swapped 5 cells to a faster threshold
 voltage and pins on 4, ending at +5.5 ps on its estimate, with 17 nets to
-route again. That route was running at 03:00, when the session that ran
-this build had to end; the run was stopped there. signoff-13 therefore
+route again. That route's first iteration ended at 03:15 with 170
+markers, and the run was stopped there, when the session that ran this
+build had to end. signoff-13 therefore
 has no figures after round 1 and no sign-off verdict.
 
 4. Time
